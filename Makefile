@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'
 PLACED := $(RESULTS)/3_3_place_gp.odb
 REPORT_LOOP ?= u_(inner|outer)/(alpha|beta)_metric
 
-.PHONY: test model-test cases function windows synth floorplan place ci-flow early place-report FORCE
+.PHONY: test model-test cases function windows synth floorplan place cts route final signoff own-checks ci-flow early place-report FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -34,7 +34,13 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/synth.hash flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/padding.tcl flow/post_global_place.tcl)
+	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -66,6 +72,29 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	touch $@
 
 place: $(STAMPS)/place.done
+
+# CLOCK TREE
+# Resizing and detailed placement are left out of the CI flow, which stops
+# at global placement.
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# ROUTING AND GDS
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(STAMPS)/route.done
+
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+final: $(STAMPS)/final.done
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint, an SDC name that matches
@@ -107,3 +136,14 @@ function:
 
 windows:
 	scripts/bench_windows.sh
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, the sign-off command, then the
+# project's own checks. The own checks run even when sign-off reports a
+# miss, and fail on any miss not listed in signoff/pending.
+signoff: final
+	signoff run signoff/ppmrx.toml -j $(NUM_CORES); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	scripts/own_checks.sh

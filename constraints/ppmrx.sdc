@@ -93,14 +93,14 @@ set_output_delay {*}$reg_outside -min 0.0 $csr_outputs
 
 # Scan and test
 # Chains 0 to 6 shift on slot_clk and chain 7 on reg_clk. scan_en and
-# test_mode reach both domains.
+# test_mode count from slot_clk alone and reach the reg_clk registers as a
+# crossing. Counted from reg_clk as well, their 16 ns budget ran into the
+# 12.8 ns crossing bound at every slot_clk register.
 set slot_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set slot_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$slot_outside -max [expr {0.4 * $slot_period}] [concat $slot_scan_in $test_inputs]
 set_input_delay {*}$slot_outside -min 0.0 [concat $slot_scan_in $test_inputs]
-set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] -add_delay $test_inputs
-set_input_delay {*}$reg_outside -min 0.0 -add_delay $test_inputs
 set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$slot_outside -max [expr {0.4 * $slot_period}] $slot_scan_out
@@ -114,10 +114,21 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[7]}]
 # Every crossing path gets one slot period, which is less than the two
 # synchroniser stages give the held words, and no hold check, since the
 # clocks have no phase relation.
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks slot_clk]
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks slot_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks slot_clk]
-set_false_path -hold -from [get_clocks slot_clk] -to [get_clocks reg_clk]
+if {$mode eq "shift"} {
+  # The tester drives both clocks at 40 ns in step, so a test input timed
+  # from slot_clk reaches the reg_clk registers in one shift period. The
+  # bound holds between registers only, since the 16 ns input budget alone
+  # exceeds it.
+  set slot_side [all_registers -clock slot_clk]
+  set reg_side [all_registers -clock reg_clk]
+} else {
+  set slot_side [get_clocks slot_clk]
+  set reg_side [get_clocks reg_clk]
+}
+set_max_delay 12.8 -ignore_clock_latency -from $reg_side -to $slot_side
+set_max_delay 12.8 -ignore_clock_latency -from $slot_side -to $reg_side
+set_false_path -hold -from $reg_side -to $slot_side
+set_false_path -hold -from $slot_side -to $reg_side
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronisers,

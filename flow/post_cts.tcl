@@ -100,6 +100,53 @@ insert_buffer -net [[$clock_port getNet] getName] -buffer_cell sky130_fd_sc_hd__
   -buffer_name slot_clk_entry
 set entry [[lindex [[$clock_port getNet] getITerms] 0] getInst]
 
+# ROOT GATES ON THE ENTRY BUFFER
+# The builder serves the five gates and the free registers with one root
+# tree whose first buffer sits at their centre, 0.5 to 1 mm from the pin,
+# so the clock left the pin and came back (about 1.7 ns at ss in run cts1).
+# The gates, which sit under the pin, are moved onto the entry buffer's
+# net, and root-tree buffers left without loads are removed.
+set entry_net [output_net $entry]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  if {[$clock_pin getNet] ne $entry_net} {
+    $clock_pin disconnect
+    $clock_pin connect $entry_net
+  }
+}
+set removed_root 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_cell $inst] || [string match "*dlclkp*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend idle $inst
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach inst $idle {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_root
+  }
+}
+puts "post_cts: root gates on the entry buffer, $removed_root idle root buffers removed"
+
 # TRUNKS
 # The builder leaves the net from a root gate (or the entry buffer) to the
 # first buffer of its subtree unbuffered, and that net runs up to 2 mm from
@@ -314,6 +361,7 @@ foreach branches [concat $parent_groups $inner_groups] {
 balance $root_branches
 
 report_clock_latency -clock slot_clk -digits 3
+write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # REPAIR
 estimate_parasitics -placement

@@ -253,6 +253,16 @@ def main():
                 break
             name = parent[name][0]
 
+    # The trunk buffers of flow/post_cts.tcl carry the trunk on from a gate
+    # to its subtree.
+    grown = True
+    while grown:
+        grown = False
+        for name, (source, inst) in parent.items():
+            if source in trunk and name not in trunk and inst.getName().startswith("clock_trunk"):
+                trunk.add(name)
+                grown = True
+
     # TIMING BY CORNER
     estimate = "" if routed else " (estimate from placement, clock nets not routed)"
     print(f"{'corner':14s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
