@@ -130,6 +130,14 @@ set_max_delay 12.8 -ignore_clock_latency -from $slot_side -to $reg_side
 set_false_path -hold -from $reg_side -to $slot_side
 set_false_path -hold -from $slot_side -to $reg_side
 
+# The flow times scan_en at the functional period from the slot_clk mean
+# arrival, which lies about 5 ns after the reg_clk registers' clock, so its
+# 119 reg_clk loads cannot meet the crossing bound there. Sign-off times
+# them in mode shift, where both clocks run at 40 ns in step.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
 # RESETS
 # Both resets assert asynchronously and are released through synchronisers,
 # so they carry no input delay. One slot period bounds every path from them,

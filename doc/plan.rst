@@ -540,6 +540,21 @@ Full scan with eight chains, seven in ``slot_clk`` and one in ``reg_clk``,
 stitched by placement. Scan ports stand in the RTL with outputs tied low and
 are listed as inserted. No chain ends on a synchroniser's first stage.
 
+Synthesis maps every flop to its scan twin, and ``flow/scan_stitch.tcl``
+strings them after global placement. The 16,992 ``slot_clk`` flops are cut
+into seven vertical stripes of equal count (2,427 or 2,428 flops), each
+walked north along its west half and south along its east half, so that a
+chain starts and ends near its ports on the south edge. The 119 ``reg_clk``
+flops of the register port form chain 7. ``scan_en`` reaches the 17,111 SCE
+pins through a tree of buffers built by quadrant bisection (leaves of at most
+24 pins), because the resizer alone made one serial chain of the net.
+
+``scripts/scan_shift.sh`` traces every chain in a gate-level netlist and
+shifts a pseudo-random pattern through all of them in Icarus, with
+``test_mode`` and ``scan_en`` high. It checks each ``scan_out`` bit against
+the bit shifted in exactly one chain length earlier, and fails on a broken
+or shortened chain (``--break``).
+
 Size
 ----
 

@@ -14,7 +14,7 @@ UTILISATION = 0.45
 PLACEMENT_GROWTH = 1.08
 ASPECT = 1.5
 CHANNEL = 22.08  # outer channel, 48 sites
-SHARED_CHANNEL = 29.92  # between two SRAMs, 11 rows
+SHARED_CHANNEL = 81.6  # between two SRAMs, 30 rows
 MARGIN_X = 10.12  # die edge to core, 22 sites
 MARGIN_Y = 10.88  # 4 rows
 MET5_VDD = 13.6  # chip grid, VDD strap centre above the die origin
@@ -27,12 +27,14 @@ PIN_OFFSET = 1.61  # met2 track between reserved tracks
 CHANNEL_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 LLR_SRAM = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 
-# Bank, instance and orientation. Port 1 faces the middle channel of the
-# channel buffer (north row mirrored) and north in the extrinsic row.
+# Bank, instance and orientation. Port 0 (72 pins on the bottom edge) of the
+# north row faces the middle channel, and of the south row the decoder. With
+# the north row mirrored, its port 0 faced the 33 um strip along the core
+# edge, and global routing overflowed over the whole cluster (run route1).
 CHANNEL_BANKS = [
-    (0, "u_channel_buffer/u_bank0/u_macro", "MX"),
+    (0, "u_channel_buffer/u_bank0/u_macro", "R0"),
     (1, "u_channel_buffer/u_bank1/u_macro", "R0"),
-    (2, "u_channel_buffer/u_bank2/u_macro", "MX"),
+    (2, "u_channel_buffer/u_bank2/u_macro", "R0"),
     (3, "u_channel_buffer/u_bank3/u_macro", "R0"),
 ]
 LLR_BANKS = [(bank, f"u_decoder/u_extrinsic/u_bank{bank}/u_macro", "R0") for bank in range(4)]

@@ -16,9 +16,12 @@
 # Refuses to run on a database whose scan pins are already connected, and
 # stops on any flop whose clock it cannot trace to a port.
 
-set block [ord::get_db_block]
+# ORFS sources hooks inside a procedure, so what the procedures below share
+# is kept in the global namespace.
+set ::block [ord::get_db_block]
+set block $::block
 set chains_slot 7
-set row_pitch [ord::microns_to_dbu 20]
+set ::row_pitch [ord::microns_to_dbu 20]
 
 proc stitch_error {message} {
   error "scan_stitch: $message"
@@ -37,13 +40,12 @@ proc output_iterm {inst} {
 # Follows a clock pin's net back through buffers, inverters and the root
 # clock gates to a port.
 proc clock_source {net} {
-  global clock_source_cache
   if {$net eq "NULL"} {
     return ""
   }
   set name [$net getName]
-  if {[info exists clock_source_cache($name)]} {
-    return $clock_source_cache($name)
+  if {[info exists ::clock_source_cache($name)]} {
+    return $::clock_source_cache($name)
   }
   set result ""
   set bterms [$net getBTerms]
@@ -63,7 +65,7 @@ proc clock_source {net} {
       }
     }
   }
-  set clock_source_cache($name) $result
+  set ::clock_source_cache($name) $result
   return $result
 }
 
@@ -96,10 +98,9 @@ foreach inst [$block getInsts] {
 # ORDER
 proc snake {flops direction} {
   # Rows of row_pitch; direction is 1 for northward, -1 for southward.
-  global row_pitch
   set rows [dict create]
   foreach flop $flops {
-    dict lappend rows [expr {[lindex $flop 1] / $row_pitch}] $flop
+    dict lappend rows [expr {[lindex $flop 1] / $::row_pitch}] $flop
   }
   set keys [lsort -integer [dict keys $rows]]
   if {$direction < 0} {
@@ -148,14 +149,13 @@ if {$scan_en_net eq "NULL"} {
 }
 
 proc q_net {inst} {
-  global block
   set q [$inst findITerm Q]
   if {$q eq "NULL"} {
     stitch_error "[$inst getName] has no Q pin"
   }
   set net [$q getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_q_[incr ::scan_new_nets]"]
+    set net [odb::dbNet_create $::block "scan_q_[incr ::scan_new_nets]"]
     $q connect $net
   }
   return $net
@@ -165,16 +165,15 @@ proc q_net {inst} {
 # Left to repair_design, the 17,000 SCE pins got one serial chain of about
 # fifty buffers (run route1), 13 ns long. A tree by quadrant bisection is
 # built instead: leaves of at most 24 pins, four children at every node.
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set node_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set ::node_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set ::scan_tree_count 0
 
 proc tree_buffer {master loads} {
   # loads: {x y iterm} triples; returns the buffer's input pin and location
-  global block
   set name "scan_en_tree_[incr ::scan_tree_count]"
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
   set x 0
   set y 0
   foreach load $loads {
@@ -204,9 +203,8 @@ proc split_half {loads axis} {
 }
 
 proc enable_tree {loads} {
-  global leaf_master node_master
   if {[llength $loads] <= 24} {
-    return [tree_buffer $leaf_master $loads]
+    return [tree_buffer $::leaf_master $loads]
   }
   set children {}
   foreach half [split_half $loads 0] {
@@ -216,7 +214,7 @@ proc enable_tree {loads} {
       }
     }
   }
-  return [tree_buffer $node_master $children]
+  return [tree_buffer $::node_master $children]
 }
 
 set ::scan_new_nets 0

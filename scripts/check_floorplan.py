@@ -129,15 +129,15 @@ class Checker:
                 self.fail(f"macro {name} lies outside the core")
 
         # Channel buffer: 2 by 2 in the north-west, pair A west, window 0 north,
-        # port 1 (north edge at R0) towards the middle row channel
+        # port 0 (south edge at R0) of both rows facing south
         channel = [self.find_macro(CHANNEL_SRAM, "u_channel_buffer", bank) for bank in range(4)]
         if None not in channel:
             west, east = (channel[0], channel[1]), (channel[2], channel[3])
             for north, south in (west, east):
                 if north["box"][1] < south["box"][3]:
                     self.fail("channel buffer: window 0 macro is not north of window 1")
-                if north["orient"] not in ("MX", "R180") or south["orient"] not in ("R0", "MY"):
-                    self.fail("channel buffer: port 1 does not face the middle channel")
+                if north["orient"] not in ("R0", "MY") or south["orient"] not in ("R0", "MY"):
+                    self.fail("channel buffer: port 0 does not face south")
             for west_macro, east_macro in zip(west, east):
                 if west_macro["box"][2] > east_macro["box"][0]:
                     self.fail("channel buffer: pair A is not west of pair B")

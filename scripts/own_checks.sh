@@ -51,8 +51,14 @@ run_check utilisation openroad_python scripts/utilisation.py --odb "$final_odb"
 run_check clock_report openroad_python scripts/clock_report.py --odb "$final_odb"
 run_check reserved_tracks openroad_python scripts/reserved_tracks.py --odb "$final_odb"
 run_check padding_count openroad_python scripts/padding_count.py --odb "$final_odb"
-run_check idle_power python3 scripts/idle_power.py --odb "$final_odb" \
-  --figures "${WORKLOAD_FIGURES:-}" --full-activity "${WORKLOAD_FULL:-}" --idle-activity "${WORKLOAD_IDLE:-}"
+# Without activity files from a netlist run of the workload, idle power is
+# estimated from RTL activity, and the script says so.
+if [ -n "${WORKLOAD_FULL:-}" ]; then
+  run_check idle_power python3 scripts/idle_power.py --odb "$final_odb" \
+    --figures "${WORKLOAD_FIGURES:-}" --full-activity "$WORKLOAD_FULL" --idle-activity "${WORKLOAD_IDLE:-}"
+else
+  run_check idle_power python3 scripts/idle_power.py --odb "$final_odb" --simulate-rtl
+fi
 
 echo
 printf '%s\n' "${summary[@]}" > "$logs/summary.txt"
