@@ -454,18 +454,21 @@ padding excluded) over the area of the placement rows, which is the core less
 the macros and their channels. The outline is a 3:2 rectangle sized so that
 this is 45% for the first placed netlist. ``flow/floorplan.py`` computes it
 from the synthesised area of each unit, with scan flops and an 8% allowance
-for placement buffers. For the netlist of run place5 that is 1.35 mm2 of
+for placement buffers. For the netlist of run route2 that is 1.35 mm2 of
 cells over 3.02 mm2 of rows, beside 1.95 mm2 of bare macros, which gives a
-die of 2,941.70 by 1,969.28 um. The plan's first estimate, 2,250 by 1,500 um,
+die of 2,954.12 by 1,977.44 um. The plan's first estimate, 2,250 by 1,500 um,
 rested on 0.45 mm2 of cells and no longer holds.
 
 * Front-end slice along the west edge, full height, 135 um wide, slot pins
   at its centre.
-* Channel buffer in the north-west, a 2 by 2 cluster of 1,440 by 907 um
+* Channel buffer in the north-west, a 2 by 2 cluster of 1,492 by 959 um
   with its channels. Pair A is the west column and pair B the east column,
-  window 0's macros in the north row and window 1's in the south row. The
-  north row is mirrored (MX) so that every read port faces the logic
-  between the rows and the decoder.
+  window 0's macros in the north row and window 1's in the south row. Every
+  macro stands at R0, so that port 0 (72 pins on the bottom edge) faces the
+  81.6 um middle channel or the decoder, and only the 35 pins of the north
+  row's port 1 face the strip along the core edge. With the north row
+  mirrored and 30 um between the macros, global routing overflowed over the
+  whole cluster (run route1).
 * Extrinsic banks in one row of four along the south edge, spread over the
   full width east of the front-end slice with 307 um between them, read
   ports (port 1) facing north.
@@ -481,8 +484,9 @@ overfilled region or macros that do not fit the outline.
 
 SRAMs stay unrotated (R0, MX, MY or R180), because only then do their
 vertical met4 supply bars cross the horizontal met5 straps. Every SRAM edge
-has pins, so every edge gets a channel of at least 20 um (22.08 um) under a
-soft placement blockage. The blockage also keeps the read registers out of
+has pins, so every outer edge gets a channel of at least 20 um (22.08 um)
+and every edge between two SRAMs one of 81.6 um, all under a soft
+placement blockage. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
 
 Reserved tracks are the met4 tracks k = 0 mod 4, at x = 0.46 + 3.68 n um.
@@ -606,3 +610,14 @@ stimulus and expected frames to ``tests/cases/``. The self-checking
 SystemVerilog bench compares every decoded byte with the model's. Its runs
 and the cases that they cover are listed in the table of the PPMRX design
 review.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cf7b41a, the last commit that changed
+``rtl/``. The runs after it asked for no RTL change. The clock gating
+checks of the root gates, which failed in the unrouted tree of run cts1,
+passed after the tree of run route1, and the store read paths that bound
+run place6 were not among the endpoints that timing repair left. A later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.

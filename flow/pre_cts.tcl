@@ -1,4 +1,4 @@
-source $::env(PADDING_TCL)
+source [file join [file dirname [info script]] padding.tcl]
 
 # ROWS UNDER THE CLOCK PIN
 set block [ord::get_db_block]

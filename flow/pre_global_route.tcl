@@ -1,4 +1,4 @@
-source $::env(PADDING_TCL)
+source [file join [file dirname [info script]] padding.tcl]
 
 # LAYER ADJUSTMENTS
 # Set here rather than in FASTROUTE_TCL, which the placer reads too. met1

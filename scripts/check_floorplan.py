@@ -340,10 +340,47 @@ class Checker:
         return padded
 
 
+def power_sources(signoff_path, generated_path):
+    """Feed points of the sign-off configuration against those written for this outline."""
+    import tomllib
+    failures = []
+    try:
+        signoff = tomllib.load(open(signoff_path, "rb")).get("power", {}).get("sources", {})
+        generated = tomllib.loads(open(generated_path).read()).get("sources", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        return [f"cannot read the feed points: {error}"]
+    if not generated:
+        return [f"{generated_path} holds no feed points"]
+    # A point must lie on a strap of this outline. The east ends may sit up to
+    # 5 um inside the strap's end, so that a die a few sites wider than the
+    # one the points were written for still passes.
+    for net, points in generated.items():
+        expected = {}
+        for layer, x, y in points:
+            expected.setdefault((layer, y), []).append(x)
+        given = {}
+        for layer, x, y in signoff.get(net, []):
+            given.setdefault((layer, y), []).append(x)
+        if sorted(given) != sorted(expected):
+            failures.append(f"[power] sources.{net} of {signoff_path} name other straps than {generated_path}; "
+                            "copy them over for this outline")
+            continue
+        for strap, ends in expected.items():
+            west, east = min(ends), max(ends)
+            xs = sorted(given[strap])
+            if len(xs) != 2 or xs[0] != west or not east - 5.0 <= xs[1] <= east:
+                failures.append(f"[power] sources.{net} at {strap[0]} y = {strap[1]} um: {xs} against "
+                                f"the strap ends {west} and {east} of {generated_path}")
+                break
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--signoff", default="signoff/ppmrx.toml")
+    parser.add_argument("--sources", default="build/flow/floorplan/ppmrx_power_sources.toml")
     args = parser.parse_args()
 
     from openroad import Design, Tech
@@ -360,6 +397,8 @@ def main():
     checker.reserved_tracks()
     checker.routing_layers()
     checker.padding()
+
+    checker.failures += power_sources(args.signoff, args.sources)
 
     for note in checker.notes:
         print(note)

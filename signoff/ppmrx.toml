@@ -85,78 +85,78 @@ reason = "The scan ports stand in the RTL with the outputs tied low, and the flo
 # writes for the current netlist.
 [power]
 sources.VDD = [
-  ["met5", 1.0, 13.6], ["met5", 2940.7, 13.6],
-  ["met5", 1.0, 68.0], ["met5", 2940.7, 68.0],
-  ["met5", 1.0, 122.4], ["met5", 2940.7, 122.4],
-  ["met5", 1.0, 176.8], ["met5", 2940.7, 176.8],
-  ["met5", 1.0, 231.2], ["met5", 2940.7, 231.2],
-  ["met5", 1.0, 285.6], ["met5", 2940.7, 285.6],
-  ["met5", 1.0, 340.0], ["met5", 2940.7, 340.0],
-  ["met5", 1.0, 394.4], ["met5", 2940.7, 394.4],
-  ["met5", 1.0, 448.8], ["met5", 2940.7, 448.8],
-  ["met5", 1.0, 503.2], ["met5", 2940.7, 503.2],
-  ["met5", 1.0, 557.6], ["met5", 2940.7, 557.6],
-  ["met5", 1.0, 612.0], ["met5", 2940.7, 612.0],
-  ["met5", 1.0, 666.4], ["met5", 2940.7, 666.4],
-  ["met5", 1.0, 720.8], ["met5", 2940.7, 720.8],
-  ["met5", 1.0, 775.2], ["met5", 2940.7, 775.2],
-  ["met5", 1.0, 829.6], ["met5", 2940.7, 829.6],
-  ["met5", 1.0, 884.0], ["met5", 2940.7, 884.0],
-  ["met5", 1.0, 938.4], ["met5", 2940.7, 938.4],
-  ["met5", 1.0, 992.8], ["met5", 2940.7, 992.8],
-  ["met5", 1.0, 1047.2], ["met5", 2940.7, 1047.2],
-  ["met5", 1.0, 1101.6], ["met5", 2940.7, 1101.6],
-  ["met5", 1.0, 1156.0], ["met5", 2940.7, 1156.0],
-  ["met5", 1.0, 1210.4], ["met5", 2940.7, 1210.4],
-  ["met5", 1.0, 1264.8], ["met5", 2940.7, 1264.8],
-  ["met5", 1.0, 1319.2], ["met5", 2940.7, 1319.2],
-  ["met5", 1.0, 1373.6], ["met5", 2940.7, 1373.6],
-  ["met5", 1.0, 1428.0], ["met5", 2940.7, 1428.0],
-  ["met5", 1.0, 1482.4], ["met5", 2940.7, 1482.4],
-  ["met5", 1.0, 1536.8], ["met5", 2940.7, 1536.8],
-  ["met5", 1.0, 1591.2], ["met5", 2940.7, 1591.2],
-  ["met5", 1.0, 1645.6], ["met5", 2940.7, 1645.6],
-  ["met5", 1.0, 1700.0], ["met5", 2940.7, 1700.0],
-  ["met5", 1.0, 1754.4], ["met5", 2940.7, 1754.4],
-  ["met5", 1.0, 1808.8], ["met5", 2940.7, 1808.8],
-  ["met5", 1.0, 1863.2], ["met5", 2940.7, 1863.2],
-  ["met5", 1.0, 1917.6], ["met5", 2940.7, 1917.6],
+  ["met5", 1.0, 13.6], ["met5", 2953.12, 13.6],
+  ["met5", 1.0, 68.0], ["met5", 2953.12, 68.0],
+  ["met5", 1.0, 122.4], ["met5", 2953.12, 122.4],
+  ["met5", 1.0, 176.8], ["met5", 2953.12, 176.8],
+  ["met5", 1.0, 231.2], ["met5", 2953.12, 231.2],
+  ["met5", 1.0, 285.6], ["met5", 2953.12, 285.6],
+  ["met5", 1.0, 340.0], ["met5", 2953.12, 340.0],
+  ["met5", 1.0, 394.4], ["met5", 2953.12, 394.4],
+  ["met5", 1.0, 448.8], ["met5", 2953.12, 448.8],
+  ["met5", 1.0, 503.2], ["met5", 2953.12, 503.2],
+  ["met5", 1.0, 557.6], ["met5", 2953.12, 557.6],
+  ["met5", 1.0, 612.0], ["met5", 2953.12, 612.0],
+  ["met5", 1.0, 666.4], ["met5", 2953.12, 666.4],
+  ["met5", 1.0, 720.8], ["met5", 2953.12, 720.8],
+  ["met5", 1.0, 775.2], ["met5", 2953.12, 775.2],
+  ["met5", 1.0, 829.6], ["met5", 2953.12, 829.6],
+  ["met5", 1.0, 884.0], ["met5", 2953.12, 884.0],
+  ["met5", 1.0, 938.4], ["met5", 2953.12, 938.4],
+  ["met5", 1.0, 992.8], ["met5", 2953.12, 992.8],
+  ["met5", 1.0, 1047.2], ["met5", 2953.12, 1047.2],
+  ["met5", 1.0, 1101.6], ["met5", 2953.12, 1101.6],
+  ["met5", 1.0, 1156.0], ["met5", 2953.12, 1156.0],
+  ["met5", 1.0, 1210.4], ["met5", 2953.12, 1210.4],
+  ["met5", 1.0, 1264.8], ["met5", 2953.12, 1264.8],
+  ["met5", 1.0, 1319.2], ["met5", 2953.12, 1319.2],
+  ["met5", 1.0, 1373.6], ["met5", 2953.12, 1373.6],
+  ["met5", 1.0, 1428.0], ["met5", 2953.12, 1428.0],
+  ["met5", 1.0, 1482.4], ["met5", 2953.12, 1482.4],
+  ["met5", 1.0, 1536.8], ["met5", 2953.12, 1536.8],
+  ["met5", 1.0, 1591.2], ["met5", 2953.12, 1591.2],
+  ["met5", 1.0, 1645.6], ["met5", 2953.12, 1645.6],
+  ["met5", 1.0, 1700.0], ["met5", 2953.12, 1700.0],
+  ["met5", 1.0, 1754.4], ["met5", 2953.12, 1754.4],
+  ["met5", 1.0, 1808.8], ["met5", 2953.12, 1808.8],
+  ["met5", 1.0, 1863.2], ["met5", 2953.12, 1863.2],
+  ["met5", 1.0, 1917.6], ["met5", 2953.12, 1917.6],
 ]
 sources.VSS = [
-  ["met5", 1.0, 40.8], ["met5", 2940.7, 40.8],
-  ["met5", 1.0, 95.2], ["met5", 2940.7, 95.2],
-  ["met5", 1.0, 149.6], ["met5", 2940.7, 149.6],
-  ["met5", 1.0, 204.0], ["met5", 2940.7, 204.0],
-  ["met5", 1.0, 258.4], ["met5", 2940.7, 258.4],
-  ["met5", 1.0, 312.8], ["met5", 2940.7, 312.8],
-  ["met5", 1.0, 367.2], ["met5", 2940.7, 367.2],
-  ["met5", 1.0, 421.6], ["met5", 2940.7, 421.6],
-  ["met5", 1.0, 476.0], ["met5", 2940.7, 476.0],
-  ["met5", 1.0, 530.4], ["met5", 2940.7, 530.4],
-  ["met5", 1.0, 584.8], ["met5", 2940.7, 584.8],
-  ["met5", 1.0, 639.2], ["met5", 2940.7, 639.2],
-  ["met5", 1.0, 693.6], ["met5", 2940.7, 693.6],
-  ["met5", 1.0, 748.0], ["met5", 2940.7, 748.0],
-  ["met5", 1.0, 802.4], ["met5", 2940.7, 802.4],
-  ["met5", 1.0, 856.8], ["met5", 2940.7, 856.8],
-  ["met5", 1.0, 911.2], ["met5", 2940.7, 911.2],
-  ["met5", 1.0, 965.6], ["met5", 2940.7, 965.6],
-  ["met5", 1.0, 1020.0], ["met5", 2940.7, 1020.0],
-  ["met5", 1.0, 1074.4], ["met5", 2940.7, 1074.4],
-  ["met5", 1.0, 1128.8], ["met5", 2940.7, 1128.8],
-  ["met5", 1.0, 1183.2], ["met5", 2940.7, 1183.2],
-  ["met5", 1.0, 1237.6], ["met5", 2940.7, 1237.6],
-  ["met5", 1.0, 1292.0], ["met5", 2940.7, 1292.0],
-  ["met5", 1.0, 1346.4], ["met5", 2940.7, 1346.4],
-  ["met5", 1.0, 1400.8], ["met5", 2940.7, 1400.8],
-  ["met5", 1.0, 1455.2], ["met5", 2940.7, 1455.2],
-  ["met5", 1.0, 1509.6], ["met5", 2940.7, 1509.6],
-  ["met5", 1.0, 1564.0], ["met5", 2940.7, 1564.0],
-  ["met5", 1.0, 1618.4], ["met5", 2940.7, 1618.4],
-  ["met5", 1.0, 1672.8], ["met5", 2940.7, 1672.8],
-  ["met5", 1.0, 1727.2], ["met5", 2940.7, 1727.2],
-  ["met5", 1.0, 1781.6], ["met5", 2940.7, 1781.6],
-  ["met5", 1.0, 1836.0], ["met5", 2940.7, 1836.0],
-  ["met5", 1.0, 1890.4], ["met5", 2940.7, 1890.4],
-  ["met5", 1.0, 1944.8], ["met5", 2940.7, 1944.8],
+  ["met5", 1.0, 40.8], ["met5", 2953.12, 40.8],
+  ["met5", 1.0, 95.2], ["met5", 2953.12, 95.2],
+  ["met5", 1.0, 149.6], ["met5", 2953.12, 149.6],
+  ["met5", 1.0, 204.0], ["met5", 2953.12, 204.0],
+  ["met5", 1.0, 258.4], ["met5", 2953.12, 258.4],
+  ["met5", 1.0, 312.8], ["met5", 2953.12, 312.8],
+  ["met5", 1.0, 367.2], ["met5", 2953.12, 367.2],
+  ["met5", 1.0, 421.6], ["met5", 2953.12, 421.6],
+  ["met5", 1.0, 476.0], ["met5", 2953.12, 476.0],
+  ["met5", 1.0, 530.4], ["met5", 2953.12, 530.4],
+  ["met5", 1.0, 584.8], ["met5", 2953.12, 584.8],
+  ["met5", 1.0, 639.2], ["met5", 2953.12, 639.2],
+  ["met5", 1.0, 693.6], ["met5", 2953.12, 693.6],
+  ["met5", 1.0, 748.0], ["met5", 2953.12, 748.0],
+  ["met5", 1.0, 802.4], ["met5", 2953.12, 802.4],
+  ["met5", 1.0, 856.8], ["met5", 2953.12, 856.8],
+  ["met5", 1.0, 911.2], ["met5", 2953.12, 911.2],
+  ["met5", 1.0, 965.6], ["met5", 2953.12, 965.6],
+  ["met5", 1.0, 1020.0], ["met5", 2953.12, 1020.0],
+  ["met5", 1.0, 1074.4], ["met5", 2953.12, 1074.4],
+  ["met5", 1.0, 1128.8], ["met5", 2953.12, 1128.8],
+  ["met5", 1.0, 1183.2], ["met5", 2953.12, 1183.2],
+  ["met5", 1.0, 1237.6], ["met5", 2953.12, 1237.6],
+  ["met5", 1.0, 1292.0], ["met5", 2953.12, 1292.0],
+  ["met5", 1.0, 1346.4], ["met5", 2953.12, 1346.4],
+  ["met5", 1.0, 1400.8], ["met5", 2953.12, 1400.8],
+  ["met5", 1.0, 1455.2], ["met5", 2953.12, 1455.2],
+  ["met5", 1.0, 1509.6], ["met5", 2953.12, 1509.6],
+  ["met5", 1.0, 1564.0], ["met5", 2953.12, 1564.0],
+  ["met5", 1.0, 1618.4], ["met5", 2953.12, 1618.4],
+  ["met5", 1.0, 1672.8], ["met5", 2953.12, 1672.8],
+  ["met5", 1.0, 1727.2], ["met5", 2953.12, 1727.2],
+  ["met5", 1.0, 1781.6], ["met5", 2953.12, 1781.6],
+  ["met5", 1.0, 1836.0], ["met5", 2953.12, 1836.0],
+  ["met5", 1.0, 1890.4], ["met5", 2953.12, 1890.4],
+  ["met5", 1.0, 1944.8], ["met5", 2953.12, 1944.8],
 ]
