@@ -22,7 +22,7 @@ south             ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 Pins are on met2 (north and south) and met3 (east and west) and never on a
 reserved track. The outline follows the netlist (see the specification's
-floorplan section); the die of run place5 is 2,941.70 by 1,969.28 um.
+floorplan section); the die of run route3 is 2,978.50 by 1,993.76 um.
 
 Reserved tracks
 ---------------
@@ -81,7 +81,10 @@ Scan
 
 Eight chains, seven on ``slot_clk`` (``scan_in[6:0]``) and one on ``reg_clk``
 (``scan_in[7]``). In the RTL ``scan_out`` is tied low; the chains are
-inserted by the flow.
+inserted by the flow after global placement. Chains 0 to 6 hold 2,427 or
+2,428 flops, chain 7 holds 119 (run route3). Shift with ``test_mode`` and
+``scan_en`` high and both clocks at 40 ns. A chain's first bit appears at
+its ``scan_out`` after as many shift clocks as the chain has flops.
 
 Not yet delivered
 -----------------

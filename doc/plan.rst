@@ -454,9 +454,9 @@ padding excluded) over the area of the placement rows, which is the core less
 the macros and their channels. The outline is a 3:2 rectangle sized so that
 this is 45% for the first placed netlist. ``flow/floorplan.py`` computes it
 from the synthesised area of each unit, with scan flops and an 8% allowance
-for placement buffers. For the netlist of run route2 that is 1.35 mm2 of
+for placement buffers. For the netlist of run route3 that is 1.35 mm2 of
 cells over 3.02 mm2 of rows, beside 1.95 mm2 of bare macros, which gives a
-die of 2,954.12 by 1,977.44 um. The plan's first estimate, 2,250 by 1,500 um,
+die of 2,978.50 by 1,993.76 um. The plan's first estimate, 2,250 by 1,500 um,
 rested on 0.45 mm2 of cells and no longer holds.
 
 * Front-end slice along the west edge, full height, 135 um wide, slot pins
@@ -468,7 +468,9 @@ rested on 0.45 mm2 of cells and no longer holds.
   81.6 um middle channel or the decoder, and only the 35 pins of the north
   row's port 1 face the strip along the core edge. With the north row
   mirrored and 30 um between the macros, global routing overflowed over the
-  whole cluster (run route1).
+  whole cluster (run route1). With 81.6 um channels whose middle was open,
+  the placer put 5,200 decoder cells there and routing overflowed again
+  (run route2), so the channels are now blocked to their centre.
 * Extrinsic banks in one row of four along the south edge, spread over the
   full width east of the front-end slice with 307 um between them, read
   ports (port 1) facing north.
@@ -486,7 +488,7 @@ SRAMs stay unrotated (R0, MX, MY or R180), because only then do their
 vertical met4 supply bars cross the horizontal met5 straps. Every SRAM edge
 has pins, so every outer edge gets a channel of at least 20 um (22.08 um)
 and every edge between two SRAMs one of 81.6 um, all under a soft
-placement blockage. The blockage also keeps the read registers out of
+placement blockage that reaches the next SRAM's. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
 
 Reserved tracks are the met4 tracks k = 0 mod 4, at x = 0.46 + 3.68 n um.

@@ -152,16 +152,31 @@ def layout(core_width, core_height, front_width, channel_size, llr_size):
                        "x": snap(x, SITE_WIDTH), "y": snap(CHANNEL, ROW_HEIGHT, up=True),
                        "width": llr_w, "height": llr_h, "gap": gap})
 
-    # Channels, to the core edge or halfway to the next SRAM in the row
+    # Channels, to the core edge or halfway to the next SRAM. Between the
+    # channel-buffer SRAMs the placer otherwise filled the free middle of
+    # each channel with decoder cells, whose nets then crossed the SRAMs
+    # (run route2).
+    shared_x = SHARED_CHANNEL / 2 + SITE_WIDTH
+    shared_y = SHARED_CHANNEL / 2 + ROW_HEIGHT
     for macro in macros:
-        left = right = CHANNEL
+        left = right = bottom = top = CHANNEL
         if macro["master"] == LLR_SRAM:
             left = CHANNEL if macro["name"].endswith("bank0/u_macro") else macro["gap"] / 2 + SITE_WIDTH
             right = CHANNEL if macro["name"].endswith("bank3/u_macro") else macro["gap"] / 2 + SITE_WIDTH
+        else:
+            bank = int(re.search(r"bank(\d)", macro["name"]).group(1))
+            if bank // 2 == 0:
+                right = shared_x
+            else:
+                left = shared_x
+            if bank % 2 == 0:
+                bottom = shared_y
+            else:
+                top = shared_y
         macro["keepout"] = [round(max(macro["x"] - left, 0.0), 4),
-                            round(max(macro["y"] - CHANNEL, 0.0), 4),
+                            round(max(macro["y"] - bottom, 0.0), 4),
                             round(min(macro["x"] + macro["width"] + right, core_width), 4),
-                            round(min(macro["y"] + macro["height"] + CHANNEL, core_height), 4)]
+                            round(min(macro["y"] + macro["height"] + top, core_height), 4)]
 
     cluster = [cluster_x, cluster_y, cluster_x + cluster_w, core_height]
     row = [front_width, 0.0, front_width + row_w, row_h]

@@ -7,3 +7,4 @@ place5,3219878,global place,func ss_100C_1v60 ideal clock,0.847,0.000,0.378,,,13
 cts1,76bd72e,clock tree (unrouted),func ss_100C_1v60 / ff_n40C_1v95 propagated,-0.847,-1.501,-0.194,,,,,,skew ss 1.120 ns ff 0.556 ns; insertion ss 8.525 ns ff 3.423 ns (placement RC)
 place6,0fe465a,global place,func ss_100C_1v60 ideal clock,1.124,0.000,0.380,,,1353104,145872,44.9,routability mode off; 23 min of global placement
 route1,0fe465a,global route (stopped),func flow SDC ss_100C_1v60 placement RC,-1.138,,0.051,about 60000 (not converged),,,145872,,scan stitched; tree 7.484 ns / 0.810 ns at ss (estimate); overflow over the channel-buffer SRAMs; floorplan changed
+route2,cf7b41a,global route (stopped),func flow SDC ss_100C_1v60 placement RC,-0.856,,0.051,about 30000 to 48000 (growing),,,,45.2,SRAMs at R0 with 81.6 um channels; decoder cells filled the channel centres
