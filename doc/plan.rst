@@ -456,7 +456,10 @@ this is 45% for the first placed netlist. ``flow/floorplan.py`` computes it
 from the synthesised area of each unit, with scan flops and an 8% allowance
 for placement buffers. For the netlist of run route3 that is 1.35 mm2 of
 cells over 3.02 mm2 of rows, beside 1.95 mm2 of bare macros, which gives a
-die of 2,978.50 by 1,993.76 um. The plan's first estimate, 2,250 by 1,500 um,
+die of 2,978.50 by 1,993.76 um. That outline is now held fixed, so that the
+pins and the supply feed points do not move with each synthesis. The script
+still solves the outline for the netlist at hand and prints it, and stops
+when a region would be filled more than one point over 45%. The plan's first estimate, 2,250 by 1,500 um,
 rested on 0.45 mm2 of cells and no longer holds.
 
 * Front-end slice along the west edge, full height, 135 um wide, slot pins

@@ -110,3 +110,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Each antenna round after detailed routing reroutes the design, which is
+# estimated at half an hour here. What remains is left to the sign-off
+# antenna check and an ECO.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

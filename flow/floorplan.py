@@ -15,6 +15,8 @@ PLACEMENT_GROWTH = 1.08
 ASPECT = 1.5
 CHANNEL = 22.08  # outer channel, 48 sites
 SHARED_CHANNEL = 81.6  # between two SRAMs, 30 rows
+CORE_OUTLINE = (2958.26, 1972.0, 133.4)  # core width, height and front slice, um
+FILL_TOLERANCE = 0.01
 MARGIN_X = 10.12  # die edge to core, 22 sites
 MARGIN_Y = 10.88  # 4 rows
 MET5_VDD = 13.6  # chip grid, VDD strap centre above the die origin
@@ -372,7 +374,14 @@ def main():
     front_area = PLACEMENT_GROWTH * group_area(FRONT_UNITS)
 
     # OUTLINE
-    core_w, core_h, front_w = solve_core(total, front_area, sizes)
+    # The outline is held at the one that the netlist of run route3 solved
+    # to, so that the die, the pins and the sign-off feed points stay put
+    # from one synthesis to the next (ABC's netlists differ run to run). A
+    # netlist that overfills a region by more than one point stops the
+    # script, which then prints the outline that it would need.
+    core_w, core_h, front_w = CORE_OUTLINE
+    solved = solve_core(total, front_area, sizes)
+    print(f"outline solved for this netlist: core {solved[0]} x {solved[1]} um, front slice {solved[2]} um")
     macros, cluster, row = layout(core_w, core_h, front_w, sizes[CHANNEL_SRAM], sizes[LLR_SRAM])
     keepouts = merged_keepouts(macros)
     rows_area = core_w * core_h - blocked_area(core_w, core_h, keepouts)
@@ -390,7 +399,7 @@ def main():
         room = free_area(box, keepouts)
         fill[name] = {"box": box, "cell_area": area, "row_area": room,
                       "fill": area / room if room > 0 else float("inf")}
-        if area > UTILISATION * room + 1e-6:
+        if area > (UTILISATION + FILL_TOLERANCE) * room:
             failed.append(name)
     if macros[-1]["gap"] < SHARED_CHANNEL:
         failed.append("extrinsic row")

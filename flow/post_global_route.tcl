@@ -4,5 +4,12 @@
 # for the detours of detailed routing. This replaces the stock repair
 # (MAX_REPAIR_ANTENNAS_ITER_GRT is left empty).
 repair_antennas -iterations 5 -ratio_margin 30
+
+# The diodes are legalised without the masters' padding, which left 21
+# padded flops with a diode beside them (DPL-0011 in run route3), so the
+# design is legalised again and the moved nets routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
