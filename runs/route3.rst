@@ -1,0 +1,65 @@
+Run route3: channel-buffer channels blocked to their centre
+==========================================================
+
+Route3 ran the flow from the floorplan with the soft blockages of each
+channel-buffer SRAM reaching the centre of every channel it shares (run
+route2). The netlist is the synthesis of route2 (142,270 cells, buffers
+and ties aside, 145,870 in all). Every step ran at NUM_CORES = 14 through
+the project Makefile (``make route NUM_CORES=14``) up to global routing,
+and from there as the same ORFS steps called directly (``build/run_route3.sh``
+was a scratch copy of the Makefile's route and final recipes).
+
+Placement
+---------
+
+The die is 2,978.50 by 1,993.76 um, and utilisation at the first
+placement is 45.2% (1,367,350 um2 of cells over 3,024,290 um2 of rows,
+``scripts/check_floorplan.py``). Global placement took 1,573 s. Only 14
+decoder cells and a few placement buffers were left in the cluster's
+channels, against 5,245 decoder cells in route2.
+
+Clock tree
+----------
+
+From placement parasitics (``scripts/clock_report.py`` on the tree
+database):
+
+=============  ===========  ===========  ======
+Figure         route1       route3       Limit
+=============  ===========  ===========  ======
+Insertion, ss  7.484 ns     7.526 ns     3.5 ns
+Skew, ss       0.810 ns     0.932 ns     0.6 ns
+Insertion, ff  3.043 ns     2.948 ns     3.5 ns
+Skew, ff       0.415 ns     0.424 ns     0.6 ns
+=============  ===========  ===========  ======
+
+The latest sink is ``u_output/queue[0][89]`` at 7.526 ns and the earliest
+``u_front_end/u_window0/window[54]`` at 6.594 ns at ss. Timing repair after
+the tree left two setup endpoints in the flow SDC, the worst the scan
+enable of ``u_gate_decoder`` at -1.356 ns, which mode ``func`` holds low,
+and added 214 hold buffers. The tree step took 5 min 6 s.
+
+Global routing
+--------------
+
+The first global route converged with no overflow::
+
+  Total          2300781        856657           37.23%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 8447069 um
+  [INFO GRT-0303] Global routing runtime = 00:17:58
+
+Repair at global routing left nine setup endpoints (worst again the decoder
+gate's scan enable, -1.036 ns) and brought hold to +0.015 ns on the scan
+data pins. Antenna repair with a 30% margin went from 1,670 violations to
+39 in five rounds and inserted about 2,100 diodes. The stage then stopped::
+
+  [INFO GRT-0015] Inserted 245 diodes.
+  [WARNING DPL-0011] Padding check failed (21).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had placed diodes inside the padding of 21 flops, and the
+hook's placement check stopped the step before the database was written.
+The hook now legalises the design again and reroutes the moved nets
+incrementally before that check, and the step was run again. Antenna
+repair after detailed routing is now skipped (``SKIP_ANTENNA_REPAIR_POST_DRT``),
+since each round reroutes the whole design.

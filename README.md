@@ -9,35 +9,40 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Global placement of run place6](doc/images/ppmrx_placed.png)
+![Run route3 after the clock tree](doc/images/ppmrx_route3_tree.png)
 
-Global placement of run place6: channel buffer (four 2 kB SRAMs) in the
-north-west, extrinsic banks (four 1 kB SRAMs) along the south edge,
-front end in the west slice, decoder in the rest.
+Run route3 after the clock tree (`make place-report`'s picture script on
+the tree database): channel buffer (four 2 kB SRAMs, all at R0, with
+81.6 um channels blocked for placement) in the north-west, extrinsic banks
+(four 1 kB SRAMs) along the south edge, front end in the west slice,
+decoder in the rest. Die 2,978.50 by 1,993.76 um.
 
 ## Status
 
 The block is **not signed off**. The RTL, bench, model and constraints are
-complete, and the design is placed at 12.8 ns. A first clock tree was
-built as an exploration run (cts1) and misses skew and insertion delay at
-ss. Scan stitching, routing, GDS and the hand-off views are not built yet,
-so no full `signoff run` has been made.
+complete, and the RTL is frozen at commit cf7b41a (see the RTL freeze
+section of the PPMRX specification). The flow now stitches the scan chains,
+builds the clock tree and routes, but no routed database has yet been
+judged by a full `signoff run`, so the issue of the first full pass stays
+open. Run route3 (the current floorplan) reached global routing without
+overflow. Runs route1 and route2 stopped in global routing and changed the
+floorplan (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock | 12.8 ns, setup at ss_100C_1v60 with OCV | +1.124 ns WNS, 0 TNS at global placement, ideal clocks | place6 |
-| Hold | ss and ff | +0.380 ns at global placement, ideal clocks | place6 |
+| Slot clock | 12.8 ns, setup at ss_100C_1v60 with OCV | after the tree, one flow-only endpoint misses (scan enable of the decoder gate, -1.356 ns, held low in `func`); +1.124 ns at placement with ideal clocks | route3, place6 |
+| Hold | ss and ff | repaired to +0.015 ns or better at global routing (scan data pins) | route3 |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; early sign-off passes | CI |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; early sign-off passes | CI |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | first tree, unrouted: 1.12 ns and 8.53 ns at ss, 0.56 ns and 3.42 ns at ff (estimates from placement RC) | cts1 |
-| Starting utilisation | 45% | 44.9% | place6 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC, counted from the tree's mean arrival after the tree | CI, route3 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | 0.810 ns and 7.484 ns at ss, 0.415 ns and 3.043 ns at ff, estimates from placement RC before routing | route1 |
+| Starting utilisation | 45% | 45.2% | route3 |
 | Static IR drop | 2% per rail | not measured | |
 | Idle power | at most 15% of full load | 2.2% (estimate from RTL activity) | `scripts/idle_power.py` on place4 |
-| Reserved met4 tracks | zero block wiring | obstructions in place, no signal routing yet | |
-| Clock trunks | met3 and met4 only | not checked, the clock nets of cts1 are not routed | cts1 |
+| Reserved met4 tracks | zero block wiring | obstructions in place; not measured on routed wires | |
+| Clock trunks | met3 and met4 only | the router is limited to met3 and met4 for clock nets; not measured on routed wires | |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 76,000 cells planned, 114,000 at synthesis | 145,872 at synthesis | place6 |
+| Size | 76,000 cells planned, 114,000 at synthesis | 142,270 synthesised cells, buffers and ties aside (145,870 in all) | route3 (`signoff --only size`) |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | function |
 | Coverage | 90% lines and branches | 99.6%, 98.3% | function |
 
@@ -45,7 +50,30 @@ The size bar is missed and listed in `signoff/pending` with its cause (see
 the size section of the PPMRX specification and the record of run
 place4). Figures at W = 1 and W = 3, from `scripts/bench_windows.sh`, are
 2,624 cycles for 3 iterations and 1,884 cycles for 4 iterations per
-codeword.
+codeword. The bench also passes on the synthesised netlist from three
+random starts and from all ones (signoff `gatesim`, 48 runs).
+
+### Open
+
+* A full `signoff run` on a routed database with GDS, in both modes, has
+  not been made. Until it has, no figure of DRC, LVS, antenna, IR drop,
+  power or extracted timing exists.
+* Clock tree: insertion delay is about twice the 3.5 ns limit at ss, and
+  skew is 0.93 ns against 0.6 ns, both from placement parasitics (route3).
+  The ff corner meets both. The gates sit at the north edge as planned, so
+  the decoder subtree runs the full height of the die below them.
+* Size: 142,270 synthesised cells against the bar of 114,000 (pending).
+* The flow's own SDC mode times `scan_en` at the functional period, where
+  the decoder gate's scan enable misses by about 1.3 ns. Sign-off holds
+  `scan_en` low in `func` and times it at 40 ns in `shift`.
+* Antenna repair after detailed routing is off (each round reroutes the
+  design); 31 nets still broke the rule with the 30% margin after global
+  routing (route3).
+* Idle power is an estimate from RTL activity until the netlist workload
+  run exists.
+* Tracker start-up reads windows still filling in its first interval, and a
+  slot arriving during the 35 flush steps ends the flush in the RTL while
+  the model flushes atomically; no case tests that.
 
 ## Tools
 
@@ -63,15 +91,28 @@ The test command, which CI runs, is
 
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
-with its checks, and `signoff run --early` on the placed database. It takes
-46 minutes on 8 cores on a clean clone of commit 3219878, 29 of them in
-global placement (run place5).
+(scan stitching included) with its checks, and `signoff run --early` on the
+placed database. A clean clone of commit 3bdffb4 passed it in 38 minutes
+on 8 cores, 24 of them in global placement.
+
+`make signoff` builds everything from a clean checkout to GDS, runs
+`signoff run signoff/ppmrx.toml` in full, and then the project's own
+checks (`scripts/own_checks.sh`): the bank-conflict proof, the four-state
+run, the bench at W = 1 and W = 3, the scan-shift simulation of the final
+netlist, utilisation, clock skew, insertion delay and wire by layer,
+reserved-track occupancy, padded-instance count and idle power. An own
+check fails when it cannot run. A miss whose key stands in
+`signoff/pending` is reported as open, and any other miss fails the target.
 
 Other targets: `make cases` regenerates the bench's cases from the model,
-`make synth`, `make floorplan` and `make place` run the flow stages (each
-reruns when its inputs' content changes), `make place-report` writes the
-placed timing report and picture, and `make windows` runs the bench at
-W = 1 and W = 3. The own sign-off scripts are in `scripts/`.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
+`make final` run the flow stages (each reruns when its inputs' content
+changes), `make place-report` writes the placed timing report and picture,
+and `make windows` runs the bench at W = 1 and W = 3.
+
+The own check `scripts/scan_shift.sh NETLIST` traces the eight chains of a
+gate-level netlist and shifts a pattern through them in Icarus
+(`--break` plants a broken chain, which it must fail).
 
 ## Layout of the repository
 
