@@ -619,10 +619,13 @@ review.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cf7b41a, the last commit that changed
-``rtl/``. The runs after it asked for no RTL change. The clock gating
-checks of the root gates, which failed in the unrouted tree of run cts1,
-passed after the tree of run route1, and the store read paths that bound
-run place6 were not among the endpoints that timing repair left. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+The RTL has not changed since commit cf7b41a, and the freeze is not yet
+declared, because run route3 asks for one more change. At global routing
+the store read path into the outer recursion misses setup by 0.31 ns at ss
+in ``func`` (``u_outer/backward_difference[8]``), and the repair at global
+routing did not mend it. Registering the store's read data is the change
+that it asks for. The clock gating checks
+of the root gates, which failed in the unrouted tree of run cts1, pass
+since the tree of run route1. Once that change has passed the bench and a
+routed run, the freeze will be declared here with its commit, and a later
+RTL change will need a reason from a report, a review or a failing test.

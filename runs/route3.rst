@@ -63,3 +63,44 @@ The hook now legalises the design again and reroutes the moved nets
 incrementally before that check, and the step was run again. Antenna
 repair after detailed routing is now skipped (``SKIP_ANTENNA_REPAIR_POST_DRT``),
 since each round reroutes the whole design.
+
+Timing at global routing
+------------------------
+
+Before detailed routing we timed the global-routing database in the sign-off
+modes, one corner a session, with global-routing parasitics
+(``estimate_parasitics -global_routing``), propagated clocks and
+``constraints/ppmrx.sdc`` read with the tree built. These are estimates
+until the routed design is extracted:
+
+=====  =====  =============================================  ==============================================
+Mode   Corner Worst setup                                    Worst hold
+=====  =====  =============================================  ==============================================
+func   ss     -0.31 ns, ``u_outer/backward_difference[8]``   -0.19 ns, ``u_slot_input/slot_counts[0]``
+func   ff     +3.97 ns                                       -0.02 ns, extrinsic bank 1 ``addr1[0]``
+shift  ss     +5.36 ns (reset recovery)                      -0.19 ns, ``u_slot_input/slot_counts[0]``
+shift  ff     +10.05 ns                                      -0.02 ns, extrinsic bank 1 ``addr1[0]``
+=====  =====  =============================================  ==============================================
+
+The setup miss is the store read path into the outer recursion that bound
+run place6, which repair at global routing did not mend; registering the
+store's read data is the RTL change that it asks for. The hold misses at the
+slot inputs lie on port paths: the free-clock input registers sit 0.2 ns
+after the mean clock arrival that the input delay counts from. The flow's
+repair, which loads both corners in one session, left them, and they are
+for an ECO on the routed database.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` on a netlist written from the global-routing
+database (clock tree, hold buffers and antenna diodes in place) passed all
+eight chains in 105 s::
+
+  scan_shift: PASS chain 0: 2427 flops on slot_clk, 2556 cycles shifted, 129 bits compared, 0 mismatches, 0 unknown
+  scan_shift: PASS chain 7: 119 flops on reg_clk, 817 cycles shifted, 698 bits compared, 0 mismatches, 0 unknown
+
+With ``--break=scan-data`` (one SCD of chain 0 tied low) it failed, as it
+must::
+
+  scan_shift: FAIL chain 0 is cut: it reaches the constant 1'b0

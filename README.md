@@ -20,8 +20,9 @@ decoder in the rest. Die 2,978.50 by 1,993.76 um.
 ## Status
 
 The block is **not signed off**. The RTL, bench, model and constraints are
-complete, and the RTL is frozen at commit cf7b41a (see the RTL freeze
-section of the PPMRX specification). The flow now stitches the scan chains,
+complete. The RTL is unchanged since commit cf7b41a, but its freeze waits
+for one change that run route3 asks for (see the RTL freeze section of the
+PPMRX specification). The flow now stitches the scan chains,
 builds the clock tree and routes, but no routed database has yet been
 judged by a full `signoff run`, so the issue of the first full pass stays
 open. Run route3 (the current floorplan) reached global routing without
@@ -30,11 +31,11 @@ floorplan (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock | 12.8 ns, setup at ss_100C_1v60 with OCV | after the tree, one flow-only endpoint misses (scan enable of the decoder gate, -1.356 ns, held low in `func`); +1.124 ns at placement with ideal clocks | route3, place6 |
-| Hold | ss and ff | repaired to +0.015 ns or better at global routing (scan data pins) | route3 |
+| Slot clock | 12.8 ns, setup at ss_100C_1v60 with OCV | -0.31 ns in `func` at ss (store read path into the outer recursion), +3.97 ns at ff; `shift` +5.36 ns at ss; estimates at global routing | route3 |
+| Hold | ss and ff | -0.19 ns at ss (slot input port paths), -0.02 ns at ff (extrinsic SRAM address), both modes; estimates at global routing | route3 |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; early sign-off passes | CI |
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC, counted from the tree's mean arrival after the tree | CI, route3 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | 0.810 ns and 7.484 ns at ss, 0.415 ns and 3.043 ns at ff, estimates from placement RC before routing | route1 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | 0.932 ns and 7.526 ns at ss, 0.424 ns and 2.948 ns at ff, estimates from placement RC before routing | route3 |
 | Starting utilisation | 45% | 45.2% | route3 |
 | Static IR drop | 2% per rail | not measured | |
 | Idle power | at most 15% of full load | 2.2% (estimate from RTL activity) | `scripts/idle_power.py` on place4 |
@@ -63,6 +64,13 @@ random starts and from all ones (signoff `gatesim`, 48 runs).
   The ff corner meets both. The gates sit at the north edge as planned, so
   the decoder subtree runs the full height of the die below them.
 * Size: 142,270 synthesised cells against the bar of 114,000 (pending).
+* Timing at global routing misses by 0.31 ns (setup, `func`, ss) on the
+  store read path into the outer recursion, which asks for registering the
+  store's read data, and by 0.19 ns (hold, ss) on the slot input port
+  paths, which an ECO on the routed database can mend (run route3).
+* Detailed routing of route3 had not converged at the time of this
+  record (73,000 violations after the first iteration, 47,000 after the
+  second).
 * The flow's own SDC mode times `scan_en` at the functional period, where
   the decoder gate's scan enable misses by about 1.3 ns. Sign-off holds
   `scan_en` low in `func` and times it at 40 ns in `shift`.
