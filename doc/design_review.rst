@@ -108,3 +108,29 @@ Second review
     flight, so a wrong register can be              have no reset.
     written with partly cleared data.
 ==  ====================================  ========  ===============================  =========================
+
+Layout runs
+-----------
+
+The first runs through the tree and global routing broke three more points
+of the plan.
+
+==  ====================================  ========  ===============================  =========================
+#   Failing case                          Severity  Fix                              Covered by
+==  ====================================  ========  ===============================  =========================
+17  The channel buffer's north row was    serious   Every channel-buffer SRAM        Run route3 (global
+    mirrored, so its 72-pin port 0                  stands at R0, the channels       routing without
+    faced a 33 um strip along the core              between them are 81.6 um, and    overflow)
+    edge, and 30 um channels sat                    their soft blockages reach the
+    between the SRAMs. Global routing               centre of every shared channel.
+    overflowed over the whole cluster.
+18  ``scan_en`` drives 17,111 SCE pins.   serious   The stitch hook builds a         Runs route1 and route3
+    Left to the resizer, the net became             quadrant tree for the net        (tree-step repair)
+    one serial chain of about fifty                 (1,365 buffers, leaves of at
+    buffers, 13 ns long.                            most 24 pins).
+19  ``scan_en`` and ``test_mode`` were    moderate  Both count from ``slot_clk``     Early sign-off in CI,
+    timed from both clocks, and their               only. In mode shift the          run route3
+    16 ns ``reg_clk`` budget alone                  crossing bound holds between
+    exceeded the 12.8 ns crossing bound             registers.
+    at every ``slot_clk`` register.
+==  ====================================  ========  ===============================  =========================

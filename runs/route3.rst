@@ -1,5 +1,5 @@
 Run route3: channel-buffer channels blocked to their centre
-==========================================================
+===========================================================
 
 Route3 ran the flow from the floorplan with the soft blockages of each
 channel-buffer SRAM reaching the centre of every channel it shares (run
@@ -49,9 +49,10 @@ The first global route converged with no overflow::
   [INFO GRT-0303] Global routing runtime = 00:17:58
 
 Repair at global routing left nine setup endpoints (worst again the decoder
-gate's scan enable, -1.036 ns) and brought hold to +0.015 ns on the scan
-data pins. Antenna repair with a 30% margin went from 1,670 violations to
-39 in five rounds and inserted about 2,100 diodes. The stage then stopped::
+gate's scan enable, -1.036 ns) and brought hold to +0.044 ns in the flow
+SDC, against the margin of 0.05 ns (RSZ-0064). Antenna repair with a 30%
+margin went from 1,670 violations to 39 in five rounds and inserted 7,885
+diodes. In the first pass the stage then stopped::
 
   [INFO GRT-0015] Inserted 245 diodes.
   [WARNING DPL-0011] Padding check failed (21).
@@ -60,7 +61,9 @@ data pins. Antenna repair with a 30% margin went from 1,670 violations to
 The repair had placed diodes inside the padding of 21 flops, and the
 hook's placement check stopped the step before the database was written.
 The hook now legalises the design again and reroutes the moved nets
-incrementally before that check, and the step was run again. Antenna
+incrementally before that check, and the step was run again (28 min 57 s).
+After it, ``check_antennas`` counted 31 nets and 33 pins over the rule with
+the margin. Antenna
 repair after detailed routing is now skipped (``SKIP_ANTENNA_REPAIR_POST_DRT``),
 since each round reroutes the whole design.
 
@@ -73,14 +76,14 @@ modes, one corner a session, with global-routing parasitics
 ``constraints/ppmrx.sdc`` read with the tree built. These are estimates
 until the routed design is extracted:
 
-=====  =====  =============================================  ==============================================
-Mode   Corner Worst setup                                    Worst hold
-=====  =====  =============================================  ==============================================
-func   ss     -0.31 ns, ``u_outer/backward_difference[8]``   -0.19 ns, ``u_slot_input/slot_counts[0]``
-func   ff     +3.97 ns                                       -0.02 ns, extrinsic bank 1 ``addr1[0]``
-shift  ss     +5.36 ns (reset recovery)                      -0.19 ns, ``u_slot_input/slot_counts[0]``
-shift  ff     +10.05 ns                                      -0.02 ns, extrinsic bank 1 ``addr1[0]``
-=====  =====  =============================================  ==============================================
+======  ======  =================================================  ==================================================
+Mode    Corner  Worst setup                                        Worst hold
+======  ======  =================================================  ==================================================
+func    ss      -0.31 ns, ``u_outer/backward_difference[8]``       -0.19 ns, ``u_slot_input/slot_counts[0]``
+func    ff      +3.97 ns                                           -0.02 ns, extrinsic bank 1 ``addr1[0]``
+shift   ss      +5.36 ns (reset recovery)                          -0.19 ns, ``u_slot_input/slot_counts[0]``
+shift   ff      +10.05 ns                                          -0.02 ns, extrinsic bank 1 ``addr1[0]``
+======  ======  =================================================  ==================================================
 
 The setup miss is the store read path into the outer recursion that bound
 run place6, which repair at global routing did not mend; registering the
