@@ -22,12 +22,12 @@ decoder in the rest. Die 2,978.50 by 1,993.76 um.
 The block is **not signed off**. The RTL, bench, model and constraints are
 complete. The RTL is unchanged since commit cf7b41a, but its freeze waits
 for one change that run route3 asks for (see the RTL freeze section of the
-PPMRX specification). The flow now stitches the scan chains,
-builds the clock tree and routes, but no routed database has yet been
-judged by a full `signoff run`, so the issue of the first full pass stays
-open. Run route3 (the current floorplan) reached global routing without
-overflow. Runs route1 and route2 stopped in global routing and changed the
-floorplan (see `runs/`).
+PPMRX specification). The flow now stitches the scan chains, builds the
+clock tree and routes, but no routed database has yet been judged by a full
+`signoff run`, so the first full pass is not complete. Run route3 (the
+current floorplan) reached global routing without overflow and was in
+detailed routing at the time of this record. Runs route1 and route2
+stopped in global routing and changed the floorplan (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
