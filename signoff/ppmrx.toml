@@ -4,9 +4,13 @@ design = "design.json"
 # usual time.
 patience = 4
 
+# A run with -D stage=5_1_grt judges the logic of an earlier database.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/ppmrx/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ppmrx/base/6_final.odb"
+odb = "build/flow/results/sky130hd/ppmrx/base/$stage.odb"
 gds = "build/flow/results/sky130hd/ppmrx/base/6_final.gds"
 
 # One SDC serves both modes, which it reads from SIGNOFF_MODE.
@@ -49,9 +53,11 @@ scheme = "synchroniser"
 from = ["u_csr_port/ack_level"]
 reason = "Acknowledge level of the four-phase register handshake, from slot_clk into reg_clk"
 
+# The held registers of the RTL (held_write, held_address, held_data) take
+# the names of the ports that they drive in the netlist.
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port/held_write", "u_csr_port/held_address", "u_csr_port/held_data"]
+from = ["u_csr_port/register_write", "u_csr_port/register_address", "u_csr_port/register_write_data"]
 reason = "Address, write enable and data are held on the reg_clk side while the request level is high and are read only after the request synchroniser"
 
 [[crossing]]
@@ -76,6 +82,11 @@ scheme = "other"
 from = ["slot_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers and the grant, so that the tester drives every reset pin directly"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[22]", "csr_wdata[23]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "No register holds write data bits 22, 23, 30 and 31 (PPMRX interface description, register map), so synthesis removes their capture flops"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
