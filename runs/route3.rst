@@ -107,3 +107,37 @@ With ``--break=scan-data`` (one SCD of chain 0 tied low) it failed, as it
 must::
 
   scan_shift: FAIL chain 0 is cut: it reaches the constant 1'b0
+
+Sign-off checks on the global-routing database
+----------------------------------------------
+
+Before the routed database existed, we ran the checks that need no routed
+wires on the global-routing database (``signoff run ... -D stage=5_1_grt
+--only ...``, each group with its own output folder)::
+
+  PASS  equiv        6 of 6 items passed, 96 s
+  PASS  gatesim      24 of 24 items passed, 482 s
+  PASS  placement    4 of 4 items passed, 102 s
+  PASS  macros       11 of 11 items passed, 102 s
+  FAIL  grid         6 of 7 items passed, 87 s
+          fail pins: 44608 supply pins are on no net of their kind (global_connect ties cells that were added late)
+  FAIL  rtl          5 of 6 items passed, 597 s
+          fail registers: 96 of 17637 registers' next states differ from the RTL
+
+The grid miss is expected at this stage, since the final report connects
+the cells that the tree, repair and antenna steps added. The rtl miss is the
+96 registers that have no partner in the netlist: bits 7 and 8 of
+``addr1`` in each channel-buffer bank and bits 1 to 11 of the four address
+registers of each window's interleaver (``forward_even``, ``forward_odd``,
+``reverse_even``, ``reverse_odd``). Synthesis removed or merged them; which
+of the two, and whether each may be listed under ``[[retimed]]``, is not
+yet worked out. A further 159 registers were left undecided by the proof.
+
+Structure and crossings first failed on the configuration, not the design:
+four write-data bits that no register holds (``csr_wdata[22]``, ``[23]``,
+``[30]``, ``[31]``) were not listed, and the qualified crossing named the
+held CSR registers by their RTL names, which the netlist replaces by the
+names of the ports that they drive. With both mended::
+
+  PASS  structure    7 of 7 items passed, 55 s
+  PASS  crossings    11 of 11 items passed, 125 s

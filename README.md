@@ -64,6 +64,11 @@ random starts and from all ones (signoff `gatesim`, 48 runs).
   The ff corner meets both. The gates sit at the north edge as planned, so
   the decoder subtree runs the full height of the die below them.
 * Size: 142,270 synthesised cells against the bar of 114,000 (pending).
+* On the global-routing database, `rtl` finds 96 registers of the RTL with
+  no partner in the netlist (channel-buffer `addr1[8:7]`, interleaver
+  address bits 11 to 1), which synthesis removed or merged; they are not
+  yet explained or listed. `equiv`, `gatesim`, `structure`, `crossings`,
+  `placement` and `macros` pass there (run route3).
 * Timing at global routing misses by 0.31 ns (setup, `func`, ss) on the
   store read path into the outer recursion, which asks for registering the
   store's read data, and by 0.19 ns (hold, ss) on the slot input port
