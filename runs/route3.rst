@@ -141,3 +141,26 @@ names of the ports that they drive. With both mended::
 
   PASS  structure    7 of 7 items passed, 55 s
   PASS  crossings    11 of 11 items passed, 125 s
+
+Detailed routing
+----------------
+
+Detailed routing ran at 14 threads from 5_1_grt.odb. Violations after each
+optimisation iteration fell quickly at first and then stalled::
+
+  iteration   0   72,994   (about 8 min an iteration up to the third)
+  iteration   1   47,357
+  iteration   3    7,721
+  iteration  19      354
+  iteration  20      344   (about 45 s an iteration)
+
+The report of iteration 20 holds 275 metal spacing and 69 short
+violations, 294 on met4 and 50 on met3. 304 of them lie within 3 um of the
+bottom (port 0) or top (port 1) edge of a channel-buffer SRAM, and 185 name
+a reserved-track obstruction. The SRAMs' met4 pins sit at the macro edge,
+where the met4 obstruction of each reserved track starts, so a pin that
+lies within a spacing of a reserved track cannot be left on met4 without
+breaking the rule. The next floorplan should place the channel-buffer
+SRAMs at an x offset, modulo the 3.68 um track pitch, that keeps their met4
+pins clear of the reserved tracks, or leave such pins to be reached from
+met3 alone. The run was still routing when this record was written.

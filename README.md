@@ -74,8 +74,10 @@ random starts and from all ones (signoff `gatesim`, 48 runs).
   store's read data, and by 0.19 ns (hold, ss) on the slot input port
   paths, which an ECO on the routed database can mend (run route3).
 * Detailed routing of route3 had not converged at the time of this
-  record (73,000 violations after the first iteration, 47,000 after the
-  second).
+  record: 344 violations after iteration 20, nearly all at the met4 pins
+  of the channel-buffer SRAMs beside the reserved-track obstructions. The
+  SRAMs' x offset against the 3.68 um reserved-track pitch must keep their
+  pins clear (route3 record).
 * The flow's own SDC mode times `scan_en` at the functional period, where
   the decoder gate's scan enable misses by about 1.3 ns. Sign-off holds
   `scan_en` low in `func` and times it at 40 ns in `shift`.
