@@ -160,7 +160,10 @@ bottom (port 0) or top (port 1) edge of a channel-buffer SRAM, and 185 name
 a reserved-track obstruction. The SRAMs' met4 pins sit at the macro edge,
 where the met4 obstruction of each reserved track starts, so a pin that
 lies within a spacing of a reserved track cannot be left on met4 without
-breaking the rule. The next floorplan should place the channel-buffer
-SRAMs at an x offset, modulo the 3.68 um track pitch, that keeps their met4
-pins clear of the reserved tracks, or leave such pins to be reached from
-met3 alone. The run was still routing when this record was written.
+breaking the rule. Moving the SRAMs does not clear them: for each of the
+eight site-aligned x offsets within one track pitch, 27 to 43 of the 107
+met4 signal pins of a channel-buffer SRAM lie closer than 0.3 um to a
+reserved track's wire (a scratch estimate from the LEF, 32 at the present
+offset). Those pins must be reached from met3 alone, through a via on the
+pin, which is the next change to try. The run was still routing when this
+record was written.

@@ -75,9 +75,10 @@ random starts and from all ones (signoff `gatesim`, 48 runs).
   paths, which an ECO on the routed database can mend (run route3).
 * Detailed routing of route3 had not converged at the time of this
   record: 344 violations after iteration 20, nearly all at the met4 pins
-  of the channel-buffer SRAMs beside the reserved-track obstructions. The
-  SRAMs' x offset against the 3.68 um reserved-track pitch must keep their
-  pins clear (route3 record).
+  of the channel-buffer SRAMs beside the reserved-track obstructions.
+  About a third of those pins lie within a spacing of a reserved track
+  whatever the SRAMs' x offset, so they must be reached from met3 alone
+  (route3 record).
 * The flow's own SDC mode times `scan_en` at the functional period, where
   the decoder gate's scan enable misses by about 1.3 ns. Sign-off holds
   `scan_en` low in `func` and times it at 40 ns in `shift`.
