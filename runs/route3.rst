@@ -153,6 +153,7 @@ optimisation iteration fell quickly at first and then stalled::
   iteration   3    7,721
   iteration  19      354
   iteration  20      344   (about 45 s an iteration)
+  iteration  28      345
 
 The report of iteration 20 holds 275 metal spacing and 69 short
 violations, 294 on met4 and 50 on met3. 304 of them lie within 3 um of the
@@ -165,5 +166,6 @@ eight site-aligned x offsets within one track pitch, 27 to 43 of the 107
 met4 signal pins of a channel-buffer SRAM lie closer than 0.3 um to a
 reserved track's wire (a scratch estimate from the LEF, 32 at the present
 offset). Those pins must be reached from met3 alone, through a via on the
-pin, which is the next change to try. The run was still routing when this
-record was written.
+pin, which is the next change to try. Between iterations 19 and 28 the
+count only moved between 333 and 354, so we stopped the run after
+iteration 28. No routed database, GDS or final report exists for route3.

@@ -25,8 +25,9 @@ for one change that run route3 asks for (see the RTL freeze section of the
 PPMRX specification). The flow now stitches the scan chains, builds the
 clock tree and routes, but no routed database has yet been judged by a full
 `signoff run`, so the first full pass is not complete. Run route3 (the
-current floorplan) reached global routing without overflow and was in
-detailed routing at the time of this record. Runs route1 and route2
+current floorplan) reached global routing without overflow, but its
+detailed routing stalled at about 340 violations at the channel-buffer
+SRAM pins and was stopped. Runs route1 and route2
 stopped in global routing and changed the floorplan (see `runs/`).
 
 | Target | Specification | Measured | Run |
@@ -73,8 +74,8 @@ random starts and from all ones (signoff `gatesim`, 48 runs).
   store read path into the outer recursion, which asks for registering the
   store's read data, and by 0.19 ns (hold, ss) on the slot input port
   paths, which an ECO on the routed database can mend (run route3).
-* Detailed routing of route3 had not converged at the time of this
-  record: 344 violations after iteration 20, nearly all at the met4 pins
+* Detailed routing of route3 did not converge and was stopped after
+  iteration 28 at 345 violations, nearly all at the met4 pins
   of the channel-buffer SRAMs beside the reserved-track obstructions.
   About a third of those pins lie within a spacing of a reserved track
   whatever the SRAMs' x offset, so they must be reached from met3 alone
