@@ -27,8 +27,8 @@ clock tree and routes, but no routed database has yet been judged by a full
 `signoff run`, so the first full pass is not complete. Run route3 (the
 current floorplan) reached global routing without overflow, but its
 detailed routing stalled at about 340 violations at the channel-buffer
-SRAM pins and was stopped. Runs route1 and route2
-stopped in global routing and changed the floorplan (see `runs/`).
+SRAM pins and was stopped. Runs route1 and route2 stopped in global
+routing and changed the floorplan (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,8 +52,9 @@ The size bar is missed and listed in `signoff/pending` with its cause (see
 the size section of the PPMRX specification and the record of run
 place4). Figures at W = 1 and W = 3, from `scripts/bench_windows.sh`, are
 2,624 cycles for 3 iterations and 1,884 cycles for 4 iterations per
-codeword. The bench also passes on the synthesised netlist from three
-random starts and from all ones (signoff `gatesim`, 48 runs).
+codeword. The bench also passes on the synthesised netlist and on the
+global-routing netlist of route3, from three random starts and from all
+ones (signoff `gatesim`, 24 items).
 
 ### Open
 
@@ -109,8 +110,8 @@ The test command, which CI runs, is
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
 (scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 3bdffb4 passed it in 38 minutes
-on 8 cores, 24 of them in global placement.
+placed database. A clean clone of commit 0b369d9 passed it in 40 minutes
+on 8 cores, most of it in global placement.
 
 `make signoff` builds everything from a clean checkout to GDS, runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
