@@ -14,7 +14,7 @@ mkdir -p "$logs"
 # A miss whose key stands in signoff/pending is reported as open, as the
 # sign-off command does for its own rows. Any other miss, and any check
 # that cannot run, fails the target.
-pending_keys=$(awk '$1 !~ /:/ {print $1}' signoff/pending 2>/dev/null)
+pending_keys=$(awk '$1 !~ /:/ {print $1}' "${OWN_CHECKS_PENDING:-signoff/pending}" 2>/dev/null)
 failed=0
 summary=()
 
