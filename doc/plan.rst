@@ -501,6 +501,16 @@ their outlines; their pins there are reached from met3. The occupancy report
 counts shapes outside SRAM outlines, which must be zero, and lists the
 access shapes inside them separately.
 
+The SRAMs' met4 signal pins stand at the bottom and top edges of the macro,
+0.38 um wide and 1.06 um deep, and about a third of them lie within a met4
+spacing of a reserved track at any x offset. Those pins can only be reached
+by a via3 inside the pin. The kit's LEF obstructs met3 from 0.62 um above
+the bottom edge (and as far below the top edge), where the drawn metal (the
+vssd1 ring) starts only at 1.36 um, so the via's met3 landing had no legal
+place. The flow's run-time LEF copy (``flow/views.py``) replaces the met3
+obstruction within 2 um of both edges by the drawn met3 of the macro's GDS.
+DRC of the merged GDS judges the real shapes.
+
 The power grid follows the chip grid on met5: horizontal VDD and VSS straps,
 3.2 um wide, alternating at a pair pitch of 54.4 um, VDD centred 13.6 um
 above the die origin. Vertical met4 straps 1.6 um wide sit midway between

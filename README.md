@@ -99,7 +99,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also uses OpenROAD-flow-scripts
 (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang), Verilator, Icarus
 Verilog, the sky130A kit in `$PDK_ROOT` with its SRAM macros, and Python 3
-with numpy and pytest.
+with numpy, pytest and KLayout's module (`klayout.db`, which reads the SRAMs'
+GDS for the run-time LEF copies).
 
 ## Use
 
