@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'
 PLACED := $(RESULTS)/3_3_place_gp.odb
 REPORT_LOOP ?= u_(inner|outer)/(alpha|beta)_metric
 
-.PHONY: test model-test cases function windows synth floorplan place cts route final signoff own-checks ci-flow early place-report FORCE
+.PHONY: test model-test cases function windows synth floorplan place cts route final handoff signoff own-checks ci-flow early place-report FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -27,11 +27,12 @@ endef
 $(STAMPS)/views.hash: FORCE
 	$(call content_hash,$@,flow/views.py)
 
-$(STAMPS)/synth.hash: $(STAMPS)/views.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/views.hash $(RTL_FILES) flow/config.mk constraints/ppmrx.sdc)
+# Synthesis reads the SRAMs' Liberty copies, the layout steps their LEF copies.
+$(STAMPS)/synth.hash: $(STAMPS)/views.done FORCE
+	$(call content_hash,$@,$(BUILD)/views/*.lib $(RTL_FILES) flow/config.mk constraints/ppmrx.sdc)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/synth.hash flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
+	$(call content_hash,$@,$(STAMPS)/synth.hash $(BUILD)/views/*.lef flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
@@ -49,7 +50,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash
 
 # SYNTHESIS
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/views.done
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 synth: $(STAMPS)/synth.done
@@ -58,6 +59,7 @@ synth: $(STAMPS)/synth.done
 # The macro step of the stock flow is replaced by the generated floorplan,
 # which places the SRAMs in POST_FLOORPLAN_TCL.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-1_synth
 	$(PYTHON_EXE) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --output $(BUILD)/floorplan
 	$(ORFS) do-2_1_floorplan
 	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
@@ -95,6 +97,20 @@ $(STAMPS)/final.done: $(STAMPS)/route.done
 	touch $@
 
 final: $(STAMPS)/final.done
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SPEF (OpenRCX, nominal rules), the functional
+# SDC, and a Liberty timing model for each corner, written in a session each.
+HANDOFF := build/handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	for corner in ss tt ff; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_RESULTS=$(RESULTS) \
+		HANDOFF_VIEWS=$(BUILD)/views HANDOFF_SDC=constraints/ppmrx.sdc \
+			openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(HANDOFF)/
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint, an SDC name that matches
