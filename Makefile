@@ -32,16 +32,16 @@ $(STAMPS)/synth.hash: $(STAMPS)/views.done FORCE
 	$(call content_hash,$@,$(BUILD)/views/*.lib $(RTL_FILES) flow/config.mk constraints/ppmrx.sdc)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/synth.hash $(BUILD)/views/*.lef flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
+	$(call content_hash,$@,$(STAMPS)/synth.hash $(BUILD)/views/*.lef flow/floorplan.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
+	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/place.mk flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/place.hash flow/pre_cts.tcl flow/post_cts.tcl)
+	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/cts.hash flow/pre_global_route.tcl flow/post_global_route.tcl)
+	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash

@@ -1,0 +1,18 @@
+# CLOCK TREE
+# The five root gates are placed under the slot_clk pin before the tree is
+# built, and held there (flow/pre_cts.tcl).
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+# The automatic search settled on leaf clusters of 10 sinks within 50 um,
+# which gave the decoder subtree about 1,500 leaf buffers. Clusters of 30
+# within 100 um gave 700 (run cts1).
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 100
+
+# TIMING AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again once the tree is built, and timing is repaired in the post-tree
+# hook (PPMRX_SDC, since SDC_FILE is unset by then).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export PPMRX_SDC = $(PROJECT_ROOT)/constraints/ppmrx.sdc
+export HOLD_SLACK_MARGIN = 0.05

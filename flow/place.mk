@@ -1,0 +1,18 @@
+# PLACEMENT
+export PADDING_TCL = $(PROJECT_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PADDING_TCL)
+export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export PLACE_DENSITY = 0.60
+# Routability mode reverted every one of its iterations without lowering
+# the weighted congestion (1.23 to 1.27), and on one clean run it then kept
+# global placement past 10,000 iterations at an overflow of 0.31 to 0.35.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The stock detailed placement's improve_placement broke the padding of two
+# decoder flops (DPL-0011, then DPL-0033) in run cts1.
+export ENABLE_DPO = 0
+
+# The stock metrics reports took about six minutes a stage at this size
+# (run route1), and every figure we use comes from our own reports.
+export SKIP_REPORT_METRICS = 1
