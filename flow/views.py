@@ -9,13 +9,12 @@ import klayout.db as db
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"]
 ANTENNA_GATE_AREA = 0.06
 PIN_BAND = 2.0  # met4 pins reach 1.06 um into the macro
-MET3 = (70, 20)
+DRAWN = {"met3": (70, 20), "met4": (71, 20)}
 
 
 def copy_lef(source, target, gds):
     text = open(source).read()
-    height, metal = edge_met3(gds)
-    text, trimmed = trim_met3(text, height, metal)
+    text, trimmed = trim_edges(text, gds)
     pattern = re.compile(r"^(\s*)DIRECTION INPUT ;\n", re.M)
     count = len(pattern.findall(text))
     text = pattern.sub(lambda match: f"{match.group(0)}{match.group(1)}ANTENNAGATEAREA {ANTENNA_GATE_AREA} ;\n", text)
@@ -23,29 +22,49 @@ def copy_lef(source, target, gds):
     return count, trimmed
 
 
-def edge_met3(gds):
-    """Drawn met3 of the macro inside the bands along its bottom and top edges."""
+def signal_pins(text, layer):
+    """Rectangles of the signal pins on one layer."""
+    found = []
+    for name, body in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", text, re.S):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        for shapes in re.findall(rf"LAYER {layer} ;(.*?)(?=LAYER|END)", body, re.S):
+            found += [tuple(map(float, rect)) for rect in
+                      re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shapes)]
+    return found
+
+
+def edge_metal(gds, layer, pins):
+    """Drawn metal of one layer in the bands along the bottom and top edges,
+    without the columns of the signal pins."""
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cells()[0]
+    width = top.dbbox().width()
     height = top.dbbox().height()
-    metal = db.Region(top.begin_shapes_rec(layout.find_layer(*MET3))).merged()
-    rects = []
+    metal = db.Region(top.begin_shapes_rec(layout.find_layer(*DRAWN[layer]))).merged()
+    bands = db.Region()
+    columns = db.Region()
     for y0, y1 in ((0.0, PIN_BAND), (height - PIN_BAND, height)):
-        band = db.Region(db.DBox(0, y0, top.dbbox().width(), y1).to_itype(layout.dbu))
-        for polygon in (metal & band).merged().each():
-            if not polygon.is_box():
-                sys.exit(f"views: met3 near the edge of {gds} is not a rectangle")
-            box = polygon.bbox().to_dtype(layout.dbu)
-            rects.append((box.left, box.bottom, box.right, box.top))
+        bands.insert(db.DBox(0, y0, width, y1).to_itype(layout.dbu))
+        for x0, _, x1, _ in pins:
+            columns.insert(db.DBox(x0, y0, x1, y1).to_itype(layout.dbu))
+    rects = []
+    for polygon in ((metal & bands) - columns).merged().decompose_trapezoids_to_region().each():
+        if not polygon.is_box():
+            sys.exit(f"views: {layer} near the edge of {gds} does not split into rectangles")
+        box = polygon.bbox().to_dtype(layout.dbu)
+        rects.append((box.left, box.bottom, box.right, box.top))
     return height, rects
 
 
-def trim_met3(text, height, metal):
-    # OpenRAM's met3 obstruction lies 0.74 um outside the drawn metal, and
-    # along the port edges it covers the met4 pins' footprint. Pins beside a
-    # reserved track can only be reached by a via3 inside the pin, so in the
-    # edge bands the obstruction is replaced by the drawn met3.
+def trim_edges(text, gds):
+    # OpenRAM's obstructions lie 0.74 um outside the drawn met3 and met4, and
+    # along the port edges they cover the met4 pins' surroundings. The router
+    # reaches a macro pin only in its own layer, and about a third of the pins
+    # lie within a spacing of a reserved track, so those must leave the pin
+    # sideways inside the macro and drop to met3 there. In the edge bands the
+    # obstructions of both layers are replaced by the drawn metal.
     start = text.index("\n   OBS")
     end = text.index("\n   END", start)
     layers = []
@@ -56,8 +75,9 @@ def trim_met3(text, height, metal):
         layers.append((name, rects))
     trimmed = 0
     for index, (name, rects) in enumerate(layers):
-        if name != "met3":
+        if name not in DRAWN:
             continue
+        height, metal = edge_metal(gds, name, signal_pins(text, name))
         kept = []
         for x0, y0, x1, y1 in rects:
             low = max(y0, PIN_BAND)
@@ -68,7 +88,7 @@ def trim_met3(text, height, metal):
                 trimmed += 1
         layers[index] = (name, kept + metal)
     if trimmed == 0:
-        sys.exit("views: no met3 obstruction reaches the port edges")
+        sys.exit("views: no obstruction reaches the port edges")
     lines = ["\n   OBS"]
     for name, rects in layers:
         lines.append(f"      LAYER {name} ;")
@@ -97,7 +117,7 @@ def main():
         limits = copy_lib(f"{kit}/lib/{macro}_TT_1p8V_25C.lib", f"{args.output}/{macro}.lib")
         if pins == 0 or limits == 0:
             sys.exit(f"views: {macro} gave {pins} input pins and {limits} slew limits")
-        print(f"{macro}: antenna area on {pins} input pins, {trimmed} met3 obstructions trimmed at the port edges, "
+        print(f"{macro}: antenna area on {pins} input pins, {trimmed} obstructions trimmed at the port edges, "
               f"{limits} slew limits removed")
 
 
