@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
-results=build/flow/results/sky130hd/ppmrx/base
+results=build/flow/results/sky130hd/ppmrx/${FLOW_VARIANT:-base}
 final_odb=$results/6_final.odb
 final_netlist=$results/6_final.v
 logs=build/checks/own

@@ -4,14 +4,16 @@ design = "design.json"
 # usual time.
 patience = 4
 
-# A run with -D stage=5_1_grt judges the logic of an earlier database.
+# A run with -D stage=5_1_grt judges the logic of an earlier database, and
+# -D variant=NAME the results of another flow variant.
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/sky130hd/ppmrx/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ppmrx/base/$stage.odb"
-gds = "build/flow/results/sky130hd/ppmrx/base/6_final.gds"
+synth = "build/flow/results/sky130hd/ppmrx/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ppmrx/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/ppmrx/$variant/6_final.gds"
 
 # One SDC serves both modes, which it reads from SIGNOFF_MODE.
 [[mode]]
