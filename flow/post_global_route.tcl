@@ -1,3 +1,18 @@
+# PORT BUDGETS AT GLOBAL ROUTING
+# The port delays were set from the tree's latency with placement
+# parasitics. Global routing moves the registers' mean arrival, and in run
+# route3 the slot input registers then missed hold by 0.19 ns at ss in both
+# modes, so the SDC is read again here and hold is repaired before the
+# antenna repair.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(PPMRX_SDC)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+
 # ANTENNAS
 # The SRAM views from flow/views.py carry a gate area on every input, so
 # that nets into the macros are judged too. A ratio margin of 30% leaves room
