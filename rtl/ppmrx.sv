@@ -100,7 +100,7 @@ module ppmrx #(
   // OUTPUT UNIT
   logic             output_read;
   logic [1:0]       output_macro;
-  logic [8:0]       output_address;
+  logic [6:0]       output_address;
   logic             output_busy;
   logic             output_pair;
   logic             event_delivered;

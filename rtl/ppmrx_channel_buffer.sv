@@ -20,7 +20,7 @@ module ppmrx_channel_buffer (
   // OUTPUT UNIT
   input  logic             output_read,
   input  logic [1:0]       output_macro,
-  input  logic [8:0]       output_address,
+  input  logic [6:0]       output_address,
 
   output logic [3:0][31:0] p0_rdata,
   output logic [3:0][31:0] p1_rdata
@@ -52,7 +52,7 @@ module ppmrx_channel_buffer (
 
       if (output_read && (output_macro == 2'(m))) begin
         p1_enable[m] = 1'b1;
-        p1_address[m] = output_address;
+        p1_address[m] = {2'b11, output_address};
       end else begin
         p1_enable[m] = decoder_p1_enable[m];
         p1_address[m] = decoder_p1_address[m];

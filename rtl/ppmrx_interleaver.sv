@@ -9,10 +9,10 @@ module ppmrx_interleaver #(
   input  logic        save,
   input  logic        reverse_load,
   input  logic        reverse_step,
-  output logic [11:0] forward_even,
-  output logic [11:0] forward_odd,
-  output logic [11:0] reverse_even,
-  output logic [11:0] reverse_odd
+  output logic [11:1] forward_even,    // bit 0 is 0
+  output logic [11:1] forward_odd,     // bit 0 is 1
+  output logic [11:1] reverse_even,
+  output logic [11:1] reverse_odd
 );
 
   localparam int CODE_BITS = 2520;
@@ -21,6 +21,13 @@ module ppmrx_interleaver #(
   // address moves by 862 + 1680 k and the odd one by 1702 + 1680 k, so each
   // step is two modular additions and no multiplier is needed.
   localparam int SECOND_DIFFERENCE = 1680;
+
+  // 1680 and 2520 are multiples of 8, and every step starts at 6 mod 8, so
+  // the low three bits of a step never change and are not stored. Even
+  // addresses stay even and odd ones odd, so their bit 0 is not stored
+  // either. Synthesis would tie such flops off, and the registers then have
+  // no partner in the netlist for the RTL comparison.
+  localparam logic [2:0] STEP_LOW = 3'b110;
 
   function automatic int interleave(input longint i);
     return int'((11 * i + 210 * i * i) % longint'(CODE_BITS));
@@ -51,30 +58,39 @@ module ppmrx_interleaver #(
   endfunction
 
   // FORWARD
-  logic [11:0] even_step;
-  logic [11:0] odd_step;
+  logic [11:3] even_step;
+  logic [11:3] odd_step;
+  logic [11:0] even_next;
+  logic [11:0] odd_next;
+  logic [11:0] even_step_next;
+  logic [11:0] odd_step_next;
+
+  assign even_next = add_modulo({forward_even, 1'b0}, {even_step, STEP_LOW});
+  assign odd_next = add_modulo({forward_odd, 1'b1}, {odd_step, STEP_LOW});
+  assign even_step_next = add_modulo({even_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
+  assign odd_step_next = add_modulo({odd_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
 
   always_ff @(posedge clk) begin
     if (advance) begin
       if (forward_load) begin
-        forward_even <= 12'(EVEN_START);
-        forward_odd <= 12'(ODD_START);
-        even_step <= 12'(EVEN_STEP_START);
-        odd_step <= 12'(ODD_STEP_START);
+        forward_even <= 11'(EVEN_START >> 1);
+        forward_odd <= 11'(ODD_START >> 1);
+        even_step <= 9'(EVEN_STEP_START >> 3);
+        odd_step <= 9'(ODD_STEP_START >> 3);
       end else if (forward_step) begin
-        forward_even <= add_modulo(forward_even, even_step);
-        forward_odd <= add_modulo(forward_odd, odd_step);
-        even_step <= add_modulo(even_step, 12'(SECOND_DIFFERENCE));
-        odd_step <= add_modulo(odd_step, 12'(SECOND_DIFFERENCE));
+        forward_even <= even_next[11:1];
+        forward_odd <= odd_next[11:1];
+        even_step <= even_step_next[11:3];
+        odd_step <= odd_step_next[11:3];
       end
     end
   end
 
   // SAVED SUB-WINDOW END
-  logic [11:0] saved_even;
-  logic [11:0] saved_odd;
-  logic [11:0] saved_even_step;
-  logic [11:0] saved_odd_step;
+  logic [11:1] saved_even;
+  logic [11:1] saved_odd;
+  logic [11:3] saved_even_step;
+  logic [11:3] saved_odd_step;
 
   always_ff @(posedge clk) begin
     if (advance && save) begin
@@ -87,21 +103,34 @@ module ppmrx_interleaver #(
 
   // REVERSE
   // The reverse steps hold the difference from step k-1 to step k.
-  logic [11:0] reverse_even_step;
-  logic [11:0] reverse_odd_step;
+  logic [11:3] reverse_even_step;
+  logic [11:3] reverse_odd_step;
+  logic [11:0] reverse_even_next;
+  logic [11:0] reverse_odd_next;
+  logic [11:0] saved_even_step_back;
+  logic [11:0] saved_odd_step_back;
+  logic [11:0] reverse_even_step_next;
+  logic [11:0] reverse_odd_step_next;
+
+  assign reverse_even_next = subtract_modulo({reverse_even, 1'b0}, {reverse_even_step, STEP_LOW});
+  assign reverse_odd_next = subtract_modulo({reverse_odd, 1'b1}, {reverse_odd_step, STEP_LOW});
+  assign saved_even_step_back = subtract_modulo({saved_even_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
+  assign saved_odd_step_back = subtract_modulo({saved_odd_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
+  assign reverse_even_step_next = subtract_modulo({reverse_even_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
+  assign reverse_odd_step_next = subtract_modulo({reverse_odd_step, STEP_LOW}, 12'(SECOND_DIFFERENCE));
 
   always_ff @(posedge clk) begin
     if (advance) begin
       if (reverse_load) begin
         reverse_even <= saved_even;
         reverse_odd <= saved_odd;
-        reverse_even_step <= subtract_modulo(saved_even_step, 12'(SECOND_DIFFERENCE));
-        reverse_odd_step <= subtract_modulo(saved_odd_step, 12'(SECOND_DIFFERENCE));
+        reverse_even_step <= saved_even_step_back[11:3];
+        reverse_odd_step <= saved_odd_step_back[11:3];
       end else if (reverse_step) begin
-        reverse_even <= subtract_modulo(reverse_even, reverse_even_step);
-        reverse_odd <= subtract_modulo(reverse_odd, reverse_odd_step);
-        reverse_even_step <= subtract_modulo(reverse_even_step, 12'(SECOND_DIFFERENCE));
-        reverse_odd_step <= subtract_modulo(reverse_odd_step, 12'(SECOND_DIFFERENCE));
+        reverse_even <= reverse_even_next[11:1];
+        reverse_odd <= reverse_odd_next[11:1];
+        reverse_even_step <= reverse_even_step_next[11:3];
+        reverse_odd_step <= reverse_odd_step_next[11:3];
       end
     end
   end

@@ -14,7 +14,7 @@ module ppmrx_output (
   // CHANNEL BUFFER PORT 1
   output logic             output_read,
   output logic [1:0]       output_macro,
-  output logic [8:0]       output_address,
+  output logic [6:0]       output_address,   // bits 8:7 are 11
   input  logic [3:0][31:0] p1_rdata,
 
   // DECODED DATA PINS
@@ -92,7 +92,7 @@ module ppmrx_output (
   always_ff @(posedge clk) begin
     if (request_read) begin
       output_macro <= {output_pair, read_half};
-      output_address <= (area ? 9'd441 : 9'd420) + 9'(read_word);
+      output_address <= 7'((area ? 9'd441 : 9'd420) + 9'(read_word));
     end
   end
 

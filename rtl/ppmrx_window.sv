@@ -95,8 +95,8 @@ module ppmrx_window #(
 
   // EXTRINSIC READ LANES
   logic [10:0] read_pair;
-  logic [11:0] forward_even;
-  logic [11:0] forward_odd;
+  logic [11:1] forward_even;
+  logic [11:1] forward_odd;
   logic        inner_write_valid;
 
   // Request valids reach the macro pins, so they are reset.
@@ -120,8 +120,8 @@ module ppmrx_window #(
     end
   end
 
-  assign read_index[0] = inner_pass ? {read_pair, 1'b0} : forward_even;
-  assign read_index[1] = inner_pass ? {read_pair, 1'b1} : forward_odd;
+  assign read_index[0] = inner_pass ? {read_pair, 1'b0} : {forward_even, 1'b0};
+  assign read_index[1] = inner_pass ? {read_pair, 1'b1} : {forward_odd, 1'b1};
 
   // CHANNEL-BUFFER LANES
   // Symbol s of the codeword lies in the pair's macro s / 420 at word
@@ -287,8 +287,8 @@ module ppmrx_window #(
   assign decisions = {2'b00, outer_decisions};
 
   // INTERLEAVER
-  logic [11:0] reverse_even;
-  logic [11:0] reverse_odd;
+  logic [11:1] reverse_even;
+  logic [11:1] reverse_odd;
 
   ppmrx_interleaver #(
     .START_STEP (STEP_START)
@@ -324,8 +324,8 @@ module ppmrx_window #(
       write_data[1] = inner_write_odd;
     end else begin
       write_valid = {2{outer_write}};
-      write_index[0] = reverse_even;
-      write_index[1] = reverse_odd;
+      write_index[0] = {reverse_even, 1'b0};
+      write_index[1] = {reverse_odd, 1'b1};
       write_data = outer_extrinsic;
     end
   end
