@@ -4,8 +4,10 @@
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 # The automatic search settled on leaf clusters of 10 sinks within 50 um,
 # which gave the decoder subtree about 1,500 leaf buffers. Clusters of 30
-# within 100 um gave 700 (run cts1).
-export CTS_CLUSTER_SIZE = 30
+# within 100 um gave 700 (run cts1), but with placement parasitics 193
+# register clock pins on full clusters then saw more than the 0.15 ns of
+# slew allowed at typical. Clusters of 24 keep them under it (run cts2).
+export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 100
 
 # TIMING AFTER THE TREE

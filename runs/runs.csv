@@ -10,3 +10,4 @@ route1,0fe465a,global route (stopped),func flow SDC ss_100C_1v60 placement RC,-1
 route2,cf7b41a,global route (stopped),func flow SDC ss_100C_1v60 placement RC,-0.856,,0.051,about 30000 to 48000 (growing),,,,45.2,SRAMs at R0 with 81.6 um channels; decoder cells filled the channel centres
 route3,cf7b41a,detailed route (stopped at iteration 28),func flow SDC ss_100C_1v60 global-route RC,-1.036,,0.044,0,345,,145870,45.2,channels blocked to their centre; tree 7.526 ns / 0.932 ns at ss (estimate); violations at channel-buffer SRAM pins beside reserved tracks; NUM_CORES 14
 route4,cf7b41a,global route (failed),,,,,31 (first route); 5 at one gcell after repair,,,145870,,SRAM met3 obstruction cut back; NUM_CORES 8; overflow at channel-buffer top edges and by the north-edge root gates
+cts2,cf7b41a,clock tree (unrouted),flow SDC ss_100C_1v60 / ff_n40C_1v95 placement RC,0.254,,0.052,,,,145870,,route3 placement; own tree above the builder leaves; skew ss 0.469 ns ff 0.230 ns; insertion ss 3.275 ns ff 1.288 ns (estimates)
