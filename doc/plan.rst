@@ -503,13 +503,14 @@ access shapes inside them separately.
 
 The SRAMs' met4 signal pins stand at the bottom and top edges of the macro,
 0.38 um wide and 1.06 um deep, and about a third of them lie within a met4
-spacing of a reserved track at any x offset. Those pins can only be reached
-by a via3 inside the pin. The kit's LEF obstructs met3 from 0.62 um above
-the bottom edge (and as far below the top edge), where the drawn metal (the
-vssd1 ring) starts only at 1.36 um, so the via's met3 landing had no legal
-place. The flow's run-time LEF copy (``flow/views.py``) replaces the met3
-obstruction within 2 um of both edges by the drawn met3 of the macro's GDS.
-DRC of the merged GDS judges the real shapes.
+spacing of a reserved track at any x offset. The detailed router reaches a
+macro pin only on the pin's own layer, so such a pin must leave sideways on
+met4 inside the macro, at least 0.3 um from the edge, and drop to met3
+there. The kit's LEF obstructs met3 and met4 about 0.74 um beyond the drawn
+metal, which leaves no room for that inside the outline. The flow's
+run-time LEF copy (``flow/views.py``) replaces both obstructions within 2 um
+of the two port edges by the drawn metal of the macro's GDS, the pins'
+own columns aside. DRC of the merged GDS judges the real shapes.
 
 The power grid follows the chip grid on met5: horizontal VDD and VSS straps,
 3.2 um wide, alternating at a pair pitch of 54.4 um, VDD centred 13.6 um
@@ -547,6 +548,18 @@ clock. The trunk from the pin through the root gates to each subtree's first
 buffer is routed on met3 and met4 only, around the reserved tracks. Clock
 gates inferred for register enables also take ``scan_en`` on their test pin.
 Skew is held to 0.6 ns and insertion delay to 3.5 ns.
+
+The tree builder makes only the leaf buffers (clusters of up to 24 sinks
+within 100 um). Above them ``flow/post_cts.tcl`` grows each gate's subtree,
+and the free registers under a clkbuf_16 entry buffer beside the pin,
+from its driver. The leaves are split into quarters (eighths above 96
+loads), whose drivers stand side by side where the paths to the quarters
+part, so each drives one wire and the far corner of the decoder is four
+stages below its gate. The branch drivers are inv_16, an even number on
+every path. The budget at ss is 0.25 ns for the entry buffer, 0.43 ns for
+the gate, about 2.1 ns for four stages and 0.4 ns for the leaf. Early
+branches are then padded to the latest, first by subtree and then by
+branch, with clkbuf_16 and clkbuf_4 cells.
 
 Idle is every ``apN_valid`` low, the last codeword decoded and delivered, and
 no CSR traffic. Standard-cell power there must be at most 15% of the
