@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'
 PLACED := $(RESULTS)/3_3_place_gp.odb
 REPORT_LOOP ?= u_(inner|outer)/(alpha|beta)_metric
 
-.PHONY: test model-test cases function windows synth floorplan place cts route final handoff signoff own-checks ci-flow early place-report FORCE
+.PHONY: test model-test cases function windows synth floorplan place cts route final handoff layout-image signoff own-checks ci-flow early place-report FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -118,6 +118,12 @@ handoff:
 			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/ppmrx.gds
+
+# ROUTED PICTURE
+# The README's picture, from the final database.
+layout-image:
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=doc/images/ppmrx_routed.png IMAGE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/save_routed_image.tcl
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint, an SDC name that matches

@@ -112,8 +112,8 @@ Second review
 Layout runs
 -----------
 
-The first runs through the tree and global routing broke three more points
-of the plan.
+The first runs through the tree, global and detailed routing broke four
+more points of the plan.
 
 ==  ====================================  ========  ===============================  =========================
 #   Failing case                          Severity  Fix                              Covered by
@@ -133,4 +133,12 @@ of the plan.
     16 ns ``reg_clk`` budget alone                  crossing bound holds between
     exceeded the 12.8 ns crossing bound             registers.
     at every ``slot_clk`` register.
+20  SRAM met4 pins beside a reserved      serious   The run-time LEF copies cut      Run route3b: extrinsic
+    track were to be reached from met3              the met3 and met4 obstructions   banks and channel-buffer
+    inside the outline, but the router              back to the drawn metal within   banks 1 and 3 clean;
+    reaches a macro pin only on its                 2 um of the port edges, so a     banks 0 and 2 still
+    own layer, and the kit's LEF                    pin can leave sideways inside    147 violations (open)
+    obstructs met3 and met4 0.74 um                 the outline and drop to met3.
+    past the metal. Detailed routing
+    stalled at about 340 violations.
 ==  ====================================  ========  ===============================  =========================

@@ -9,84 +9,80 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route3 after the clock tree](doc/images/ppmrx_route3_tree.png)
+![Run route3b, routed](doc/images/ppmrx_routed.png)
 
-Run route3 after the clock tree (`make place-report`'s picture script on
-the tree database): channel buffer (four 2 kB SRAMs, all at R0, with
-81.6 um channels blocked for placement) in the north-west, extrinsic banks
-(four 1 kB SRAMs) along the south edge, front end in the west slice,
-decoder in the rest. Die 2,978.50 by 1,993.76 um.
+Run route3b, routed (`make layout-image`, signal wiring on met2 to met4):
+channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
+north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
+end in the west slice, decoder in the rest. Die 2,978.50 by 1,993.76 um.
 
 ## Status
 
-The block is **not signed off**. The RTL, bench, model and constraints are
-complete. The RTL is unchanged since commit cf7b41a, but its freeze waits
-for one change that run route3 asks for (see the RTL freeze section of the
-PPMRX specification). The flow now stitches the scan chains, builds the
-clock tree and routes, but no routed database has yet been judged by a full
-`signoff run`, so the first full pass is not complete. Run route3 (the
-current floorplan) reached global routing without overflow, but its
-detailed routing stalled at about 340 violations at the channel-buffer
-SRAM pins and was stopped. Runs route1 and route2 stopped in global
-routing and changed the floorplan (see `runs/`).
+The block is **not signed off**. The first routed database with a GDS,
+run route3b, was judged by a full `signoff run` in both modes and gave
+SIGNOFF FAIL: logic, bench, coverage, mutants, placement and the SDC
+checks pass, and timing, electrical, clock, antenna, routing, DRC and LVS
+checks fail, each listed in `signoff/pending` with its figure. Route3b is
+route3's global-routing database routed in detail outside the Makefile
+(a DEF round trip, see its record), so `make signoff` does not rebuild it.
+The flow has changed since (SRAM obstructions, the clock tree of run
+cts2, hold repair at global routing), and run route4, the first to start
+on part of it, stopped in global routing. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock | 12.8 ns, setup at ss_100C_1v60 with OCV | -0.31 ns in `func` at ss (store read path into the outer recursion), +3.97 ns at ff; `shift` +5.36 ns at ss; estimates at global routing | route3 |
-| Hold | ss and ff | -0.19 ns at ss (slot input port paths), -0.02 ns at ff (extrinsic SRAM address), both modes; estimates at global routing | route3 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; early sign-off passes | CI |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC, counted from the tree's mean arrival after the tree | CI, route3 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | 0.932 ns and 7.526 ns at ss, 0.424 ns and 2.948 ns at ff, estimates from placement RC before routing | route3 |
-| Starting utilisation | 45% | 45.2% | route3 |
-| Static IR drop | 2% per rail | not measured | |
-| Idle power | at most 15% of full load | 2.2% (estimate from RTL activity) | `scripts/idle_power.py` on place4 |
-| Reserved met4 tracks | zero block wiring | obstructions in place; not measured on routed wires | |
-| Clock trunks | met3 and met4 only | the router is limited to met3 and met4 for clock nets; not measured on routed wires | |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | -0.513 ns in `func` and `shift` at ss (53 endpoints, TNS -12.58 ns), met at tt and ff | route3b |
+| Hold | ss and ff | -0.133 ns at ss, -0.043 ns at tt, -0.023 ns at ff (slot input port paths, 6 or 7 endpoints) | route3b |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route3b |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.469 and 3.275 ns at ss with the new tree (placement RC, estimate) | route3b, cts2 |
+| Utilisation | 45% at the start | 45.2% at first placement, 47.6% at the end | route3, route3b |
+| Static IR drop | 2% per rail | see `signoff/pending` | route3c |
+| Idle power | at most 15% of full load | 1.5% (RTL activity on the final netlist, an estimate); 198 mW in all at full load | route3b |
+| Reserved met4 tracks | zero block wiring | 106 met4 shapes on reserved tracks, all at channel-buffer banks 0 and 2 | route3b |
+| Clock trunks | met3 and met4 only | 715 um of trunk wire on met1 and met2 at the root gates | route3b |
+| DRC, LVS, antenna | clean | 37 met4 spacing errors, 1 short, 221 nets over the antenna rule | route3b |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 76,000 cells planned, 114,000 at synthesis | 142,270 synthesised cells, buffers and ties aside (145,870 in all) | route3 (`signoff --only size`) |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | function |
-| Coverage | 90% lines and branches | 99.6%, 98.3% | function |
+| Size | 76,000 cells planned, 114,000 at synthesis | 142,270 synthesised cells, buffers and ties aside (145,870 in all) | route3b |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | route3b |
+| Coverage | 90% lines and branches | 99.6%, 98.3% | route3b |
 
-The size bar is missed and listed in `signoff/pending` with its cause (see
-the size section of the PPMRX specification and the record of run
-place4). Figures at W = 1 and W = 3, from `scripts/bench_windows.sh`, are
-2,624 cycles for 3 iterations and 1,884 cycles for 4 iterations per
-codeword. The bench also passes on the synthesised netlist and on the
-global-routing netlist of route3, from three random starts and from all
-ones (signoff `gatesim`, 24 items).
+Figures on paths through the SRAMs rest on their typical-only timing
+views and are estimates, as are power and IR drop. Figures at W = 1 and
+W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
+and 1,884 cycles for 4 iterations per codeword. The bench also passes on
+the final netlist of route3b from three random starts and from all ones
+(signoff `gatesim`, 24 items), and the scan shift passes all eight chains
+of it.
 
 ### Open
 
-* A full `signoff run` on a routed database with GDS, in both modes, has
-  not been made. Until it has, no figure of DRC, LVS, antenna, IR drop,
-  power or extracted timing exists.
-* Clock tree: insertion delay is about twice the 3.5 ns limit at ss, and
-  skew is 0.93 ns against 0.6 ns, both from placement parasitics (route3).
-  The ff corner meets both. The gates sit at the north edge as planned, so
-  the decoder subtree runs the full height of the die below them.
+* Detailed routing leaves 147 violations at the met4 pins of
+  channel-buffer banks 0 and 2 (106 of them against reserved-track
+  obstructions), which give the DRC, LVS, routing and reserved-track
+  misses. Banks 1 and 3 and the extrinsic banks route clean with the
+  obstructions cut back. A global route that sees the cut-back
+  obstructions has not been run (route4 overflowed before that).
+* Route4's global routing overflowed twice: 31 single wires at the top
+  edges of channel-buffer banks 2 and 3, then 5 at one gcell under the
+  north edge by the root gates and the register port.
+* Setup misses by 0.51 ns through a nor2_1 in the pass control that
+  drives 66 loads and 6 antenna diodes at 21 ns of slew; 1,790 pins break
+  the slew limit at ss. Nothing repaired the design after detailed
+  routing, and no ECO stage exists yet.
+* Hold at the slot input port paths (-0.133 ns at ss). The global-route
+  hook now repairs hold with budgets read again (not yet run).
+* Antennas: 221 nets, the worst on clock nets, because antenna repair
+  after detailed routing is off.
+* Clock tree: route3's tree gave 5.934 ns and 2.028 ns of skew at ss once
+  routed. The tree of run cts2 (3.275 and 0.469 ns before routing) has not
+  been routed.
 * Size: 142,270 synthesised cells against the bar of 114,000 (pending).
-* On the global-routing database, `rtl` finds 96 registers of the RTL with
-  no partner in the netlist (channel-buffer `addr1[8:7]`, interleaver
-  address bits 11 to 1), which synthesis removed or merged; they are not
-  yet explained or listed. `equiv`, `gatesim`, `structure`, `crossings`,
-  `placement` and `macros` pass there (run route3).
-* Timing at global routing misses by 0.31 ns (setup, `func`, ss) on the
-  store read path into the outer recursion, which asks for registering the
-  store's read data, and by 0.19 ns (hold, ss) on the slot input port
-  paths, which an ECO on the routed database can mend (run route3).
-* Detailed routing of route3 did not converge and was stopped after
-  iteration 28 at 345 violations, nearly all at the met4 pins
-  of the channel-buffer SRAMs beside the reserved-track obstructions.
-  About a third of those pins lie within a spacing of a reserved track
-  whatever the SRAMs' x offset, so they must be reached from met3 alone
-  (route3 record).
-* The flow's own SDC mode times `scan_en` at the functional period, where
-  the decoder gate's scan enable misses by about 1.3 ns. Sign-off holds
-  `scan_en` low in `func` and times it at 40 ns in `shift`.
-* Antenna repair after detailed routing is off (each round reroutes the
-  design); 31 nets still broke the rule with the 30% margin after global
-  routing (route3).
+* The RTL change that registers the window store's read data, asked for
+  by route3's estimate, is not made: route3b's worst setup path is
+  elsewhere, and the change costs a mutant that no port-level test can
+  kill at W = 2. RTL freeze waits for the next routed run.
 * Idle power is an estimate from RTL activity until the netlist workload
   run exists.
 * Tracker start-up reads windows still filling in its first interval, and a
@@ -122,6 +118,14 @@ netlist, utilisation, clock skew, insertion delay and wire by layer,
 reserved-track occupancy, padded-instance count and idle power. An own
 check fails when it cannot run. A miss whose key stands in
 `signoff/pending` is reported as open, and any other miss fails the target.
+
+`make handoff` (after `make signoff`) writes the hand-off views to
+`build/handoff/`: GDS, LEF abstract, netlist, the functional SDC, and for
+each corner the SPEF of sign-off's extraction and a Liberty timing model
+written in a session of its own. `make layout-image` draws the README's
+picture from the final database. A flow variant is judged with
+`signoff run signoff/ppmrx.toml -D variant=NAME` and
+`FLOW_VARIANT=NAME scripts/own_checks.sh`.
 
 Other targets: `make cases` regenerates the bench's cases from the model,
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
