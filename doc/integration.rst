@@ -34,6 +34,20 @@ SRAM outlines. Over an SRAM the macro's own met4 covers the track, so a
 track crosses the block end to end only where no macro lies under it: in the
 front-end slice and in the gaps of the extrinsic row. The list of those
 tracks is written by ``scripts/reserved_tracks.py`` from the routed database.
+In run route3b, 191 of the 810 tracks are clear of every macro:
+
+===========  =====================
+Tracks       x (um)
+===========  =====================
+0 to 44      0.46 to 162.38
+231 to 252   850.54 to 927.82
+439 to 466   1,615.98 to 1,715.34
+590 to 676   2,171.66 to 2,488.14
+801 to 809   2,948.14 to 2,977.58
+===========  =====================
+
+Route3b still has 106 met4 shapes of the block on reserved tracks, at the
+pins of channel-buffer banks 0 and 2, whose tracks end at those macros.
 
 Clocks and resets
 -----------------
@@ -86,10 +100,12 @@ inserted by the flow after global placement. Chains 0 to 6 hold 2,427 or
 ``scan_en`` high and both clocks at 40 ns. A chain's first bit appears at
 its ``scan_out`` after as many shift clocks as the chain has flops.
 
-Not yet delivered
------------------
+Views
+-----
 
-The block is placed but not yet routed. The GDS, LEF abstract, Liberty
-timing model, final netlist, SPEF and the routed-database reports (reserved
-track occupancy, clock wire by layer, padded-instance count) follow once
-the routed database exists.
+``make handoff``, run after ``make signoff``, writes the GDS, the LEF
+abstract, the final netlist, the functional SDC, and for ss, tt and ff the
+SPEF of sign-off's extraction and a Liberty timing model, each corner in a
+session of its own and with an ideal input drive. The models of run
+route3b were written this way, but that database is not signed off
+(see the README), so no view of it is delivered.
