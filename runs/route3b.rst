@@ -69,11 +69,24 @@ The run took about 46 minutes at ``-j 8``, most of it in KLayout's DRC (2,718 s
 to its result). Power at full load is 198 mW (an estimate, since the SRAMs
 have typical views only), and wire length 6.07 m. The run's figures are in
 ``runs/signoff.csv`` (``--record``).
+
 The rtl check now passes: the constant bits of commit 4f3c26e were the 96
 registers that route3 left unmatched. Grid and IR fail on the DEF round
 trip, which drops the database's global-connect rules, so the final report's
 ``global_connect`` connected nothing. The slew, antenna and hold misses
 come from a database that had no repair after detailed routing.
+
+With the global-connect rules applied to a copy of the final database
+(flow variant ``route3c``, connectivity only) and
+``signoff run ... -D variant=route3c --only grid,ir``::
+
+  PASS  grid         7 of 7 items passed, 93 s
+  PASS  ir           2 of 2 items passed, 659 s
+          note: static, with ideal supplies: VDD at the 74 points of power.sources;
+          VSS at the 72 points of power.sources
+
+The worst static drop is 0.57% (10.2 mV), with the SRAMs at 5 mW each (an
+estimate).
 
 Own checks
 ----------
@@ -92,3 +105,20 @@ decap aside). Open:
   This is route3's tree, not the tree of run cts2.
 * reserved_tracks: 106 met4 shapes on reserved tracks outside SRAM
   outlines, all at channel-buffer banks 0 and 2.
+
+Views
+-----
+
+``make handoff RESULTS=... SIGNOFF_OUT=build/signoff/route3b`` wrote the
+LEF abstract, netlist, functional SDC, and the SPEF and a Liberty model
+for ss, tt and ff, with no SPEF name left unmatched. A first version read
+the flow's own ``6_final.spef`` against ``6_final.odb`` and left over a
+thousand nets and pins unmatched, as does the flow's final report; the
+target now reads sign-off's database copy and extraction.
+
+Not run
+-------
+
+No repair or ECO followed detailed routing, and antenna repair after it
+stayed off. The new tree of run cts2 and the hold repair of the
+global-route hook are not in this database.

@@ -37,7 +37,7 @@ on part of it, stopped in global routing. RTL freeze is not declared.
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
 | Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.469 and 3.275 ns at ss with the new tree (placement RC, estimate) | route3b, cts2 |
 | Utilisation | 45% at the start | 45.2% at first placement, 47.6% at the end | route3, route3b |
-| Static IR drop | 2% per rail | see `signoff/pending` | route3c |
+| Static IR drop | 2% per rail | 0.57% (10.2 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate), on route3b's database with its supplies connected | route3c |
 | Idle power | at most 15% of full load | 1.5% (RTL activity on the final netlist, an estimate); 198 mW in all at full load | route3b |
 | Reserved met4 tracks | zero block wiring | 106 met4 shapes on reserved tracks, all at channel-buffer banks 0 and 2 | route3b |
 | Clock trunks | met3 and met4 only | 715 um of trunk wire on met1 and met2 at the root gates | route3b |
@@ -107,8 +107,8 @@ The test command, which CI runs, is
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
 (scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 0b369d9 passed it in 40 minutes
-on 8 cores, most of it in global placement.
+placed database. A clean clone of commit 2f44b4a passed it with an empty
+HOME in 2,192 s on 8 cores, most of it in global placement.
 
 `make signoff` builds everything from a clean checkout to GDS, runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
