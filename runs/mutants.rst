@@ -40,6 +40,13 @@ W = 2:
 * ``front_busy`` stuck high only keeps two clock gates open, which no port
   shows.
 
+Commit 4f3c26e stopped storing the interleaver's constant low bits, which
+took the reverse-step survivor out of the RTL and redrew both samples. On
+the RTL of run route3b the draw caught 26 of 30 and 19 of 20. Its
+survivors are the boundary capture, an extrinsic bank select, the channel
+buffer read enable and ``front_busy`` above, and in control logic the
+outer forward step stuck high in the alpha correction of window 1.
+
 The all-modules figure sits exactly at the bar. A W = 1 or W = 3 bench run
 inside the sign-off draw would reach some of these, but a bench may not
 override parameters, so ``scripts/bench_windows.sh`` covers those widths
