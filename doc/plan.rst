@@ -642,13 +642,19 @@ review.
 RTL freeze
 ----------
 
-The RTL has not changed since commit cf7b41a, and the freeze is not yet
-declared, because run route3 asks for one more change. At global routing
-the store read path into the outer recursion misses setup by 0.31 ns at ss
-in ``func`` (``u_outer/backward_difference[8]``), and the repair at global
-routing did not mend it. Registering the store's read data is the change
-that it asks for. The clock gating checks
-of the root gates, which failed in the unrouted tree of run cts1, pass
-since the tree of run route1. Once that change has passed the bench and a
-routed run, the freeze will be declared here with its commit, and a later
-RTL change will need a reason from a report, a review or a failing test.
+The freeze is not yet declared. The last RTL change, commit 4f3c26e, stops
+storing bits that never change (interleaver step bits 2:0, address bit 0,
+and bits 8:7 of the output unit's read address), which synthesis had tied
+off and which the sign-off RTL comparison therefore could not pair (96
+registers in run route3). With it the comparison passes on run route3b.
+
+Run route3 asked for registering the window store's read data, since its
+read path into the outer recursion missed setup by 0.31 ns at ss at global
+routing. Extracted, run route3b misses by 0.51 ns on another path (the pass
+control's ``inner_pass`` fanout at 21 ns of slew, which no repair saw after
+detailed routing), and the store path is not among its worst. Registering
+the read data also costs a mutant that no test at the ports can kill at
+W = 2. The change is therefore held until a routed run with repair after
+detailed routing shows whether the store path still binds. The freeze will
+then be declared here with its commit, and a later RTL change will need a
+reason from a report, a review or a failing test.
