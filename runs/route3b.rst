@@ -50,6 +50,8 @@ Sign-off
             to backward_line[93]; 53 of 43168 endpoints miss, by 12.58 ns in all
           hold/func/ss_100C_1v60: -0.13317 ns, ap0_count[0] to u_slot_input/slot_counts[0];
             7 endpoints, 0.4395 ns in all (tt -0.043, ff -0.023; shift the same)
+          setup passes at tt (+3.314) and ff (+4.131), and in shift
+          (+6.543, +9.662, +10.848 ns at ss, tt, ff)
   FAIL  electrical   slew: 1790 pins over at ss, worst 21.15 ns on a nor2_1 in
           u_pass_control driving 66 loads and 6 antenna diodes
   FAIL  clocks       port skew 0.531 ns at ss (at most 0.5); 309 clock pins over

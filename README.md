@@ -31,8 +31,8 @@ on part of it, stopped in global routing. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | -0.513 ns in `func` and `shift` at ss (53 endpoints, TNS -12.58 ns), met at tt and ff | route3b |
-| Hold | ss and ff | -0.133 ns at ss, -0.043 ns at tt, -0.023 ns at ff (slot input port paths, 6 or 7 endpoints) | route3b |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: -0.513 ns at ss (53 endpoints, TNS -12.58 ns), +3.314 ns at tt, +4.131 ns at ff; `shift`: +6.543, +9.662 and +10.848 ns | route3b |
+| Hold | ss and ff | -0.133 ns at ss (TNS -0.440 ns), -0.043 ns at tt, -0.023 ns at ff (TNS -0.081 ns), the same in both modes (slot input port paths, 6 or 7 endpoints) | route3b |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route3b |
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
 | Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.469 and 3.275 ns at ss with the new tree (placement RC, estimate) | route3b, cts2 |
