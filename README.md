@@ -25,7 +25,7 @@ checks pass, and timing, electrical, clock, antenna, routing, DRC and LVS
 checks fail, each listed in `signoff/pending` with its figure. Route3b is
 route3's global-routing database routed in detail outside the Makefile
 (a DEF round trip, see its record), so `make signoff` does not rebuild it.
-The flow has changed since (SRAM obstructions, the clock tree of run
+The flow has changed since (the cut-back SRAM obstructions, the tree of run
 cts2, hold repair at global routing), and run route4, the first to start
 on part of it, stopped in global routing. RTL freeze is not declared.
 
