@@ -652,7 +652,8 @@ Run route3 asked for registering the window store's read data, since its
 read path into the outer recursion missed setup by 0.31 ns at ss at global
 routing. Extracted, run route3b misses by 0.51 ns on another path (the pass
 control's ``inner_pass`` fanout at 21 ns of slew, which no repair saw after
-detailed routing), and the store path is not among its worst. Registering
+detailed routing), and the store path is not among its worst. At global
+routing, run route5 reads -0.12 ns on the store path again (an estimate). Registering
 the read data also costs a mutant that no test at the ports can kill at
 W = 2. The change is therefore held until a routed run with repair after
 detailed routing shows whether the store path still binds. The freeze will

@@ -26,8 +26,9 @@ checks fail, each listed in `signoff/pending` with its figure. Route3b is
 route3's global-routing database routed in detail outside the Makefile
 (a DEF round trip, see its record), so `make signoff` does not rebuild it.
 The flow has changed since (the cut-back SRAM obstructions, the tree of run
-cts2, hold repair at global routing), and run route4, the first to start
-on part of it, stopped in global routing. RTL freeze is not declared.
+cts2, hold repair at global routing). Run route4, on part of it, overflowed
+in global routing; run route5, on all of it, routed globally without
+overflow and was stopped in detailed routing. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +36,7 @@ on part of it, stopped in global routing. RTL freeze is not declared.
 | Hold | ss and ff | -0.133 ns at ss (TNS -0.440 ns), -0.043 ns at tt, -0.023 ns at ff (TNS -0.081 ns), the same in both modes (slot input port paths, 6 or 7 endpoints) | route3b |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route3b |
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.469 and 3.275 ns at ss with the new tree (placement RC, estimate) | route3b, cts2 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.452 and 3.523 ns at ss, 0.237 and 1.389 ns at ff with the new tree (placement RC, estimate) | route3b, route5 |
 | Utilisation | 45% at the start | 45.2% at first placement, 47.6% at the end | route3, route3b |
 | Static IR drop | 2% per rail | 0.57% (10.2 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate), on route3b's database with its supplies connected | route3c |
 | Idle power | at most 15% of full load | 1.5% (RTL activity on the final netlist, an estimate); 198 mW in all at full load | route3b |
@@ -66,7 +67,9 @@ of it.
   obstructions has not been run (route4 overflowed before that).
 * Route4's global routing overflowed twice: 31 single wires at the top
   edges of channel-buffer banks 2 and 3, then 5 at one gcell under the
-  north edge by the root gates and the register port.
+  north edge by the root gates and the register port. Route5, with met4
+  cut back too and the new tree, had neither; its detailed routing has not
+  finished.
 * Setup misses by 0.51 ns through a nor2_1 in the pass control that
   drives 66 loads and 6 antenna diodes at 21 ns of slew; 1,790 pins break
   the slew limit at ss. Nothing repaired the design after detailed
@@ -76,13 +79,14 @@ of it.
 * Antennas: 221 nets, the worst on clock nets, because antenna repair
   after detailed routing is off.
 * Clock tree: route3's tree gave 5.934 ns and 2.028 ns of skew at ss once
-  routed. The tree of run cts2 (3.275 and 0.469 ns before routing) has not
-  been routed.
+  routed. The new tree reads 3.523 ns (0.023 ns over) and 0.452 ns at ss
+  in route5 before routing, and has not been routed.
 * Size: 142,270 synthesised cells against the bar of 114,000 (pending).
 * The RTL change that registers the window store's read data, asked for
   by route3's estimate, is not made: route3b's worst setup path is
   elsewhere, and the change costs a mutant that no port-level test can
-  kill at W = 2. RTL freeze waits for the next routed run.
+  kill at W = 2. Route5 reads -0.12 ns on the store path at global routing
+  (estimate). RTL freeze waits for the next routed run.
 * Idle power is an estimate from RTL activity until the netlist workload
   run exists.
 * Tracker start-up reads windows still filling in its first interval, and a
