@@ -63,8 +63,9 @@ of it.
   channel-buffer banks 0 and 2 (106 of them against reserved-track
   obstructions), which give the DRC, LVS, routing and reserved-track
   misses. Banks 1 and 3 and the extrinsic banks route clean with the
-  obstructions cut back. A global route that sees the cut-back
-  obstructions has not been run (route4 overflowed before that).
+  obstructions cut back. Route3b's guides came from a global route with
+  the old obstructions; route5's global route sees the new ones, but its
+  detailed routing has not finished.
 * Route4's global routing overflowed twice: 31 single wires at the top
   edges of channel-buffer banks 2 and 3, then 5 at one gcell under the
   north edge by the root gates and the register port. Route5, with met4
@@ -75,9 +76,13 @@ of it.
   the slew limit at ss. Nothing repaired the design after detailed
   routing, and no ECO stage exists yet.
 * Hold at the slot input port paths (-0.133 ns at ss). The global-route
-  hook now repairs hold with budgets read again (not yet run).
+  hook now repairs hold with budgets read again; in route5 it found none
+  left, which a routed run has yet to confirm.
 * Antennas: 221 nets, the worst on clock nets, because antenna repair
   after detailed routing is off.
+* 715 um of clock trunk wire runs on met1 and met2 between the entry
+  buffer and the root gates, which stand within a few microns of each
+  other under the pin.
 * Clock tree: route3's tree gave 5.934 ns and 2.028 ns of skew at ss once
   routed. The new tree reads 3.523 ns (0.023 ns over) and 0.452 ns at ss
   in route5 before routing, and has not been routed.
