@@ -56,5 +56,6 @@ a scan data input.
 Not run
 -------
 
-Detailed routing started from this database and was stopped before it
-finished, so route5 has no routed database, GDS or sign-off run.
+Detailed routing started from this database (8 threads) and was stopped
+after iteration 0, which ended at 89,917 violations (route3b: 86,324), so
+route5 has no routed database, GDS or sign-off run.
