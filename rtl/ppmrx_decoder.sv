@@ -129,7 +129,7 @@ module ppmrx_decoder #(
   ) u_pass_control (
     .clk                       (clk),
     .rst_n                     (rst_n),
-    .advance                   (advance),
+    .scheduler_advance         (advance),
     .start                     (pass_start),
     .start_inner               (pass_start_inner),
     .running                   (),
@@ -260,7 +260,7 @@ module ppmrx_decoder #(
     ) u_window (
       .clk                       (clk),
       .rst_n                     (rst_n),
-      .advance                   (advance),
+      .scheduler_advance         (advance),
       .scale                     (decode_scale),
       .first_iteration           (first_iteration),
       .inner_pass                (inner_pass),

@@ -1,9 +1,10 @@
 // Inner branch metrics, pair reduction G and the recursion's branch differences.
 module ppmrx_inner_branch #(
+  parameter bit STALLS = 1'b0,
   parameter bit BACKWARD = 1'b0
 ) (
   input  logic                 clk,
-  input  logic                 advance,
+  input  logic                 scheduler_advance,
   input  logic [3:0]           scale,
   input  logic [31:0]          word,
   input  logic [2:0][7:0]      llr,
@@ -11,6 +12,17 @@ module ppmrx_inner_branch #(
   output logic [3:0][10:0]     reduced,
   output logic [1:0][11:0]     difference
 );
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   // BRANCH TABLE
   // Branch n = 8 q + 4 b0 + 2 b1 + b2 sends slot 4 a0 + 2 a1 + a2.

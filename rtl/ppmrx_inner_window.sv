@@ -1,7 +1,9 @@
 // Inner-code APP datapath of one window, with both recursions and the extrinsic trees.
-module ppmrx_inner_window (
+module ppmrx_inner_window #(
+  parameter bit STALLS = 1'b0
+) (
   input  logic             clk,
-  input  logic             advance,
+  input  logic             scheduler_advance,
   input  logic [3:0]       scale,
   input  logic             first_pass,
 
@@ -28,6 +30,17 @@ module ppmrx_inner_window (
   output logic [7:0]       write_even,
   output logic [7:0]       write_odd
 );
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   // Metrics wrap at 12 bits. The four reduced branches G of a symbol span at
   // most 225 + 127 + 6 = 358, so the two state metrics differ by at most 361
@@ -93,10 +106,11 @@ module ppmrx_inner_window (
   logic [1:0][11:0]   forward_difference;
 
   ppmrx_inner_branch #(
+    .STALLS (STALLS),
     .BACKWARD (1'b0)
   ) u_forward_branch (
     .clk        (clk),
-    .advance    (advance),
+    .scheduler_advance (advance),
     .scale      (scale),
     .word       (forward_symbol),
     .llr        (forward_llr),
@@ -170,10 +184,11 @@ module ppmrx_inner_window (
   logic [1:0][11:0]   backward_difference;
 
   ppmrx_inner_branch #(
+    .STALLS (STALLS),
     .BACKWARD (1'b1)
   ) u_backward_branch (
     .clk        (clk),
-    .advance    (advance),
+    .scheduler_advance (advance),
     .scale      (scale),
     .word       (backward_symbol),
     .llr        (backward_llr),

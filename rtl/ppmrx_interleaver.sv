@@ -1,9 +1,10 @@
 // Interleaver addresses pi(2k) and pi(2k+1) of one outer window, forward and in reverse.
 module ppmrx_interleaver #(
+  parameter bit STALLS = 1'b0,
   parameter int START_STEP = 0
 ) (
   input  logic        clk,
-  input  logic        advance,
+  input  logic        scheduler_advance,
   input  logic        forward_load,
   input  logic        forward_step,
   input  logic        save,
@@ -14,6 +15,17 @@ module ppmrx_interleaver #(
   output logic [11:1] reverse_even,
   output logic [11:1] reverse_odd
 );
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   localparam int CODE_BITS = 2520;
 

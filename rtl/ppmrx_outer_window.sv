@@ -1,7 +1,9 @@
 // Outer-code APP datapath of one window, with both recursions, extrinsic LLRs and decisions.
-module ppmrx_outer_window (
+module ppmrx_outer_window #(
+  parameter bit STALLS = 1'b0
+) (
   input  logic              clk,
-  input  logic              advance,
+  input  logic              scheduler_advance,
 
   // FORWARD
   input  logic [7:0]        llr_even,
@@ -22,6 +24,17 @@ module ppmrx_outer_window (
   output logic [1:0][7:0]   extrinsic,
   output logic [29:0]       decisions
 );
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   // TRELLIS TABLES
   // Branch n = 2 s + u leaves state s = 2 u(k-1) + u(k-2).

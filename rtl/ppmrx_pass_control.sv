@@ -4,7 +4,7 @@ module ppmrx_pass_control #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
+  input  logic        scheduler_advance,
   input  logic        start,
   input  logic        start_inner,
   output logic        running,
@@ -52,6 +52,19 @@ module ppmrx_pass_control #(
   output logic        boundary_capture,
   output logic [5:0]  boundary_capture_entry
 );
+
+  localparam bit STALLS = (WINDOWS == 3);
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   localparam int INNER_SUBWINDOWS = 30 / WINDOWS;
   localparam int OUTER_SUBWINDOWS = 42 / WINDOWS;

@@ -5,7 +5,7 @@ module ppmrx_window #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              advance,
+  input  logic              scheduler_advance,
   input  logic [3:0]        scale,
   input  logic              first_iteration,
   input  logic              inner_pass,
@@ -83,6 +83,19 @@ module ppmrx_window #(
   output logic [31:0]       port0_data,
   input  logic [31:0]       port0_read_data
 );
+
+  localparam bit STALLS = (WINDOWS == 3);
+
+  // ADVANCE
+  // Tied high here unless the three-window scheduler can stall the module,
+  // because synthesis keeps the module and carries no constant into it.
+  logic advance;
+
+  if (STALLS) begin : g_stalls
+    assign advance = scheduler_advance;
+  end else begin : g_no_stalls
+    assign advance = 1'b1;
+  end
 
   localparam int INNER_SUBWINDOWS = 30 / WINDOWS;
   localparam int OUTER_SUBWINDOWS = 42 / WINDOWS;
@@ -171,9 +184,11 @@ module ppmrx_window #(
 
   assign store_write_data = inner_pass ? {14'd0, inner_store_data} : outer_store_data;
 
-  ppmrx_window_store u_store (
+  ppmrx_window_store #(
+    .STALLS (STALLS)
+  ) u_store (
     .clk           (clk),
-    .advance       (advance),
+    .scheduler_advance (advance),
     .write_enable  (store_write),
     .write_address (store_write_address),
     .write_data    (store_write_data),
@@ -234,9 +249,11 @@ module ppmrx_window #(
   logic [7:0] inner_write_even;
   logic [7:0] inner_write_odd;
 
-  ppmrx_inner_window u_inner (
+  ppmrx_inner_window #(
+    .STALLS (STALLS)
+  ) u_inner (
     .clk                 (clk),
-    .advance             (advance),
+    .scheduler_advance   (advance),
     .scale               (scale),
     .first_pass          (first_iteration),
     .forward_arrive      (inner_arrive),
@@ -264,9 +281,11 @@ module ppmrx_window #(
   logic [1:0][7:0] outer_extrinsic;
   logic [29:0]     outer_decisions;
 
-  ppmrx_outer_window u_outer (
+  ppmrx_outer_window #(
+    .STALLS (STALLS)
+  ) u_outer (
     .clk                 (clk),
-    .advance             (advance),
+    .scheduler_advance   (advance),
     .llr_even            (read_data[0]),
     .llr_odd             (read_data[1]),
     .forward_step        (outer_forward_step),
@@ -291,10 +310,11 @@ module ppmrx_window #(
   logic [11:1] reverse_odd;
 
   ppmrx_interleaver #(
+    .STALLS (STALLS),
     .START_STEP (STEP_START)
   ) u_interleaver (
     .clk          (clk),
-    .advance      (advance),
+    .scheduler_advance (advance),
     .forward_load (generator_load),
     .forward_step (generator_step),
     .save         (generator_save),
