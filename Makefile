@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'
 PLACED := $(RESULTS)/3_3_place_gp.odb
 REPORT_LOOP ?= u_(inner|outer)/(alpha|beta)_metric
 
-.PHONY: test model-test cases function windows synth floorplan place cts route final handoff layout-image signoff own-checks ci-flow early place-report FORCE
+.PHONY: test model-test cases function windows synth floorplan place cts route eco final handoff layout-image signoff own-checks ci-flow early place-report FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -42,6 +42,9 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
+
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/route.hash flow/eco.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -85,14 +88,34 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 
 cts: $(STAMPS)/cts.done
 
-# ROUTING AND GDS
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# ROUTING
+$(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# The router's result is kept as the ECO's input, so that a change to the
+# ECO alone starts from it again.
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
 route: $(STAMPS)/route.done
 
-$(STAMPS)/final.done: $(STAMPS)/route.done
+# ECO AFTER ROUTING
+# flow/eco.tcl repairs timing, slew and antennas on extracted parasitics and
+# writes 5_2_route.odb, which the stock fill step reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -s $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
+# GDS
+$(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -382,6 +382,12 @@ every window until each access has been served, and the same holds for the
 channel buffer's ports. W = 3 stays correct, its iteration count is
 measured, and it gives fewer iterations than W = 2.
 
+Below W = 3 nothing stalls. Every decoder module that takes the stall
+signal ties it high itself through its ``STALLS`` parameter, since
+synthesis keeps each module and does not carry a constant across a port.
+Before commit 328d884 the tied signal reached 5,756 enable flops and one
+48-load gate in the pass control (run route5).
+
 Output unit
 -----------
 

@@ -47,6 +47,12 @@ survivors are the boundary capture, an extrinsic bank select, the channel
 buffer read enable and ``front_busy`` above, and in control logic the
 outer forward step stuck high in the alpha correction of window 1.
 
+Commit 328d884 ties the stall signal inside each decoder module below
+W = 3. The draw on it (``signoff run --only lock,design,bench,coverage,mutants``)
+again caught 26 of 30 and 19 of 20 with the same five survivors. One
+drawn mutant was proved to change no output and one in control logic was
+set aside, and both were replaced.
+
 The all-modules figure sits exactly at the bar. A W = 1 or W = 3 bench run
 inside the sign-off draw would reach some of these, but a bench may not
 override parameters, so ``scripts/bench_windows.sh`` covers those widths

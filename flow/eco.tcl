@@ -1,0 +1,126 @@
+# Repair after detailed routing, on extracted parasitics. Reads the router's
+# database and writes 5_2_route.odb, which the stock fill step takes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(PPMRX_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PADDING_TCL)
+set block [ord::get_db_block]
+
+proc report_state {label} {
+  set report $::env(REPORTS_DIR)/eco_electrical_$label.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set violations [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  puts "eco $label: $violations slew and capacitance violations"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+# The kit's extraction rules by corner, maximum for slow and minimum for
+# fast, as sign-off extracts. The platform's single rule set read 292 slew
+# and capacitance misses on run route3b where sign-off read 1,790.
+set rcx_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+proc extract {} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
+    extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+}
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract
+report_state before
+
+# ANTENNAS
+# Diodes go in first, on the router's own wires, and are routed with the
+# repair below in one pass of the detailed router.
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log
+repair_antennas -ratio_margin 10
+
+# TIMING AND ELECTRICAL REPAIR
+# Every cell that stays unchanged is locked, so that legalisation moves only
+# new and resized cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $name
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are removed and routed
+# again.
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation] || $name in $changed}]
+  if {!$moved} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTING
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+
+# One more round where rerouted nets broke the antenna rule again.
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
+}
+
+# RESULT
+extract
+report_state after
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
