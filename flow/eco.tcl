@@ -44,6 +44,14 @@ define_process_corner -ext_model_index 0 X
 extract
 report_state before
 
+# Every cell that stays unchanged is locked, so that legalisation moves only
+# new and resized cells. The diodes count as new, since repair_antennas
+# places them without the masters' padding.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 # ANTENNAS
 # Diodes go in first, on the router's own wires, and are routed with the
 # repair below in one pass of the detailed router.
@@ -51,13 +59,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log
 repair_antennas -ratio_margin 10
 
 # TIMING AND ELECTRICAL REPAIR
-# Every cell that stays unchanged is locked, so that legalisation moves only
-# new and resized cells.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -verbose
