@@ -15,7 +15,7 @@ PLACEMENT_GROWTH = 1.08
 ASPECT = 1.5
 CHANNEL = 22.08  # outer channel, 48 sites
 SHARED_CHANNEL = 81.6  # between two SRAMs, 30 rows
-CORE_OUTLINE = (2958.26, 1972.0, 133.4)  # core width, height and front slice, um
+CORE_OUTLINE = (2909.04, 1939.36, 135.7)  # core width, height and front slice, um
 FILL_TOLERANCE = 0.01
 MARGIN_X = 10.12  # die edge to core, 22 sites
 MARGIN_Y = 10.88  # 4 rows
@@ -374,9 +374,11 @@ def main():
     front_area = PLACEMENT_GROWTH * group_area(FRONT_UNITS)
 
     # OUTLINE
-    # The outline is held at the one that the netlist of run route3 solved
+    # The outline is held at the one that the netlist of run route7 solved
     # to, so that the die, the pins and the sign-off feed points stay put
-    # from one synthesis to the next (ABC's netlists differ run to run). A
+    # from one synthesis to the next (ABC's netlists differ run to run). The
+    # outline of run route3 left the smaller netlist of commit 328d884 at
+    # 42.1% at first placement, against 45 +- 2%. A
     # netlist that overfills a region by more than one point stops the
     # script, which then prints the outline that it would need.
     core_w, core_h, front_w = CORE_OUTLINE

@@ -101,79 +101,78 @@ reason = "The scan ports stand in the RTL with the outputs tied low, and the flo
 # writes for the current netlist.
 [power]
 sources.VDD = [
-  ["met5", 1.0, 13.6], ["met5", 2977.5, 13.6],
-  ["met5", 1.0, 68.0], ["met5", 2977.5, 68.0],
-  ["met5", 1.0, 122.4], ["met5", 2977.5, 122.4],
-  ["met5", 1.0, 176.8], ["met5", 2977.5, 176.8],
-  ["met5", 1.0, 231.2], ["met5", 2977.5, 231.2],
-  ["met5", 1.0, 285.6], ["met5", 2977.5, 285.6],
-  ["met5", 1.0, 340.0], ["met5", 2977.5, 340.0],
-  ["met5", 1.0, 394.4], ["met5", 2977.5, 394.4],
-  ["met5", 1.0, 448.8], ["met5", 2977.5, 448.8],
-  ["met5", 1.0, 503.2], ["met5", 2977.5, 503.2],
-  ["met5", 1.0, 557.6], ["met5", 2977.5, 557.6],
-  ["met5", 1.0, 612.0], ["met5", 2977.5, 612.0],
-  ["met5", 1.0, 666.4], ["met5", 2977.5, 666.4],
-  ["met5", 1.0, 720.8], ["met5", 2977.5, 720.8],
-  ["met5", 1.0, 775.2], ["met5", 2977.5, 775.2],
-  ["met5", 1.0, 829.6], ["met5", 2977.5, 829.6],
-  ["met5", 1.0, 884.0], ["met5", 2977.5, 884.0],
-  ["met5", 1.0, 938.4], ["met5", 2977.5, 938.4],
-  ["met5", 1.0, 992.8], ["met5", 2977.5, 992.8],
-  ["met5", 1.0, 1047.2], ["met5", 2977.5, 1047.2],
-  ["met5", 1.0, 1101.6], ["met5", 2977.5, 1101.6],
-  ["met5", 1.0, 1156.0], ["met5", 2977.5, 1156.0],
-  ["met5", 1.0, 1210.4], ["met5", 2977.5, 1210.4],
-  ["met5", 1.0, 1264.8], ["met5", 2977.5, 1264.8],
-  ["met5", 1.0, 1319.2], ["met5", 2977.5, 1319.2],
-  ["met5", 1.0, 1373.6], ["met5", 2977.5, 1373.6],
-  ["met5", 1.0, 1428.0], ["met5", 2977.5, 1428.0],
-  ["met5", 1.0, 1482.4], ["met5", 2977.5, 1482.4],
-  ["met5", 1.0, 1536.8], ["met5", 2977.5, 1536.8],
-  ["met5", 1.0, 1591.2], ["met5", 2977.5, 1591.2],
-  ["met5", 1.0, 1645.6], ["met5", 2977.5, 1645.6],
-  ["met5", 1.0, 1700.0], ["met5", 2977.5, 1700.0],
-  ["met5", 1.0, 1754.4], ["met5", 2977.5, 1754.4],
-  ["met5", 1.0, 1808.8], ["met5", 2977.5, 1808.8],
-  ["met5", 1.0, 1863.2], ["met5", 2977.5, 1863.2],
-  ["met5", 1.0, 1917.6], ["met5", 2977.5, 1917.6],
-  ["met5", 1.0, 1972.0], ["met5", 2977.5, 1972.0],
+  ["met5", 1.0, 13.6], ["met5", 2928.28, 13.6],
+  ["met5", 1.0, 68.0], ["met5", 2928.28, 68.0],
+  ["met5", 1.0, 122.4], ["met5", 2928.28, 122.4],
+  ["met5", 1.0, 176.8], ["met5", 2928.28, 176.8],
+  ["met5", 1.0, 231.2], ["met5", 2928.28, 231.2],
+  ["met5", 1.0, 285.6], ["met5", 2928.28, 285.6],
+  ["met5", 1.0, 340.0], ["met5", 2928.28, 340.0],
+  ["met5", 1.0, 394.4], ["met5", 2928.28, 394.4],
+  ["met5", 1.0, 448.8], ["met5", 2928.28, 448.8],
+  ["met5", 1.0, 503.2], ["met5", 2928.28, 503.2],
+  ["met5", 1.0, 557.6], ["met5", 2928.28, 557.6],
+  ["met5", 1.0, 612.0], ["met5", 2928.28, 612.0],
+  ["met5", 1.0, 666.4], ["met5", 2928.28, 666.4],
+  ["met5", 1.0, 720.8], ["met5", 2928.28, 720.8],
+  ["met5", 1.0, 775.2], ["met5", 2928.28, 775.2],
+  ["met5", 1.0, 829.6], ["met5", 2928.28, 829.6],
+  ["met5", 1.0, 884.0], ["met5", 2928.28, 884.0],
+  ["met5", 1.0, 938.4], ["met5", 2928.28, 938.4],
+  ["met5", 1.0, 992.8], ["met5", 2928.28, 992.8],
+  ["met5", 1.0, 1047.2], ["met5", 2928.28, 1047.2],
+  ["met5", 1.0, 1101.6], ["met5", 2928.28, 1101.6],
+  ["met5", 1.0, 1156.0], ["met5", 2928.28, 1156.0],
+  ["met5", 1.0, 1210.4], ["met5", 2928.28, 1210.4],
+  ["met5", 1.0, 1264.8], ["met5", 2928.28, 1264.8],
+  ["met5", 1.0, 1319.2], ["met5", 2928.28, 1319.2],
+  ["met5", 1.0, 1373.6], ["met5", 2928.28, 1373.6],
+  ["met5", 1.0, 1428.0], ["met5", 2928.28, 1428.0],
+  ["met5", 1.0, 1482.4], ["met5", 2928.28, 1482.4],
+  ["met5", 1.0, 1536.8], ["met5", 2928.28, 1536.8],
+  ["met5", 1.0, 1591.2], ["met5", 2928.28, 1591.2],
+  ["met5", 1.0, 1645.6], ["met5", 2928.28, 1645.6],
+  ["met5", 1.0, 1700.0], ["met5", 2928.28, 1700.0],
+  ["met5", 1.0, 1754.4], ["met5", 2928.28, 1754.4],
+  ["met5", 1.0, 1808.8], ["met5", 2928.28, 1808.8],
+  ["met5", 1.0, 1863.2], ["met5", 2928.28, 1863.2],
+  ["met5", 1.0, 1917.6], ["met5", 2928.28, 1917.6],
 ]
 sources.VSS = [
-  ["met5", 1.0, 40.8], ["met5", 2977.5, 40.8],
-  ["met5", 1.0, 95.2], ["met5", 2977.5, 95.2],
-  ["met5", 1.0, 149.6], ["met5", 2977.5, 149.6],
-  ["met5", 1.0, 204.0], ["met5", 2977.5, 204.0],
-  ["met5", 1.0, 258.4], ["met5", 2977.5, 258.4],
-  ["met5", 1.0, 312.8], ["met5", 2977.5, 312.8],
-  ["met5", 1.0, 367.2], ["met5", 2977.5, 367.2],
-  ["met5", 1.0, 421.6], ["met5", 2977.5, 421.6],
-  ["met5", 1.0, 476.0], ["met5", 2977.5, 476.0],
-  ["met5", 1.0, 530.4], ["met5", 2977.5, 530.4],
-  ["met5", 1.0, 584.8], ["met5", 2977.5, 584.8],
-  ["met5", 1.0, 639.2], ["met5", 2977.5, 639.2],
-  ["met5", 1.0, 693.6], ["met5", 2977.5, 693.6],
-  ["met5", 1.0, 748.0], ["met5", 2977.5, 748.0],
-  ["met5", 1.0, 802.4], ["met5", 2977.5, 802.4],
-  ["met5", 1.0, 856.8], ["met5", 2977.5, 856.8],
-  ["met5", 1.0, 911.2], ["met5", 2977.5, 911.2],
-  ["met5", 1.0, 965.6], ["met5", 2977.5, 965.6],
-  ["met5", 1.0, 1020.0], ["met5", 2977.5, 1020.0],
-  ["met5", 1.0, 1074.4], ["met5", 2977.5, 1074.4],
-  ["met5", 1.0, 1128.8], ["met5", 2977.5, 1128.8],
-  ["met5", 1.0, 1183.2], ["met5", 2977.5, 1183.2],
-  ["met5", 1.0, 1237.6], ["met5", 2977.5, 1237.6],
-  ["met5", 1.0, 1292.0], ["met5", 2977.5, 1292.0],
-  ["met5", 1.0, 1346.4], ["met5", 2977.5, 1346.4],
-  ["met5", 1.0, 1400.8], ["met5", 2977.5, 1400.8],
-  ["met5", 1.0, 1455.2], ["met5", 2977.5, 1455.2],
-  ["met5", 1.0, 1509.6], ["met5", 2977.5, 1509.6],
-  ["met5", 1.0, 1564.0], ["met5", 2977.5, 1564.0],
-  ["met5", 1.0, 1618.4], ["met5", 2977.5, 1618.4],
-  ["met5", 1.0, 1672.8], ["met5", 2977.5, 1672.8],
-  ["met5", 1.0, 1727.2], ["met5", 2977.5, 1727.2],
-  ["met5", 1.0, 1781.6], ["met5", 2977.5, 1781.6],
-  ["met5", 1.0, 1836.0], ["met5", 2977.5, 1836.0],
-  ["met5", 1.0, 1890.4], ["met5", 2977.5, 1890.4],
-  ["met5", 1.0, 1944.8], ["met5", 2977.5, 1944.8],
+  ["met5", 1.0, 40.8], ["met5", 2928.28, 40.8],
+  ["met5", 1.0, 95.2], ["met5", 2928.28, 95.2],
+  ["met5", 1.0, 149.6], ["met5", 2928.28, 149.6],
+  ["met5", 1.0, 204.0], ["met5", 2928.28, 204.0],
+  ["met5", 1.0, 258.4], ["met5", 2928.28, 258.4],
+  ["met5", 1.0, 312.8], ["met5", 2928.28, 312.8],
+  ["met5", 1.0, 367.2], ["met5", 2928.28, 367.2],
+  ["met5", 1.0, 421.6], ["met5", 2928.28, 421.6],
+  ["met5", 1.0, 476.0], ["met5", 2928.28, 476.0],
+  ["met5", 1.0, 530.4], ["met5", 2928.28, 530.4],
+  ["met5", 1.0, 584.8], ["met5", 2928.28, 584.8],
+  ["met5", 1.0, 639.2], ["met5", 2928.28, 639.2],
+  ["met5", 1.0, 693.6], ["met5", 2928.28, 693.6],
+  ["met5", 1.0, 748.0], ["met5", 2928.28, 748.0],
+  ["met5", 1.0, 802.4], ["met5", 2928.28, 802.4],
+  ["met5", 1.0, 856.8], ["met5", 2928.28, 856.8],
+  ["met5", 1.0, 911.2], ["met5", 2928.28, 911.2],
+  ["met5", 1.0, 965.6], ["met5", 2928.28, 965.6],
+  ["met5", 1.0, 1020.0], ["met5", 2928.28, 1020.0],
+  ["met5", 1.0, 1074.4], ["met5", 2928.28, 1074.4],
+  ["met5", 1.0, 1128.8], ["met5", 2928.28, 1128.8],
+  ["met5", 1.0, 1183.2], ["met5", 2928.28, 1183.2],
+  ["met5", 1.0, 1237.6], ["met5", 2928.28, 1237.6],
+  ["met5", 1.0, 1292.0], ["met5", 2928.28, 1292.0],
+  ["met5", 1.0, 1346.4], ["met5", 2928.28, 1346.4],
+  ["met5", 1.0, 1400.8], ["met5", 2928.28, 1400.8],
+  ["met5", 1.0, 1455.2], ["met5", 2928.28, 1455.2],
+  ["met5", 1.0, 1509.6], ["met5", 2928.28, 1509.6],
+  ["met5", 1.0, 1564.0], ["met5", 2928.28, 1564.0],
+  ["met5", 1.0, 1618.4], ["met5", 2928.28, 1618.4],
+  ["met5", 1.0, 1672.8], ["met5", 2928.28, 1672.8],
+  ["met5", 1.0, 1727.2], ["met5", 2928.28, 1727.2],
+  ["met5", 1.0, 1781.6], ["met5", 2928.28, 1781.6],
+  ["met5", 1.0, 1836.0], ["met5", 2928.28, 1836.0],
+  ["met5", 1.0, 1890.4], ["met5", 2928.28, 1890.4],
+  ["met5", 1.0, 1944.8], ["met5", 2928.28, 1944.8],
 ]
