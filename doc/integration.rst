@@ -22,7 +22,7 @@ south             ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 Pins are on met2 (north and south) and met3 (east and west) and never on a
 reserved track. The outline follows the netlist (see the specification's
-floorplan section); the die of run route3 is 2,978.50 by 1,993.76 um.
+floorplan section); the die of run route7 is 2,929.28 by 1,961.12 um.
 
 Reserved tracks
 ---------------

@@ -460,15 +460,19 @@ padding excluded) over the area of the placement rows, which is the core less
 the macros and their channels. The outline is a 3:2 rectangle sized so that
 this is 45% for the first placed netlist. ``flow/floorplan.py`` computes it
 from the synthesised area of each unit, with scan flops and an 8% allowance
-for placement buffers. For the netlist of run route3 that is 1.35 mm2 of
-cells over 3.02 mm2 of rows, beside 1.95 mm2 of bare macros, which gives a
-die of 2,978.50 by 1,993.76 um. That outline is now held fixed, so that the
-pins and the supply feed points do not move with each synthesis. The script
+for placement buffers. For the netlist of run route7 (RTL of commit
+328d884) that is 1.28 mm2 of cells over 2.85 mm2 of rows, beside 1.95 mm2
+of bare macros, which gives a die of 2,929.28 by 1,961.12 um; route7's first
+placement measured 44.4%. That outline is held fixed, so that the pins and
+the supply feed points do not move with each synthesis. The outline of run
+route3 (die 2,978.50 by 1,993.76 um) was held before; with the smaller
+netlist of commit 328d884 it gave 42.1% at first placement, which the
+floorplan check fails against 45 +- 2%. The script
 still solves the outline for the netlist at hand and prints it, and stops
 when a region would be filled more than one point over 45%. The plan's first estimate, 2,250 by 1,500 um,
 rested on 0.45 mm2 of cells and no longer holds.
 
-* Front-end slice along the west edge, full height, 135 um wide, slot pins
+* Front-end slice along the west edge, full height, 135.7 um wide, slot pins
   at its centre.
 * Channel buffer in the north-west, a 2 by 2 cluster of 1,492 by 959 um
   with its channels. Pair A is the west column and pair B the east column,
