@@ -116,8 +116,10 @@ The test command, which CI runs, is
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
 (scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 2f44b4a passed it with an empty
-HOME in 2,192 s on 8 cores, most of it in global placement.
+placed database. A clean clone of commit 8b71a8f passed it with an empty
+HOME in 4,326 s on 8 cores, most of it in global placement (43 min, with
+a detailed routing run beside it; 2,192 s for commit 2f44b4a on a quiet
+machine).
 
 `make signoff` builds everything from a clean checkout to GDS, runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
