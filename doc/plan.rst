@@ -652,8 +652,13 @@ review.
 RTL freeze
 ----------
 
-The freeze is not yet declared. The last RTL change, commit 4f3c26e, stops
-storing bits that never change (interleaver step bits 2:0, address bit 0,
+The freeze is not yet declared. The last RTL change, commit 328d884, ties
+the scheduler's advance inside each decoder module below three windows (see
+the scheduler above). Hierarchical synthesis had kept the constant port,
+which left 5,756 registers behind an enable and a 48-load gate in the pass
+control that no repair drives (10.8 ns of slew at ss in run route5's global
+routing; the same gate set run route3b's worst setup path). Before it,
+commit 4f3c26e stopped storing bits that never change (interleaver step bits 2:0, address bit 0,
 and bits 8:7 of the output unit's read address), which synthesis had tied
 off and which the sign-off RTL comparison therefore could not pair (96
 registers in run route3). With it the comparison passes on run route3b.
@@ -666,6 +671,7 @@ detailed routing), and the store path is not among its worst. At global
 routing, run route5 reads -0.12 ns on the store path again (an estimate). Registering
 the read data also costs a mutant that no test at the ports can kill at
 W = 2. The change is therefore held until a routed run with repair after
-detailed routing shows whether the store path still binds. The freeze will
+detailed routing shows whether the store path still binds; run route7 is
+the first such run. The freeze will
 then be declared here with its commit, and a later RTL change will need a
 reason from a report, a review or a failing test.
