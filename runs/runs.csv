@@ -14,3 +14,4 @@ cts2,cf7b41a,clock tree (unrouted),flow SDC ss_100C_1v60 / ff_n40C_1v95 placemen
 route3b,cf7b41a netlist (RTL 4f3c26e judged),final with GDS and full signoff,func ss_100C_1v60 extracted (signoff),-0.513,-12.58,-0.133,0 (route3),37 m4.2 (KLayout); 147 router markers,1435238,145870,47.6,route3 global-routing database detail-routed with SRAM met3/met4 obstructions cut back (DEF round trip); SIGNOFF FAIL; 1 LVS short; 221 antenna nets
 route5,4f3c26e,detailed route (stopped),func ss_100C_1v60 global-route RC (estimate),-0.12,,-0.04 (ff),0,,,,,cut-back SRAM obstructions; tree of cts2: 3.523 / 0.452 ns at ss (placement RC); no overflow; 8219 diodes; store read path again the worst
 route6,328d884,detailed route (stopped),,,,,0,,,145563,42.1,outline of route3 held: floorplan check fails at 42.1%; global placement diverged and reverted at overflow 0.169; 8282 diodes; stopped at detailed-route iteration 1 (83247 after iteration 0)
+eco3b,cf7b41a netlist,ECO on the routed database (failed in legalisation),func ss_100C_1v60 extracted (platform rules),-0.241,,-0.541,,,,,,292 slew/cap misses with platform rules (signoff read 1790 with the kit rules); 767 diodes; 124 hold buffers; DPL-0033 on 56 cells (diodes locked beside padded flops; fixed in c84a3be)

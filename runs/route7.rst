@@ -1,0 +1,99 @@
+Run route7: the outline solved for commit 328d884, to GDS and sign-off
+=======================================================================
+
+Route7 ran ``make final`` (NUM_CORES = 8) on commit a0562f9: the RTL of
+commit 328d884, the ECO stage after detailed routing, and the outline that
+``flow/floorplan.py`` solves to for this netlist. Synthesis was taken from
+run route6, whose synthesis stamp it shares (same RTL, views and settings).
+
+Floorplan and placement
+-----------------------
+
+Core 2,909.04 by 1,939.36 um, front slice 135.70 um, die 2,929.28 by
+1,961.12 um (route3: 2,978.50 by 1,993.76 um). The floorplan script
+planned 44.7% (front slice 45.0%, decoder region 44.8%); the floorplan
+check on the placed database read::
+
+  utilisation 44.4% (1266040 um2 of cells over 2851257 um2 of rows)
+  reserved tracks 796, 0 not obstructed
+  check_floorplan: pass
+
+Global placement took 2,552 s and diverged as in route6 (``GPL-0999
+Revert to iter: 465 overflow: 0.163``).
+
+Clock tree
+----------
+
+The hook kept 826 builder leaves, grew 284 tree cells above them and added
+456 pad buffers (29 by subtree, 427 by branch; 170 last branches between
+2.978 and 3.411 ns before padding, target 3.217 ns). Repair after the tree
+resized cells for one setup endpoint and inserted 15 hold buffers. The
+step took 13.5 min beside route6's placement. ``scripts/clock_report.py``
+on the tree database, with placement parasitics (estimates)::
+
+  corner          sinks  insertion ns  skew ns  skew with OCV ns
+  ss_100C_1v60    17006         3.426    0.536             0.811
+  ff_n40C_1v95    17006         1.359    0.281             0.384
+
+The latest pin is channel-buffer bank 0's clk0, the earliest a framer
+register at ss and a tracker register at ff.
+
+Global routing
+--------------
+
+No overflow (37.26% of the capacity used), 8,090,539 um of wire. Repair
+inserted 122 buffers and resized 135 cells for 179 slew and 38 capacitance
+violations, worked 8 setup endpoints and added 6 hold buffers; the hook's
+hold repair with the SDC read again found none. Antenna repair inserted
+7,883 diodes and left 5 nets over the rule with the 30% margin. The step
+took 28 min.
+
+Detailed routing
+----------------
+
+Met1 to met4, 8 threads, beside a clean-clone test run for its first hour.
+Violations after each iteration::
+
+  iteration   0   82,851   (about 30 min)
+  iteration   1   44,140
+  iteration   2   41,913
+  iteration   3    8,265
+  iteration   4    1,298
+  iteration   6      348
+  iteration  13      215
+  iteration  45      282
+  iteration  57      305
+
+Route3b, on route3's outline, went from 86,324 to 147 the same way. All
+that remain are on met4 at the SRAM port edges, and nearly all of them
+against a reserved track's obstruction (after iteration 48: 167 metal
+spacing, 89 short and 22 non-sufficient metal overlap, all on met4)::
+
+  violation type: Short
+        srcs: obstruction:  net:u_channel_buffer/u_bank1/din0\[4\]
+        bbox = (305.9800, 1011.3500) - (306.0500, 1011.8400) on Layer met4
+
+By macro and edge (the router's report after iteration 45, 282 markers,
+each given to the macro keep-out within 5 um of it):
+
+===================  =============  =========  ================  ====================
+Channel-buffer bank  Bottom edge y  y mod 6.9  Bottom + top      Route3b: y mod 6.9
+===================  =============  =========  ================  ====================
+1 (south row)        1,011.84       4.44       70 + 12           2.58, clean
+3 (south row)        1,011.84       4.44       85 + 22           2.58, clean
+0 (north row)        1,509.60       5.40       17 + 28           3.54, markers
+2 (north row)        1,509.60       5.40       16 + 27           3.54, markers
+===================  =============  =========  ================  ====================
+
+The top edges lie 0.08 (south row) and 1.04 um (north row) above a
+multiple of 6.9 um here, 5.12 and 6.08 in route3b. The extrinsic banks,
+whose bottom edge lies 0.86 um above a multiple of 6.9 um in both
+outlines, had 5 markers between them. In route3b the south row was clean
+and the north row was not; here both rows have markers, the south row's
+bottom edge most. Banks 0 and 1 share their x in both runs, so the x
+phase against the reserved tracks does not tell the rows apart; where
+the edges fall on the 6.9 um global-routing grid does change with the
+outline. That is the likeliest cause, not yet a proven one. The next
+change to try is to place each SRAM with its bottom edge 0.86 um above a
+multiple of 6.9 um, as the extrinsic banks are; it has not been made or
+run.

@@ -18,17 +18,23 @@ end in the west slice, decoder in the rest. Die 2,978.50 by 1,993.76 um.
 
 ## Status
 
-The block is **not signed off**. The first routed database with a GDS,
-run route3b, was judged by a full `signoff run` in both modes and gave
-SIGNOFF FAIL: logic, bench, coverage, mutants, placement and the SDC
-checks pass, and timing, electrical, clock, antenna, routing, DRC and LVS
-checks fail, each listed in `signoff/pending` with its figure. Route3b is
-route3's global-routing database routed in detail outside the Makefile
-(a DEF round trip, see its record), so `make signoff` does not rebuild it.
-The flow has changed since (the cut-back SRAM obstructions, the tree of run
-cts2, hold repair at global routing). Run route4, on part of it, overflowed
-in global routing; run route5, on all of it, routed globally without
-overflow and was stopped in detailed routing. RTL freeze is not declared.
+The block is **not signed off**. The last routed database judged by a
+full `signoff run` is run route3b's, which gave SIGNOFF FAIL: logic,
+bench, coverage, mutants, placement and the SDC checks pass, and timing,
+electrical, clock, antenna, routing, DRC and LVS checks fail, each listed
+in `signoff/pending` with its figure. Route3b is route3's global-routing
+database routed in detail outside the Makefile (a DEF round trip, see its
+record), so `make signoff` does not rebuild it.
+
+Since then the RTL ties the scheduler's stall signal inside each decoder
+module below three windows (commit 328d884, which removed the 48-load gate
+behind route3b's worst setup path), the flow has an ECO stage after
+detailed routing, and the outline is solved again for the smaller netlist
+(run route7, die 2,929.28 by 1,961.12 um, 44.4% at first placement). Run
+route7 routed globally without overflow and in detail down to about 300
+router markers, all on met4 at the SRAM edges against reserved-track
+obstructions; its ECO stage, fill, GDS and sign-off run had not finished
+when this was written. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,8 +42,8 @@ overflow and was stopped in detailed routing. RTL freeze is not declared.
 | Hold | ss and ff | -0.133 ns at ss (TNS -0.440 ns), -0.043 ns at tt, -0.023 ns at ff (TNS -0.081 ns), the same in both modes (slot input port paths, 6 or 7 endpoints) | route3b |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route3b |
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.452 and 3.523 ns at ss, 0.237 and 1.389 ns at ff with the new tree (placement RC, estimate) | route3b, route5 |
-| Utilisation | 45% at the start | 45.2% at first placement, 47.6% at the end | route3, route3b |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.536 and 3.426 ns at ss, 0.281 and 1.359 ns at ff with the new tree (placement RC, estimate) | route3b, route7 |
+| Utilisation | 45% at the start | 44.4% at first placement; 45.2% at first placement and 47.6% at the end with route3's outline | route7; route3, route3b |
 | Static IR drop | 2% per rail | 0.57% (10.2 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate), on route3b's database with its supplies connected | route3c |
 | Idle power | at most 15% of full load | 1.5% (RTL activity on the final netlist, an estimate); 198 mW in all at full load | route3b |
 | Reserved met4 tracks | zero block wiring | 106 met4 shapes on reserved tracks, all at channel-buffer banks 0 and 2 | route3b |
@@ -45,7 +51,7 @@ overflow and was stopped in detailed routing. RTL freeze is not declared.
 | DRC, LVS, antenna | clean | 37 met4 spacing errors, 1 short, 221 nets over the antenna rule | route3b |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 76,000 cells planned, 114,000 at synthesis | 142,270 synthesised cells, buffers and ties aside (145,870 in all) | route3b |
+| Size | 76,000 cells planned, 114,000 at synthesis | 145,563 synthesised cells in all (route3b: 142,270 buffers and ties aside, 145,870 in all) | route7, route3b |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | route3b |
 | Coverage | 90% lines and branches | 99.6%, 98.3% | route3b |
 
@@ -59,39 +65,35 @@ of it.
 
 ### Open
 
-* Detailed routing leaves 147 violations at the met4 pins of
-  channel-buffer banks 0 and 2 (106 of them against reserved-track
-  obstructions), which give the DRC, LVS, routing and reserved-track
-  misses. Banks 1 and 3 and the extrinsic banks route clean with the
-  obstructions cut back. Route3b's guides came from a global route with
-  the old obstructions; route5's global route sees the new ones, but its
-  detailed routing has not finished.
-* Route4's global routing overflowed twice: 31 single wires at the top
-  edges of channel-buffer banks 2 and 3, then 5 at one gcell under the
-  north edge by the root gates and the register port. Route5, with met4
-  cut back too and the new tree, had neither; its detailed routing has not
-  finished.
-* Setup misses by 0.51 ns through a nor2_1 in the pass control that
-  drives 66 loads and 6 antenna diodes at 21 ns of slew; 1,790 pins break
-  the slew limit at ss. Nothing repaired the design after detailed
-  routing, and no ECO stage exists yet.
-* Hold at the slot input port paths (-0.133 ns at ss). The global-route
-  hook now repairs hold with budgets read again; in route5 it found none
-  left, which a routed run has yet to confirm.
-* Antennas: 221 nets, the worst on clock nets, because antenna repair
-  after detailed routing is off.
-* 715 um of clock trunk wire runs on met1 and met2 between the entry
-  buffer and the root gates, which stand within a few microns of each
-  other under the pin.
+* Detailed routing leaves markers on met4 at the channel-buffer SRAM
+  edges, against reserved-track obstructions: 147 at banks 0 and 2 in
+  route3b, about 300 at all four banks in route7 (the south row's bottom
+  edge most). They give route3b's DRC, LVS, routing and reserved-track
+  misses. The extrinsic banks, whose bottom edge lies 0.86 um above a
+  multiple of the 6.9 um global-routing grid in both outlines, route
+  (nearly) clean; placing the channel-buffer banks the same way is the
+  next change to try (route7's record).
+* The ECO stage after detailed routing (timing, slew and antenna repair
+  on extracted parasitics) has run only up to legalisation, on route3b's
+  database; route7 is its first full run. Until then route3b's misses
+  stand: setup -0.51 ns through the pass-control gate that commit 328d884
+  removed, 1,790 slew pins, hold -0.133 ns at the slot input port paths,
+  221 antenna nets.
+* 715 um of clock trunk wire ran on met1 and met2 between the entry
+  buffer and the root gates in route3b; the routed tree of route7 has not
+  been measured.
 * Clock tree: route3's tree gave 5.934 ns and 2.028 ns of skew at ss once
-  routed. The new tree reads 3.523 ns (0.023 ns over) and 0.452 ns at ss
-  in route5 before routing, and has not been routed.
-* Size: 142,270 synthesised cells against the bar of 114,000 (pending).
+  routed. The new tree reads 3.426 ns and 0.536 ns at ss in route7 before
+  routing (estimate), and has not been measured routed.
+* Timing-driven global placement diverges on the netlist of commit 328d884
+  and goes back to its snapshot at overflow 0.16 to 0.17 (routes 6 and 7);
+  the cause has not been studied.
+* Size: 145,563 synthesised cells against the bar of 114,000 (pending).
 * The RTL change that registers the window store's read data, asked for
   by route3's estimate, is not made: route3b's worst setup path is
   elsewhere, and the change costs a mutant that no port-level test can
   kill at W = 2. Route5 reads -0.12 ns on the store path at global routing
-  (estimate). RTL freeze waits for the next routed run.
+  (estimate). RTL freeze waits for route7's extracted timing.
 * Idle power is an estimate from RTL activity until the netlist workload
   run exists.
 * Tracker start-up reads windows still filling in its first interval, and a
