@@ -63,32 +63,33 @@ Violations after each iteration::
   iteration  13      215
   iteration  45      282
   iteration  57      305
+  final              276   (2 h 49 min in all)
 
 Route3b, on route3's outline, went from 86,324 to 147 the same way. All
-that remain are on met4 at the SRAM port edges, and nearly all of them
-against a reserved track's obstruction (after iteration 48: 167 metal
-spacing, 89 short and 22 non-sufficient metal overlap, all on met4)::
+that remain are on met4 at the SRAM edges, 192 of them against an
+obstruction, nearly all a reserved track's (final report: 173 metal
+spacing, 81 short and 22 non-sufficient metal overlap, all on met4)::
 
   violation type: Short
         srcs: obstruction:  net:u_channel_buffer/u_bank1/din0\[4\]
         bbox = (305.9800, 1011.3500) - (306.0500, 1011.8400) on Layer met4
 
-By macro and edge (the router's report after iteration 45, 282 markers,
-each given to the macro keep-out within 5 um of it):
+By macro and edge (the router's final report, 276 markers, each given to
+the macro keep-out within 5 um of it):
 
 ===================  =============  =========  ================  ====================
 Channel-buffer bank  Bottom edge y  y mod 6.9  Bottom + top      Route3b: y mod 6.9
 ===================  =============  =========  ================  ====================
-1 (south row)        1,011.84       4.44       70 + 12           2.58, clean
-3 (south row)        1,011.84       4.44       85 + 22           2.58, clean
-0 (north row)        1,509.60       5.40       17 + 28           3.54, markers
-2 (north row)        1,509.60       5.40       16 + 27           3.54, markers
+1 (south row)        1,011.84       4.44       69 + 9           2.58, clean
+3 (south row)        1,011.84       4.44       81 + 22           2.58, clean
+0 (north row)        1,509.60       5.40       22 + 28           3.54, markers
+2 (north row)        1,509.60       5.40       16 + 24           3.54, markers
 ===================  =============  =========  ================  ====================
 
 The top edges lie 0.08 (south row) and 1.04 um (north row) above a
 multiple of 6.9 um here, 5.12 and 6.08 in route3b. The extrinsic banks,
 whose bottom edge lies 0.86 um above a multiple of 6.9 um in both
-outlines, had 5 markers between them. In route3b the south row was clean
+outlines, had 5 markers between them, on their top edges. In route3b the south row was clean
 and the north row was not; here both rows have markers, the south row's
 bottom edge most. Banks 0 and 1 share their x in both runs, so the x
 phase against the reserved tracks does not tell the rows apart; where
@@ -97,3 +98,7 @@ outline. That is the likeliest cause, not yet a proven one. The next
 change to try is to place each SRAM with its bottom edge 0.86 um above a
 multiple of 6.9 um, as the extrinsic banks are; it has not been made or
 run.
+
+At this record's commit the ECO stage had started on the routed database
+(``5_2_route_drt.odb``); its figures, fill, GDS and the sign-off run are
+not part of this record.

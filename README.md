@@ -31,7 +31,7 @@ module below three windows (commit 328d884, which removed the 48-load gate
 behind route3b's worst setup path), the flow has an ECO stage after
 detailed routing, and the outline is solved again for the smaller netlist
 (run route7, die 2,929.28 by 1,961.12 um, 44.4% at first placement). Run
-route7 routed globally without overflow and in detail down to about 300
+route7 routed globally without overflow and in detail down to 276
 router markers, all on met4 at the SRAM edges against reserved-track
 obstructions; its ECO stage, fill, GDS and sign-off run had not finished
 when this was written. RTL freeze is not declared.
@@ -67,7 +67,7 @@ of it.
 
 * Detailed routing leaves markers on met4 at the channel-buffer SRAM
   edges, against reserved-track obstructions: 147 at banks 0 and 2 in
-  route3b, about 300 at all four banks in route7 (the south row's bottom
+  route3b, 276 at all four banks in route7 (the south row's bottom
   edge most). They give route3b's DRC, LVS, routing and reserved-track
   misses. The extrinsic banks, whose bottom edge lies 0.86 um above a
   multiple of the 6.9 um global-routing grid in both outlines, route
