@@ -110,8 +110,9 @@ puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTING
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+# The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL, sourced
+# above; this detailed_route refuses -bottom_routing_layer (DRT-0509).
+set route_args [list -verbose 1]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 
 # One more round where rerouted nets broke the antenna rule again.

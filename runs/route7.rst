@@ -99,6 +99,28 @@ change to try is to place each SRAM with its bottom edge 0.86 um above a
 multiple of 6.9 um, as the extrinsic banks are; it has not been made or
 run.
 
-At this record's commit the ECO stage had started on the routed database
-(``5_2_route_drt.odb``); its figures, fill, GDS and the sign-off run are
-not part of this record.
+ECO stage
+---------
+
+``flow/eco.tcl`` extracted the routed database with the kit's rules (both
+corners in one session, the flow SDC; figures of that session, not
+sign-off's)::
+
+  eco before: 1281 slew and capacitance violations
+  worst slack max 0.245
+  worst slack min 0.014
+  tns max 0.000
+
+Setup and hold were met there, so the window store's read path no longer
+binds. Antenna checking found 86 nets and repair inserted 371 diodes;
+repair of slew and capacitance found 400 slew and 15 capacitance
+violations, resized 308 cells and inserted 64 buffers; setup repair found
+none and hold repair inserted 5 buffers. Legalisation passed, and 1,101
+nets lost their wires to be routed again. The stage then stopped::
+
+  [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The script passes no layer arguments to ``detailed_route`` any more: the
+layers come from ``set_routing_layers`` in the global-routing hook, which
+the script sources. The stage has not run again, so route7 has no final
+database, GDS or sign-off run.

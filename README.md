@@ -33,8 +33,11 @@ detailed routing, and the outline is solved again for the smaller netlist
 (run route7, die 2,929.28 by 1,961.12 um, 44.4% at first placement). Run
 route7 routed globally without overflow and in detail down to 276
 router markers, all on met4 at the SRAM edges against reserved-track
-obstructions; its ECO stage, fill, GDS and sign-off run had not finished
-when this was written. RTL freeze is not declared.
+obstructions. Extracted, before repair, it met setup (+0.245 ns) and hold
+(+0.014 ns) in the ECO session's own timing (not sign-off's), with 1,281
+slew and capacitance misses. The ECO stage then stopped at its detailed
+routing on an argument that this OpenROAD refuses (DRT-0509, now fixed),
+so route7 has no GDS or sign-off run. RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,8 +77,8 @@ of it.
   (nearly) clean; placing the channel-buffer banks the same way is the
   next change to try (route7's record).
 * The ECO stage after detailed routing (timing, slew and antenna repair
-  on extracted parasitics) has run only up to legalisation, on route3b's
-  database; route7 is its first full run. Until then route3b's misses
+  on extracted parasitics) has run up to its detailed routing on route7's
+  database and has not finished a run. Until then route3b's misses
   stand: setup -0.51 ns through the pass-control gate that commit 328d884
   removed, 1,790 slew pins, hold -0.133 ns at the slot input port paths,
   221 antenna nets.
@@ -93,7 +96,9 @@ of it.
   by route3's estimate, is not made: route3b's worst setup path is
   elsewhere, and the change costs a mutant that no port-level test can
   kill at W = 2. Route5 reads -0.12 ns on the store path at global routing
-  (estimate). RTL freeze waits for route7's extracted timing.
+  (estimate). Route7, extracted before repair, met setup by 0.245 ns in
+  the ECO session (not a sign-off figure). RTL freeze waits for a sign-off
+  run on the present RTL.
 * Idle power is an estimate from RTL activity until the netlist workload
   run exists.
 * Tracker start-up reads windows still filling in its first interval, and a
