@@ -25,6 +25,8 @@ MET5_WIDTH = 3.2
 RESERVED_OFFSET = 0.46
 RESERVED_PITCH = 3.68
 PIN_OFFSET = 1.61  # met2 track between reserved tracks
+MET4_HALF_WIDTH = 0.15  # a reserved track's obstruction is one met4 wire wide
+MET4_SPACING = 0.3
 
 CHANNEL_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 LLR_SRAM = "sky130_sram_1kbyte_1rw1r_8x1024_8"
@@ -49,6 +51,62 @@ def snap(value, grid, up=False):
     steps = value / grid
     steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
     return round(steps * grid, 4)
+
+
+def pins_at_risk(pins, die_x):
+    """Met4 signal pins on the port edges that lie on a reserved track or
+    within a met4 spacing of one, for a macro whose left edge is at die_x.
+    The router reaches those only sideways inside the macro on met3; in run
+    route7 all but one of the 276 markers left by detailed routing were at
+    such pins of the channel-buffer SRAMs."""
+    reach = MET4_HALF_WIDTH + MET4_SPACING
+    count = 0
+    for x0, x1 in pins:
+        x0 += die_x
+        x1 += die_x
+        first = math.floor((x0 - reach - RESERVED_OFFSET) / RESERVED_PITCH)
+        last = math.ceil((x1 + reach - RESERVED_OFFSET) / RESERVED_PITCH)
+        if any(x0 < RESERVED_OFFSET + RESERVED_PITCH * n + reach and
+               x1 > RESERVED_OFFSET + RESERVED_PITCH * n - reach for n in range(first, last + 1)):
+            count += 1
+    return count
+
+
+def best_phase(pins):
+    """The offset of a macro's left edge against the reserved tracks, in whole
+    sites, that leaves the fewest pins at risk; the lowest offset on a tie."""
+    steps = int(round(RESERVED_PITCH / SITE_WIDTH))
+    counts = [(pins_at_risk(pins, RESERVED_OFFSET + step * SITE_WIDTH), step) for step in range(steps)]
+    return min(counts)[1] * SITE_WIDTH, counts
+
+
+def on_phase(x, phase, direction):
+    """Core x on the site grid nearest to x, whose die x lies at the given
+    offset from a reserved track; direction 1 moves only east, -1 only west."""
+    die_x = MARGIN_X + x
+    below = RESERVED_OFFSET + phase + RESERVED_PITCH * math.floor((die_x - RESERVED_OFFSET - phase) / RESERVED_PITCH + 1e-9)
+    above = below if abs(below - die_x) < 1e-6 else below + RESERVED_PITCH
+    choice = above if direction > 0 else below if direction < 0 else min((below, above), key=lambda v: (abs(v - die_x), v))
+    return round(choice - MARGIN_X, 4)
+
+
+def read_edge_pins(path, name):
+    """Left and right x of the met4 signal pins along the bottom and top
+    edges of one macro in a LEF file."""
+    text = open(path).read()
+    body = re.search(rf"^MACRO\s+{name}(.*?)^END\s+{name}", text, re.M | re.S).group(1)
+    height = float(re.search(r"SIZE\s+[\d.]+\s+BY\s+([\d.]+)", body).group(1))
+    pins = []
+    for pin, pin_body in re.findall(r"\n\s*PIN (\S+)(.*?)\n\s*END \1", body, re.S):
+        if re.search(r"USE (POWER|GROUND)", pin_body):
+            continue
+        for shapes in re.findall(r"LAYER met4 ;(.*?)(?=LAYER|END)", pin_body, re.S):
+            for x0, y0, x1, y1 in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shapes):
+                if float(y0) < 0.01 or float(y1) > height - 0.01:
+                    pins.append((float(x0), float(x1)))
+    if not pins:
+        sys.exit(f"floorplan: no met4 signal pins on the edges of {name} in {path}")
+    return pins
 
 
 def read_lef_sizes(paths):
@@ -123,24 +181,34 @@ def free_area(region, keepouts):
     return area
 
 
-def layout(core_width, core_height, front_width, channel_size, llr_size):
-    """Macro origins, orientations and keep-outs in core coordinates."""
+def layout(core_width, core_height, front_width, channel_size, llr_size, phases=None):
+    """Macro origins, orientations and keep-outs in core coordinates. With
+    phases (die x offset from a reserved track, by master), each macro moves
+    by less than one reserved-track pitch to its phase: the channel-buffer
+    SRAMs east only, so that no channel narrows, the extrinsic row towards
+    its middle."""
     channel_w, channel_h = channel_size
     llr_w, llr_h = llr_size
     macros = []
 
+    def placed(x, master, direction):
+        x = snap(x, SITE_WIDTH)
+        return on_phase(x, phases[master], direction) if phases else x
+
     # Channel buffer, 2 by 2 in the north-west, pair A west, window 0 north
     cluster_x = front_width
-    cluster_w = 2 * channel_w + 2 * CHANNEL + SHARED_CHANNEL
     cluster_h = 2 * channel_h + 2 * CHANNEL + SHARED_CHANNEL
     cluster_y = core_height - cluster_h
+    column_x = [placed(cluster_x + CHANNEL, CHANNEL_SRAM, 1)]
+    column_x.append(placed(column_x[0] + channel_w + SHARED_CHANNEL, CHANNEL_SRAM, 1))
+    shared_gap = column_x[1] - column_x[0] - channel_w
+    cluster_w = column_x[1] + channel_w + CHANNEL - cluster_x
     for bank, name, orient in CHANNEL_BANKS:
         column = bank // 2
         row_north = bank % 2 == 0
-        x = cluster_x + CHANNEL + column * (channel_w + SHARED_CHANNEL)
         y = cluster_y + CHANNEL + (channel_h + SHARED_CHANNEL if row_north else 0.0)
         macros.append({"master": CHANNEL_SRAM, "name": name, "orient": orient,
-                       "x": snap(x, SITE_WIDTH), "y": snap(y, ROW_HEIGHT),
+                       "x": column_x[column], "y": snap(y, ROW_HEIGHT),
                        "width": channel_w, "height": channel_h})
 
     # Extrinsic row along the south edge, spread over the width east of the
@@ -148,23 +216,27 @@ def layout(core_width, core_height, front_width, channel_size, llr_size):
     row_w = core_width - front_width
     row_h = llr_h + 2 * CHANNEL
     gap = (row_w - 4 * llr_w - 2 * CHANNEL) / 3
+    llr_x = [placed(front_width + CHANNEL + bank * (llr_w + gap), LLR_SRAM, (1, 0, 0, -1)[bank])
+             for bank in range(4)]
     for bank, name, orient in LLR_BANKS:
-        x = front_width + CHANNEL + bank * (llr_w + gap)
+        gaps = [llr_x[bank] - llr_x[bank - 1] - llr_w if bank > 0 else None,
+                llr_x[bank + 1] - llr_x[bank] - llr_w if bank < 3 else None]
         macros.append({"master": LLR_SRAM, "name": name, "orient": orient,
-                       "x": snap(x, SITE_WIDTH), "y": snap(CHANNEL, ROW_HEIGHT, up=True),
-                       "width": llr_w, "height": llr_h, "gap": gap})
+                       "x": llr_x[bank], "y": snap(CHANNEL, ROW_HEIGHT, up=True),
+                       "width": llr_w, "height": llr_h, "gap": gap, "gaps": gaps})
 
     # Channels, to the core edge or halfway to the next SRAM. Between the
     # channel-buffer SRAMs the placer otherwise filled the free middle of
     # each channel with decoder cells, whose nets then crossed the SRAMs
     # (run route2).
-    shared_x = SHARED_CHANNEL / 2 + SITE_WIDTH
+    shared_x = shared_gap / 2 + SITE_WIDTH
     shared_y = SHARED_CHANNEL / 2 + ROW_HEIGHT
     for macro in macros:
         left = right = bottom = top = CHANNEL
         if macro["master"] == LLR_SRAM:
-            left = CHANNEL if macro["name"].endswith("bank0/u_macro") else macro["gap"] / 2 + SITE_WIDTH
-            right = CHANNEL if macro["name"].endswith("bank3/u_macro") else macro["gap"] / 2 + SITE_WIDTH
+            before, after = macro.pop("gaps")
+            left = CHANNEL if before is None else before / 2 + SITE_WIDTH
+            right = CHANNEL if after is None else after / 2 + SITE_WIDTH
         else:
             bank = int(re.search(r"bank(\d)", macro["name"]).group(1))
             if bank // 2 == 0:
@@ -384,7 +456,14 @@ def main():
     core_w, core_h, front_w = CORE_OUTLINE
     solved = solve_core(total, front_area, sizes)
     print(f"outline solved for this netlist: core {solved[0]} x {solved[1]} um, front slice {solved[2]} um")
-    macros, cluster, row = layout(core_w, core_h, front_w, sizes[CHANNEL_SRAM], sizes[LLR_SRAM])
+    # MACRO PHASES
+    phases = {}
+    for master in (CHANNEL_SRAM, LLR_SRAM):
+        phase, at_risk = best_phase(read_edge_pins(f"{views}/{master}.lef", master))
+        phases[master] = phase
+        print(f"{master}: edge pins at risk by phase " + ", ".join(f"{step * SITE_WIDTH:.2f}: {count}" for count, step in at_risk)
+              + f"; placed at {phase:.2f} um from a reserved track")
+    macros, cluster, row = layout(core_w, core_h, front_w, sizes[CHANNEL_SRAM], sizes[LLR_SRAM], phases)
     keepouts = merged_keepouts(macros)
     rows_area = core_w * core_h - blocked_area(core_w, core_h, keepouts)
     die_w = round(core_w + 2 * MARGIN_X, 4)
@@ -403,7 +482,8 @@ def main():
                       "fill": area / room if room > 0 else float("inf")}
         if area > (UTILISATION + FILL_TOLERANCE) * room:
             failed.append(name)
-    if macros[-1]["gap"] < SHARED_CHANNEL:
+    llr = sorted(macro["x"] for macro in macros if macro["master"] == LLR_SRAM)
+    if min(b - a for a, b in zip(llr, llr[1:])) - sizes[LLR_SRAM][0] < SHARED_CHANNEL:
         failed.append("extrinsic row")
     if cluster[2] > core_w or cluster[1] < row[3]:
         failed.append("channel buffer")
