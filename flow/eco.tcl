@@ -109,15 +109,48 @@ dict for {name net} $rerouted {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# WIRES THE ROUTER CANNOT READ BACK
+# This detailed router misreads a stored path that carries a wire extension
+# at one of its points: it pairs points of two paths and stops with DRT-1010
+# ("unsupported non-orthogonal wire") on wires that are orthogonal. Route7's
+# ECO stopped so on 83 nets that it had not touched; every one had such a
+# point, as had 1,135 nets of that database. Their wires are removed, so
+# that the router lays them again from their guides.
+proc drop_unreadable_wires {block} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr dropped
+        break
+      }
+    }
+  }
+  puts "eco: $dropped wires dropped that the router would misread"
+  return $dropped
+}
+
 # DETAILED ROUTING
 # The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL, sourced
 # above; this detailed_route refuses -bottom_routing_layer (DRT-0509).
 set route_args [list -verbose 1]
+drop_unreadable_wires $block
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 
 # One more round where rerouted nets broke the antenna rule again.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
   repair_antennas
+  drop_unreadable_wires $block
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
 }
