@@ -43,8 +43,14 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
 
+# ECO = 1 runs the repair after detailed routing, which does not finish on
+# this design yet (see the README); ECO = 0 passes the router's database on.
+ECO ?= 0
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/route.hash flow/eco.tcl flow/padding.tcl)
+	@mkdir -p $(STAMPS)
+	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new
+	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
+	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -104,10 +110,15 @@ route: $(STAMPS)/route.done
 
 # ECO AFTER ROUTING
 # flow/eco.tcl repairs timing, slew and antennas on extracted parasitics and
-# writes 5_2_route.odb, which the stock fill step reads.
+# writes 5_2_route.odb, which the stock fill step reads. With ECO = 0 the
+# router's database goes to fill as it is, as in run route7.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	if [ "$(ECO)" = 1 ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	else \
+		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
+	fi
 	test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
