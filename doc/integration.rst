@@ -34,20 +34,24 @@ SRAM outlines. Over an SRAM the macro's own met4 covers the track, so a
 track crosses the block end to end only where no macro lies under it: in the
 front-end slice and in the gaps of the extrinsic row. The list of those
 tracks is written by ``scripts/reserved_tracks.py`` from the routed database.
-In run route3b, 191 of the 810 tracks are clear of every macro:
+In run route7, 175 of the 796 tracks are clear of every macro
+(``scripts/reserved_tracks.py`` on its final database):
 
 ===========  =====================
 Tracks       x (um)
 ===========  =====================
-0 to 44      0.46 to 162.38
-231 to 252   850.54 to 927.82
-439 to 466   1,615.98 to 1,715.34
-590 to 676   2,171.66 to 2,488.14
-801 to 809   2,948.14 to 2,977.58
+0 to 45      0.46 to 166.06
+232 to 251   854.22 to 924.14
+439 to 457   1,615.98 to 1,682.22
+582 to 663   2,142.22 to 2,440.30
+788 to 795   2,900.30 to 2,926.06
 ===========  =====================
 
-Route3b still has 106 met4 shapes of the block on reserved tracks, at the
-pins of channel-buffer banks 0 and 2, whose tracks end at those macros.
+The floorplan of commit efb51ad moves each SRAM east or west by less than
+one track pitch (3.68 um), so the first and last track of each span can
+change with the next run. Route7 still has 177 met4 shapes of the block on
+reserved tracks outside the SRAM outlines, all at pins of the
+channel-buffer SRAMs, whose tracks end at those macros.
 
 Clocks and resets
 -----------------
@@ -107,5 +111,5 @@ Views
 abstract, the final netlist, the functional SDC, and for ss, tt and ff the
 SPEF of sign-off's extraction and a Liberty timing model, each corner in a
 session of its own and with an ideal input drive. The models of run
-route3b were written this way, but that database is not signed off
-(see the README), so no view of it is delivered.
+route3b were written this way; those of run route7 have not been. No
+database is signed off yet (see the README), so no view is delivered.

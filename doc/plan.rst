@@ -500,7 +500,7 @@ overfilled region or macros that do not fit the outline.
 SRAMs stay unrotated (R0, MX, MY or R180), because only then do their
 vertical met4 supply bars cross the horizontal met5 straps. Every SRAM edge
 has pins, so every outer edge gets a channel of at least 20 um (22.08 um)
-and every edge between two SRAMs one of 81.6 um, all under a soft
+and every edge between two SRAMs one of at least 81.6 um, all under a soft
 placement blockage that reaches the next SRAM's. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
 
@@ -512,8 +512,16 @@ counts shapes outside SRAM outlines, which must be zero, and lists the
 access shapes inside them separately.
 
 The SRAMs' met4 signal pins stand at the bottom and top edges of the macro,
-0.38 um wide and 1.06 um deep, and about a third of them lie within a met4
-spacing of a reserved track at any x offset. The detailed router reaches a
+0.38 um wide and 1.06 um deep, and between a quarter and two fifths of
+them lie on a reserved track or within a met4 spacing of one, depending on
+the macro's x offset from the tracks. ``flow/floorplan.py`` counts those
+pins from the LEF for each of the eight site offsets and moves each macro,
+by less than one track pitch, to the offset with the fewest: 27 of the
+channel-buffer SRAM's 107 edge pins (43 and 40 at the two offsets of run
+route7) and 7 of the extrinsic SRAM's 31 (13 in run route7). All but one of
+route7's 276 detailed-routing markers stood at such pins. The channel-buffer
+SRAMs move east only, so that no channel narrows below its width above; the
+extrinsic row moves towards its middle. The detailed router reaches a
 macro pin only on the pin's own layer, so such a pin must leave sideways on
 met4 inside the macro, at least 0.3 um from the edge, and drop to met3
 there. The kit's LEF obstructs met3 and met4 about 0.74 um beyond the drawn
@@ -652,26 +660,26 @@ review.
 RTL freeze
 ----------
 
-The freeze is not yet declared. The last RTL change, commit 328d884, ties
-the scheduler's advance inside each decoder module below three windows (see
-the scheduler above). Hierarchical synthesis had kept the constant port,
-which left 5,756 registers behind an enable and a 48-load gate in the pass
-control that no repair drives (10.8 ns of slew at ss in run route5's global
-routing; the same gate set run route3b's worst setup path). Before it,
-commit 4f3c26e stopped storing bits that never change (interleaver step bits 2:0, address bit 0,
-and bits 8:7 of the output unit's read address), which synthesis had tied
-off and which the sign-off RTL comparison therefore could not pair (96
-registers in run route3). With it the comparison passes on run route3b.
+The RTL is frozen at commit 328d884. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
+
+Commit 328d884 ties the scheduler's advance inside each decoder module below
+three windows (see the scheduler above). Hierarchical synthesis had kept the
+constant port, which left 5,756 registers behind an enable and a 48-load
+gate in the pass control that no repair drives (10.8 ns of slew at ss in
+run route5's global routing; the same gate set run route3b's worst setup
+path). Before it, commit 4f3c26e stopped storing bits that never change
+(interleaver step bits 2:0, address bit 0, and bits 8:7 of the output
+unit's read address), which synthesis had tied off and which the sign-off
+RTL comparison therefore could not pair (96 registers in run route3). With
+it the comparison passes on runs route3b and route7.
 
 Run route3 asked for registering the window store's read data, since its
 read path into the outer recursion missed setup by 0.31 ns at ss at global
-routing. Extracted, run route3b misses by 0.51 ns on another path (the pass
-control's ``inner_pass`` fanout at 21 ns of slew, which no repair saw after
-detailed routing), and the store path is not among its worst. At global
-routing, run route5 reads -0.12 ns on the store path again (an estimate). Registering
-the read data also costs a mutant that no test at the ports can kill at
-W = 2. The change is therefore held until a routed run with repair after
-detailed routing shows whether the store path still binds; run route7 is
-the first such run. The freeze will
-then be declared here with its commit, and a later RTL change will need a
-reason from a report, a review or a failing test.
+routing. The change was held until a routed, extracted run on the present
+RTL showed whether that path still binds, because it also costs a mutant
+that no test at the ports can kill at W = 2. Run route7, the first full
+sign-off run on commit 328d884, meets setup in every mode and corner
+(+0.239 ns in ``func`` at ss) and hold (+0.011 ns at ff), with no repair
+after detailed routing. No report asks for an RTL change, and the register
+is not added.

@@ -5,6 +5,8 @@ Route7 ran ``make final`` (NUM_CORES = 8) on commit a0562f9: the RTL of
 commit 328d884, the ECO stage after detailed routing, and the outline that
 ``flow/floorplan.py`` solves to for this netlist. Synthesis was taken from
 run route6, whose synthesis stamp it shares (same RTL, views and settings).
+The ECO stage did not finish in three runs (below), and the router's
+database went to fill, GDS and a full sign-off run without it.
 
 Floorplan and placement
 -----------------------
@@ -124,3 +126,143 @@ The script passes no layer arguments to ``detailed_route`` any more: the
 layers come from ``set_routing_layers`` in the global-routing hook, which
 the script sources. The stage has not run again, so route7 has no final
 database, GDS or sign-off run.
+
+The second run of the stage (commit 36d23c9, the same repair figures as
+above) reached the detailed router, which stopped while reading the
+database back::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2422.59, 1949.73) end=(2423.51, 1960.78), layer met2 on net csr_rdata[30]
+  Error: eco.tcl, 116 DRT-1010
+
+It printed this for 83 nets, none of them rerouted by the stage. The
+stored wire of ``csr_rdata[30]`` is orthogonal: a met2 path from
+(2422.59, 1949.73) to (2422.59, 1960.78) and a second one from there to
+(2423.51, 1960.78), whose end carries a wire extension. The router paired
+the first point of one path with the extended point of the other. A scan
+of the router's database (an OpenROAD Python session decoding every wire)
+found a point with a wire extension in the wire of every one of the 83
+nets, and in 1,135 nets in all. Commit 7fc2890 removes those wires before
+each detailed routing of the stage, and the router lays them again from
+their guides; on route7's database the script drops 1,135 wires, the 83
+among them.
+
+The third run (commit 7fc2890) dropped 1,080 such wires (the rest of the
+1,135 were among the nets rerouted anyway) and the router read the
+database without error. Its pin access took 11 min, its track assignment
+took every net (581,490 vertical and 361,770 horizontal wires), and its
+first iteration ended with more than a million violations::
+
+  [INFO DRT-0199]   Number of violations = 1014884.
+  Short                0      1 116329      6 406050 129373     20  44417
+
+against 82,851 after the first iteration of the full detailed routing.
+The second iteration had taken off 2,000 of them after 4 min, and the run
+was stopped there. The track assignment of every net and the shorts on
+every layer suggest that the router, reading a routed database in a new
+session, routes every net that has a guide again beside the wires that it
+has read; that is a reading of the log, not a proven cause. Within one
+session the router keeps its own state between calls and takes only the
+changes (the flow's antenna rounds rely on that), so the repair may have
+to run in the routing session itself, after ``detailed_route``; that has
+not been tried either. A shorter test, clearing the guides of every net
+that keeps its wire before the ECO's ``detailed_route``, has not been run. Route7 went on to fill and GDS without the ECO stage, by the
+stock flow's steps on the router's database::
+
+  cp 5_2_route_drt.odb 5_2_route.odb
+  make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 \
+    do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+    do-6_final.sdc do-6_report do-gds
+
+A fourth trial took the stage's database back through DEF
+(``write_def`` and ``write_guides`` of the router's database, then in a
+new session ``read_def``, ``read_guides`` and ``detailed_route
+-droute_end_iter 1``, without the repair). The router read those wires
+well: 178 violations at 30% of its first pass, against 266,296 at the same
+point of the run from the database. It stopped at 50%::
+
+  [ERROR DRT-1231] Pin u_front_end/g_window\[3\].u_window/window\[125\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The flow notes of ``signoff help closing`` report the same stop on an
+ECO's routing and mend it by removing the wires of that pin's net and
+routing again; that has not been tried here.
+
+Fill and GDS
+------------
+
+The stock steps above filled the router's database and streamed it; the
+merged GDS holds the two SRAM masters from the kit. ``make layout-image``
+drew the README's picture from ``6_final.odb``.
+
+Sign-off
+--------
+
+``signoff run signoff/ppmrx.toml -j 8 --record`` (1 h 48 min, beside the
+detailed routing of route8 and the ECO trials), with
+``scripts/own_checks.sh`` beside it::
+
+  PASS  lock, design, bench (16), coverage, structure, equiv, placement,
+        gatesim (24), mutants, parasitics, corners, crossings, macros,
+        power, rtl, exceptions, constrained, sdc, goals
+  OPEN  size         141,968 cells (buffers and ties aside), at most 114,000
+  OPEN  antenna      86 nets, for example p1_rdata[30] at ratio 752.25 on met3
+  OPEN  electrical   slew: 1,334 pins over at ss (worst 1.743 ns,
+          u_reset_control/u_reg_reset/_4_/A), 13 at tt; capacitance: 3 pins
+          at ss (worst u_channel_buffer/u_bank3/u_macro/dout1[26], 30.82 fF
+          against 27.56 fF), 1 at tt; the same in both modes
+  OPEN  routing      173 met4 spacing, 22 met4 non-sufficient metal and 81 met4
+          short markers, all at the channel-buffer SRAM edges
+  OPEN  drc          44 m4.1 (width) and 50 m4.2 (spacing) errors on met4
+  FAIL  grid, ir, lvs, slack, clocks: nothing failed under their rows in
+          signoff/pending (route3b's misses): "remove the row"
+  SIGNOFF FAIL
+
+Figures of that run (``report.json``):
+
+==============  ===============  ===============  ===============
+``func``        ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+setup slack     +0.239 ns        +3.109 ns        +3.937 ns
+hold slack      +0.313 ns        +0.088 ns        +0.011 ns
+==============  ===============  ===============  ===============
+
+==============  ===============  ===============  ===============
+``shift``       ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+==============  ===============  ===============  ===============
+setup slack     +5.860 ns        +9.077 ns        +10.443 ns
+hold slack      +0.313 ns        +0.088 ns        +0.011 ns
+==============  ===============  ===============  ===============
+
+No endpoint misses, so the total negative slack is zero in every mode and
+corner. Clock latency 2.962 ns and skew 0.573 ns at ss by sign-off's
+measure, port skew 0.302 ns; IR drop 0.54% (9.76 mV, SRAMs at 5 mW, an
+estimate); 195.7 mW at full load (estimate); LVS clean, the SRAMs as
+black boxes; wire 5.84 m, 1,135,651 vias; die 2,929.28 by 1,961.12 um.
+
+The own checks::
+
+  bank_proof       PASS
+  fourstate        PASS
+  windows          PASS   (W = 1 and W = 3)
+  scan_shift       PASS   all chains of 6_final.v
+  utilisation      46.7%  (1,332,509 um2 of cells over 2,851,257 um2 of rows)
+  clock_report     OPEN   skew 1.096 ns at ss over 17,006 sinks (latest
+                          u_csr_port/u_request_sync at 2.898 ns, earliest
+                          u_channel_buffer/u_bank1 clk0 at 1.803 ns),
+                          insertion 2.898 ns; ff 0.387 and 1.075 ns;
+                          470.8 um of trunk wire on met1 and met2
+  reserved_tracks  OPEN   177 met4 shapes outside SRAM outlines
+  padding_count    PASS
+  idle_power       PASS   1.0% of 159 mW (RTL activity, estimate)
+
+Timing is met with no repair after detailed routing: the extracted setup
+slack at ss (+0.239 ns) is within 6 ps of the ECO session's +0.245 ns.
+The window store's read path does not bind, so no RTL change is asked for,
+and the RTL freeze is declared at commit 328d884.
+
+The own clock check reads every register and SRAM clock pin, where
+sign-off's skew figure reads launch and capture pairs; the SRAM clocks
+arrive earliest (1.8 ns at ss), a register of the CSR port's request
+synchroniser latest.
+
+The rows of ``signoff/pending`` were brought up to route7's figures, and
+the five with nothing under them were removed.

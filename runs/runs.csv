@@ -15,4 +15,6 @@ route3b,cf7b41a netlist (RTL 4f3c26e judged),final with GDS and full signoff,fun
 route5,4f3c26e,detailed route (stopped),func ss_100C_1v60 global-route RC (estimate),-0.12,,-0.04 (ff),0,,,,,cut-back SRAM obstructions; tree of cts2: 3.523 / 0.452 ns at ss (placement RC); no overflow; 8219 diodes; store read path again the worst
 route6,328d884,detailed route (stopped),,,,,0,,,145563,42.1,outline of route3 held: floorplan check fails at 42.1%; global placement diverged and reverted at overflow 0.169; 8282 diodes; stopped at detailed-route iteration 1 (83247 after iteration 0)
 eco3b,cf7b41a netlist,ECO on the routed database (failed in legalisation),func ss_100C_1v60 extracted (platform rules),-0.241,,-0.541,,,,,,292 slew/cap misses with platform rules (signoff read 1790 with the kit rules); 767 diodes; 124 hold buffers; DPL-0033 on 56 cells (diodes locked beside padded flops; fixed in c84a3be)
-route7,328d884,ECO (failed at its detailed route),func flow SDC extracted (kit rules; ECO session),0.245,0.000,0.014,0,276 router markers (met4 at channel-buffer SRAM edges),,145563,44.4,outline solved for 328d884; placement diverged and reverted at overflow 0.163; tree 3.426 / 0.536 ns at ss (placement RC); 7883 diodes; detailed routing 2 h 49 min; 1281 slew/cap misses before the ECO; ECO stopped on DRT-0509
+route7,328d884,final without ECO; signoff (both modes),func ss_100C_1v60 signoff,0.239,0.000,0.011 (ff),0,276 router markers; 94 met4 DRC,1332509,145555,44.4 start / 46.7 end,outline solved for 328d884; placement diverged (overflow 0.163); routed tree skew 1.096 / insertion 2.898 ns at ss (own check); ECO stage failed three times (DRT-0509; DRT-1010; 1014884 violations after iteration 0 in a new session); LVS clean; 86 antenna nets; 1334 slew pins at ss; IR 0.54%
+eco7-def,328d884,ECO trial: routed database through DEF (stopped),,,,,,178 violations at 30% of iteration 0 (266296 from the odb),,,,DRT-1231 on a pin without access point at 50% of iteration 0
+route8,328d884,detailed route (running at the record),,,,,0,45398 after iteration 1 (route7 44140),,145563,,SRAMs at the offset with fewest pins beside reserved tracks (efb51ad); 18 extra GRT iterations; 37.73%; 8179170 um; a clean clone of 7fc2890 placed the same floorplan at 44.5%

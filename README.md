@@ -9,96 +9,86 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route3b, routed](doc/images/ppmrx_routed.png)
+![Run route7, routed](doc/images/ppmrx_routed.png)
 
-Run route3b, routed (`make layout-image`, signal wiring on met2 to met4):
+Run route7, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
-end in the west slice, decoder in the rest. Die 2,978.50 by 1,993.76 um.
+end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
 The block is **not signed off**. The last routed database judged by a
-full `signoff run` is run route3b's, which gave SIGNOFF FAIL: logic,
-bench, coverage, mutants, placement and the SDC checks pass, and timing,
-electrical, clock, antenna, routing, DRC and LVS checks fail, each listed
-in `signoff/pending` with its figure. Route3b is route3's global-routing
-database routed in detail outside the Makefile (a DEF round trip, see its
-record), so `make signoff` does not rebuild it.
+full `signoff run` is run route7's (RTL of commit 328d884, flow of commit
+a0562f9 up to detailed routing, then fill and GDS by the stock flow's
+steps without the ECO stage; see its record). Timing is met in both modes
+at every corner, and LVS, IR drop, the power grid and the clock checks
+pass. Open, each in `signoff/pending` with its figure: DRC (94 met4
+errors) and the router's 276 markers, all at the channel-buffer SRAM pins
+beside reserved tracks; 86 antenna nets and 1,334 slew misses at ss, since
+no repair ran after detailed routing; and size. That run's verdict was
+SIGNOFF FAIL only because five rows of `signoff/pending` (route3b's
+slack, grid, clocks, IR and LVS misses) no longer had anything under them;
+the rows are removed, and a second full run with the present list is
+recorded in runs/route7.rst.
 
-Since then the RTL ties the scheduler's stall signal inside each decoder
-module below three windows (commit 328d884, which removed the 48-load gate
-behind route3b's worst setup path), the flow has an ECO stage after
-detailed routing, and the outline is solved again for the smaller netlist
-(run route7, die 2,929.28 by 1,961.12 um, 44.4% at first placement). Run
-route7 routed globally without overflow and in detail down to 276
-router markers, all on met4 at the SRAM edges against reserved-track
-obstructions. Extracted, before repair, it met setup (+0.245 ns) and hold
-(+0.014 ns) in the ECO session's own timing (not sign-off's), with 1,281
-slew and capacitance misses. The ECO stage then stopped at its detailed
-routing on an argument that this OpenROAD refuses (DRT-0509, now fixed),
-so route7 has no GDS or sign-off run. RTL freeze is not declared.
+The RTL is frozen at commit 328d884 (doc/plan.rst, RTL freeze).
+
+The ECO stage after detailed routing (`flow/eco.tcl`) does not finish on
+this database: the detailed router of this OpenROAD misreads routed wires
+that it reads back from a database in a new session (DRT-1010, then a
+million violations in its first pass). Read back from DEF, the same
+wiring gave 178 violations at 30% of the first pass, and the run stopped
+on a pin without an access point (DRT-1231). Until the stage works, the
+slew, capacitance and antenna misses of route7 stand.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: -0.513 ns at ss (53 endpoints, TNS -12.58 ns), +3.314 ns at tt, +4.131 ns at ff; `shift`: +6.543, +9.662 and +10.848 ns | route3b |
-| Hold | ss and ff | -0.133 ns at ss (TNS -0.440 ns), -0.043 ns at tt, -0.023 ns at ff (TNS -0.081 ns), the same in both modes (slot input port paths, 6 or 7 endpoints) | route3b |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route3b |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.531 ns at ss against 0.5 ns | route3b |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | 2.028 ns and 5.934 ns at ss, 0.666 ns and 2.122 ns at ff (routed, route3's tree); 0.536 and 3.426 ns at ss, 0.281 and 1.359 ns at ff with the new tree (placement RC, estimate) | route3b, route7 |
-| Utilisation | 45% at the start | 44.4% at first placement; 45.2% at first placement and 47.6% at the end with route3's outline | route7; route3, route3b |
-| Static IR drop | 2% per rail | 0.57% (10.2 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate), on route3b's database with its supplies connected | route3c |
-| Idle power | at most 15% of full load | 1.5% (RTL activity on the final netlist, an estimate); 198 mW in all at full load | route3b |
-| Reserved met4 tracks | zero block wiring | 106 met4 shapes on reserved tracks, all at channel-buffer banks 0 and 2 | route3b |
-| Clock trunks | met3 and met4 only | 715 um of trunk wire on met1 and met2 at the root gates | route3b |
-| DRC, LVS, antenna | clean | 37 met4 spacing errors, 1 short, 221 nets over the antenna rule | route3b |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.239 ns at ss, +3.109 ns at tt, +3.937 ns at ff; `shift`: +5.860, +9.077 and +10.443 ns; no endpoint misses (TNS 0) | route7 |
+| Hold | ss and ff | +0.313 ns at ss, +0.088 ns at tt, +0.011 ns at ff, the same in both modes | route7 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route7 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.302 ns at ss against 0.5 ns | route7 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 1.096 ns and insertion 2.898 ns at ss, 0.387 and 1.075 ns at ff; sign-off's own skew figure 0.573 ns | route7 |
+| Utilisation | 45% at the start | 44.4% at first placement, 46.7% at the end | route7 |
+| Static IR drop | 2% per rail | 0.54% (9.76 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate) | route7 |
+| Idle power | at most 15% of full load | 1.0% of the standard cells' 159 mW (RTL activity on the final netlist, an estimate); 195.7 mW in all at full load | route7 |
+| Reserved met4 tracks | zero block wiring | 177 met4 shapes on reserved tracks, all at channel-buffer SRAM pins | route7 |
+| Clock trunks | met3 and met4 only | 470.8 um of trunk wire on met1 and met2 at the root gates | route7 |
+| DRC, LVS, antenna | clean | 44 m4.1 and 50 m4.2 errors; LVS clean; 86 nets over the antenna rule | route7 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 76,000 cells planned, 114,000 at synthesis | 145,563 synthesised cells in all (route3b: 142,270 buffers and ties aside, 145,870 in all) | route7, route3b |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | route3b |
-| Coverage | 90% lines and branches | 99.6%, 98.3% | route3b |
+| Size | 76,000 cells planned, 114,000 at synthesis | 141,968 cells at sign-off, buffers and ties aside (145,555 synthesised in all) | route7 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | route7 |
+| Coverage | 90% lines and branches | 99.6%, 98.3% | route7 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
 and 1,884 cycles for 4 iterations per codeword. The bench also passes on
-the final netlist of route3b from three random starts and from all ones
+the final netlist of route7 from three random starts and from all ones
 (signoff `gatesim`, 24 items), and the scan shift passes all eight chains
 of it.
 
 ### Open
 
-* Detailed routing leaves markers on met4 at the channel-buffer SRAM
-  edges, against reserved-track obstructions: 147 at banks 0 and 2 in
-  route3b, 276 at all four banks in route7 (the south row's bottom
-  edge most). They give route3b's DRC, LVS, routing and reserved-track
-  misses. The extrinsic banks, whose bottom edge lies 0.86 um above a
-  multiple of the 6.9 um global-routing grid in both outlines, route
-  (nearly) clean; placing the channel-buffer banks the same way is the
-  next change to try (route7's record).
-* The ECO stage after detailed routing (timing, slew and antenna repair
-  on extracted parasitics) has run up to its detailed routing on route7's
-  database and has not finished a run. Until then route3b's misses
-  stand: setup -0.51 ns through the pass-control gate that commit 328d884
-  removed, 1,790 slew pins, hold -0.133 ns at the slot input port paths,
-  221 antenna nets.
-* 715 um of clock trunk wire ran on met1 and met2 between the entry
-  buffer and the root gates in route3b; the routed tree of route7 has not
-  been measured.
-* Clock tree: route3's tree gave 5.934 ns and 2.028 ns of skew at ss once
-  routed. The new tree reads 3.426 ns and 0.536 ns at ss in route7 before
-  routing (estimate), and has not been measured routed.
+* DRC and routing: route7's 276 router markers and 94 met4 DRC errors are
+  all at channel-buffer SRAM pins that lie on a reserved track or within a
+  met4 spacing of one. Commit efb51ad places each SRAM at the x offset that
+  leaves the fewest such pins (27 of 107 for the channel-buffer SRAM, 43
+  and 40 in route7). Run route8 tries it; it was in detailed routing at
+  the time of this writing (runs/route8.rst).
+* The ECO stage (slew, capacitance, antenna and timing repair after
+  detailed routing) does not finish on a database of this size (above and
+  runs/route7.rst). Two ways remain untried to the end: the repair inside
+  the routing session, and the DEF round trip with the wires of pins
+  without access points removed.
+* Clock: skew 1.096 ns at ss over all sinks, between the register side's
+  request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
+  (1.803 ns); 470.8 um of trunk wire on met1 and met2 at the root gates.
 * Timing-driven global placement diverges on the netlist of commit 328d884
-  and goes back to its snapshot at overflow 0.16 to 0.17 (routes 6 and 7);
-  the cause has not been studied.
-* Size: 145,563 synthesised cells against the bar of 114,000 (pending).
-* The RTL change that registers the window store's read data, asked for
-  by route3's estimate, is not made: route3b's worst setup path is
-  elsewhere, and the change costs a mutant that no port-level test can
-  kill at W = 2. Route5 reads -0.12 ns on the store path at global routing
-  (estimate). Route7, extracted before repair, met setup by 0.245 ns in
-  the ECO session (not a sign-off figure). RTL freeze waits for a sign-off
-  run on the present RTL.
+  and goes back to its snapshot at overflow 0.16 to 0.17 (routes 6, 7 and
+  8); the cause has not been studied.
+* Size: 141,968 cells against the bar of 114,000 (pending).
 * Idle power is an estimate from RTL activity until the netlist workload
   run exists.
 * Tracker start-up reads windows still filling in its first interval, and a
@@ -123,12 +113,13 @@ The test command, which CI runs, is
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
 (scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 8b71a8f passed it with an empty
-HOME in 4,326 s on 8 cores, most of it in global placement (43 min, with
-a detailed routing run beside it; 2,192 s for commit 2f44b4a on a quiet
-machine).
+placed database. A clean clone of commit 7fc2890 passed it with an empty
+HOME in 7,460 s on 8 cores at nice 5, beside a detailed routing run, a
+full sign-off run and an ECO trial (4,326 s for commit 8b71a8f beside one
+routing run; 2,192 s for commit 2f44b4a on a quiet machine).
 
-`make signoff` builds everything from a clean checkout to GDS, runs
+`make signoff` builds everything from a clean checkout to GDS (without
+the repair after detailed routing, which `ECO=1` turns on), runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
 checks (`scripts/own_checks.sh`): the bank-conflict proof, the four-state
 run, the bench at W = 1 and W = 3, the scan-shift simulation of the final
