@@ -184,7 +184,23 @@ point of the run from the database. It stopped at 50%::
 
 The flow notes of ``signoff help closing`` report the same stop on an
 ECO's routing and mend it by removing the wires of that pin's net and
-routing again; that has not been tried here.
+routing again. Pin access had found two standard-cell pins without an
+access point (``#stdCellPinNoAp = 2``, as in the full detailed routing).
+With the wire of the first one's net removed, the pass went on to 70% and
+stopped on the second (``u_decoder/g_window\[1\].u_window/u_inner/_7464_/B``).
+With both nets' wires removed, the first pass ran to the end in 3 min 40 s
+after 12 min of pin access::
+
+  [INFO DRT-0199]   Number of violations = 423.
+  Metal Spacing        6    138      3    173
+  NS Metal             0      0      0     22
+  Short                0      0      0     81
+
+The met4 markers are route7's 276; the 147 on li1 to met2 are new and
+were not followed further (the trial stopped after one pass by
+``-droute_end_iter 1``). A DEF round trip with the wires of pins without an
+access point removed is therefore the way the ECO stage can route; it has
+not been written into ``flow/eco.tcl`` yet.
 
 Fill and GDS
 ------------
@@ -265,4 +281,8 @@ arrive earliest (1.8 ns at ss), a register of the CSR port's request
 synchroniser latest.
 
 The rows of ``signoff/pending`` were brought up to route7's figures, and
-the five with nothing under them were removed.
+the five with nothing under them were removed. A second full run on the
+same database with that list (1 h 34 min, ``--record``) gave the same
+figures and::
+
+  SIGNOFF OPEN ppmrx (not signed off): 24 passed; open: size, routing, antenna, drc, electrical

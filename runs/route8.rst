@@ -47,6 +47,37 @@ Iteration   Route8      Route7
 ==========  ==========  ==========
 
 The router shared the machine with two sign-off runs, a clean-clone CI
-run and two ECO trials, and reached its third iteration after about two
-hours. It was still routing when this record was written; whether the
-markers at the SRAM edges fall is not known yet.
+run and ECO trials, and took 3 h 7 min for its 64 iterations (route7:
+2 h 49 min). It ended at 206 markers, against route7's 276::
+
+  [INFO DRT-0199]   Number of violations = 206.
+  Viol/Layer        met4
+  Metal Spacing      114
+  NS Metal            24
+  Short               68
+
+All 206 are on met4 at channel-buffer SRAM pins that lie on a reserved
+track or within a met4 spacing of one, 151 of them against a reserved
+track's obstruction; none is at a pin clear of the tracks, and none at an
+extrinsic bank. By bank and edge (markers given to the nearest pin):
+
+========  ======  ====================  ====================
+Bank      Edge    Pins on a track       Pins beside a track
+                  with a marker         with a marker
+========  ======  ====================  ====================
+0         top     9 of 11               3 of 5
+1         bottom  10 of 10              4 of 5
+1         top     9 of 11               3 of 5
+2         bottom  9 of 10               3 of 5
+2         top     9 of 11               3 of 5
+3         bottom  10 of 10              4 of 5
+3         top     9 of 11               3 of 5
+========  ======  ====================  ====================
+
+The offset cut the markers by a quarter, about as much as it cut the pins
+at risk (27 for 40 to 43), but the router still fails at nearly every such
+pin. Mirroring the macro (MY) gives the same counts at the eight offsets
+(41, 40, 41, 38, 32, 27, 35, 43), so the placement has no more to give:
+the pins at risk need their own access, sideways inside the macro on met4
+and down on met3 as the plan describes, which the router does not find by
+itself. Route8 has not gone on to fill, GDS or sign-off.

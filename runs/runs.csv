@@ -16,5 +16,5 @@ route5,4f3c26e,detailed route (stopped),func ss_100C_1v60 global-route RC (estim
 route6,328d884,detailed route (stopped),,,,,0,,,145563,42.1,outline of route3 held: floorplan check fails at 42.1%; global placement diverged and reverted at overflow 0.169; 8282 diodes; stopped at detailed-route iteration 1 (83247 after iteration 0)
 eco3b,cf7b41a netlist,ECO on the routed database (failed in legalisation),func ss_100C_1v60 extracted (platform rules),-0.241,,-0.541,,,,,,292 slew/cap misses with platform rules (signoff read 1790 with the kit rules); 767 diodes; 124 hold buffers; DPL-0033 on 56 cells (diodes locked beside padded flops; fixed in c84a3be)
 route7,328d884,final without ECO; signoff (both modes),func ss_100C_1v60 signoff,0.239,0.000,0.011 (ff),0,276 router markers; 94 met4 DRC,1332509,145555,44.4 start / 46.7 end,outline solved for 328d884; placement diverged (overflow 0.163); routed tree skew 1.096 / insertion 2.898 ns at ss (own check); ECO stage failed three times (DRT-0509; DRT-1010; 1014884 violations after iteration 0 in a new session); LVS clean; 86 antenna nets; 1334 slew pins at ss; IR 0.54%
-eco7-def,328d884,ECO trial: routed database through DEF (stopped),,,,,,178 violations at 30% of iteration 0 (266296 from the odb),,,,DRT-1231 on a pin without access point at 50% of iteration 0
-route8,328d884,detailed route (running at the record),,,,,0,45398 after iteration 1 (route7 44140),,145563,,SRAMs at the offset with fewest pins beside reserved tracks (efb51ad); 18 extra GRT iterations; 37.73%; 8179170 um; a clean clone of 7fc2890 placed the same floorplan at 44.5%
+eco7-def,328d884,ECO trial: routed database through DEF (one pass),,,,,,423 after iteration 0 (276 met4 of route7 and 147 on li1 to met2); 266296 at 30% read from the odb,,,,DRT-1231 on the two pins without access point until their nets lost their wires; iteration 0 in 3 min 40 s after 12 min of pin access
+route8,328d884,detailed route,,,,,0,206 router markers (route7 276); all met4 at channel-buffer pins on or beside reserved tracks,,145563,,SRAMs at the offset with fewest pins beside reserved tracks (efb51ad); 18 extra GRT iterations; 37.73%; 8179170 um; a clean clone of 7fc2890 placed the same floorplan at 44.5%

@@ -22,15 +22,17 @@ The block is **not signed off**. The last routed database judged by a
 full `signoff run` is run route7's (RTL of commit 328d884, flow of commit
 a0562f9 up to detailed routing, then fill and GDS by the stock flow's
 steps without the ECO stage; see its record). Timing is met in both modes
-at every corner, and LVS, IR drop, the power grid and the clock checks
-pass. Open, each in `signoff/pending` with its figure: DRC (94 met4
+at every corner, and LVS, IR drop, the power grid and sign-off's clock checks
+pass (the own clock report is open: 1.096 ns of skew at ss over all clock
+pins). Open, each in `signoff/pending` with its figure: DRC (94 met4
 errors) and the router's 276 markers, all at the channel-buffer SRAM pins
 beside reserved tracks; 86 antenna nets and 1,334 slew misses at ss, since
 no repair ran after detailed routing; and size. That run's verdict was
 SIGNOFF FAIL only because five rows of `signoff/pending` (route3b's
 slack, grid, clocks, IR and LVS misses) no longer had anything under them;
-the rows are removed, and a second full run with the present list is
-recorded in runs/route7.rst.
+with those rows removed, a second full run on the same database gave
+SIGNOFF OPEN (24 checks passed; open: size, routing, antenna, DRC,
+electrical).
 
 The RTL is frozen at commit 328d884 (doc/plan.rst, RTL freeze).
 
@@ -38,9 +40,10 @@ The ECO stage after detailed routing (`flow/eco.tcl`) does not finish on
 this database: the detailed router of this OpenROAD misreads routed wires
 that it reads back from a database in a new session (DRT-1010, then a
 million violations in its first pass). Read back from DEF, the same
-wiring gave 178 violations at 30% of the first pass, and the run stopped
-on a pin without an access point (DRT-1231). Until the stage works, the
-slew, capacitance and antenna misses of route7 stand.
+wiring, with the wires of the two pins that have no access point
+removed, came out of the first pass with 423 violations, 276 of them
+route7's own (runs/route7.rst); the stage does not yet take that route.
+Until it does, the slew, capacitance and antenna misses of route7 stand.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,13 +78,16 @@ of it.
   all at channel-buffer SRAM pins that lie on a reserved track or within a
   met4 spacing of one. Commit efb51ad places each SRAM at the x offset that
   leaves the fewest such pins (27 of 107 for the channel-buffer SRAM, 43
-  and 40 in route7). Run route8 tries it; it was in detailed routing at
-  the time of this writing (runs/route8.rst).
+  and 40 in route7); run route8 then ended detailed routing at 206
+  markers, still at nearly every such pin (runs/route8.rst). Those pins
+  need their own access (sideways on met4 inside the macro, down on met3),
+  which the router does not find by itself.
 * The ECO stage (slew, capacitance, antenna and timing repair after
   detailed routing) does not finish on a database of this size (above and
-  runs/route7.rst). Two ways remain untried to the end: the repair inside
-  the routing session, and the DEF round trip with the wires of pins
-  without access points removed.
+  runs/route7.rst). A DEF round trip with the wires of the two pins
+  without access points removed read route7's wiring back cleanly in a
+  one-pass trial; writing it into `flow/eco.tcl` and running the stage
+  with its repairs is the next step.
 * Clock: skew 1.096 ns at ss over all sinks, between the register side's
   request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
   (1.803 ns); 470.8 um of trunk wire on met1 and met2 at the root gates.
