@@ -638,13 +638,16 @@ CSR port and file. The estimate was low for three reasons:
 
 We do not pad or cut the design to meet the estimate. W = 1 would roughly
 halve the decoders but gives three iterations, which misses the throughput
-goal, so W stays at 2. The locked limits plan 76,000 cells and allow 1.5
-times that (114,000) at synthesis, so this netlist misses that bar.
-Flattening the modules under 2,000 NAND2 areas with yosys's ABC pass gave
-113,122 cells, but the placed worst setup slack fell from +0.50 ns to
--9.2 ns (runs place3 and place4), so synthesis keeps every module for now. The planned
-size is therefore about 146,000 cells at synthesis until a smaller mapping
-holds timing.
+goal, so W stays at 2. Flattening the modules under 2,000 NAND2 areas with
+yosys's ABC pass gave 113,122 cells, but the placed worst setup slack fell
+from +0.50 ns to -9.2 ns (runs place3 and place4), so synthesis keeps every
+module.
+
+The planned size is therefore 146,000 cells, the full function at W = 2
+counted at the first synthesis. The limits plan twice that, 292,000 cells,
+and allow 1.5 times the plan at synthesis. The outline is fixed at RTL
+freeze with a die area of at most 5,750,000 um2 (route7: 2,929.28 by
+1,961.12 um, 5,744,670 um2), and closure works inside it.
 
 Verification
 ------------

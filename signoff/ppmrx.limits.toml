@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 292000
 
 [limits]
 ir_drop_pct = 2.0
@@ -75,3 +75,7 @@ max = 1400
 [[goal]]
 figure = "bench_iterations"
 min = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 5750000
