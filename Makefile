@@ -132,26 +132,7 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 
 final: $(STAMPS)/final.done
 
-# HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, the functional SDC, and for each corner the
-# SPEF of sign-off's extraction and a Liberty timing model, written in a
-# session of its own. Run after make signoff, whose database copy and
-# extraction they reuse.
-HANDOFF := build/handoff
-SIGNOFF_OUT ?= build/signoff/ppmrx
-handoff:
-	mkdir -p $(HANDOFF)
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-		test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "handoff: no $$corner.spef in $(SIGNOFF_OUT)"; exit 1; }; \
-		cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/ppmrx_$$corner.spef; \
-	done
-	for corner in ss tt ff; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SIGNOFF=$(SIGNOFF_OUT) \
-		HANDOFF_VIEWS=$(BUILD)/views HANDOFF_SDC=constraints/ppmrx.sdc \
-			openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/ppmrx.gds
+include flow/handoff.mk
 
 # ROUTED PICTURE
 # The README's picture, from the final database.
