@@ -43,14 +43,14 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
 
-# ECO = 1 runs the repair after detailed routing, which does not finish on
-# this design yet (see the README); ECO = 0 passes the router's database on.
-ECO ?= 0
+# ECO = 1 (the default) runs the repair after detailed routing; ECO = 0
+# passes the router's database on unrepaired.
+ECO ?= 1
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new
 	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
-	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/padding.tcl)
+	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco_export.tcl flow/eco.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -109,12 +109,15 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
 # ECO AFTER ROUTING
-# flow/eco.tcl repairs timing, slew and antennas on extracted parasitics and
-# writes 5_2_route.odb, which the stock fill step reads. With ECO = 0 the
-# router's database goes to fill as it is, as in run route7.
+# flow/eco_export.tcl writes the router's result as DEF and guides, and
+# flow/eco.tcl reads them, repairs timing, slew and antennas on extracted
+# parasitics, routes again and writes 5_2_route.odb, which the stock fill
+# step reads. With ECO = 0 the router's database goes to fill as it is.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_2_route.odb
 	if [ "$(ECO)" = 1 ]; then \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_export.tcl RUN_LOG_NAME_STEM=5_2_eco_export && \
+		test -s $(RESULTS)/5_2_route_drt.def && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
 	else \
 		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \

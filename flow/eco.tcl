@@ -1,7 +1,23 @@
 # Repair after detailed routing, on extracted parasitics. Reads the router's
-# database and writes 5_2_route.odb, which the stock fill step takes.
+# result as DEF (flow/eco_export.tcl) with this checkout's SRAM views and
+# writes 5_2_route.odb, which the stock fill step takes.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# LOAD
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_2_route_drt.def
+read_guides $::env(RESULTS_DIR)/5_2_route_drt.guide
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(PPMRX_SDC)
 set_propagated_clock [all_clocks]
@@ -109,48 +125,73 @@ dict for {name net} $rerouted {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# WIRES THE ROUTER CANNOT READ BACK
-# This detailed router misreads a stored path that carries a wire extension
-# at one of its points: it pairs points of two paths and stops with DRT-1010
-# ("unsupported non-orthogonal wire") on wires that are orthogonal. Route7's
-# ECO stopped so on 83 nets that it had not touched; every one had such a
-# point, as had 1,135 nets of that database. Their wires are removed, so
-# that the router lays them again from their guides.
-proc drop_unreadable_wires {block} {
-  set dropped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+# SRAM PIN ACCESS
+# Wires to the SRAMs' met4 edge pins were laid to the access points of the
+# kit's pin shapes. The views now place those points inside the macro, so
+# every such net is routed again.
+set access_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr dropped
-        break
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "met4"} {
+          dict set access_nets [$net getName] $net
+        }
       }
     }
   }
-  puts "eco: $dropped wires dropped that the router would misread"
-  return $dropped
 }
+dict for {name net} $access_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $access_nets] nets on SRAM met4 pins routed again"
+
+# PINS WITHOUT ACCESS POINTS
+# The router stops (DRT-1231) on a routed net that it must repair at a pin
+# with no access point, which two cell pins of run route7 have. Those nets
+# lose their wires and are routed from their guides.
+pin_access
+set no_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      puts "eco: no access point at [$inst getName]/[[$iterm getMTerm] getName], net [$net getName]"
+      incr no_access
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco: $no_access cell pins without an access point"
 
 # DETAILED ROUTING
 # The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL, sourced
 # above; this detailed_route refuses -bottom_routing_layer (DRT-0509).
-set route_args [list -verbose 1]
-drop_unreadable_wires $block
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+set route_args [list -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 
 # One more round where rerouted nets broke the antenna rule again.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
   repair_antennas
-  drop_unreadable_wires $block
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
 }

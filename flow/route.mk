@@ -11,3 +11,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # estimated at half an hour here. What remains is left to the sign-off
 # antenna check and an ECO.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO AFTER ROUTING
+# Past this pass count the ECO's router only shuffles what it cannot fix.
+export ECO_ROUTE_ITERATIONS = 20

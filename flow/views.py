@@ -10,16 +10,21 @@ MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_
 ANTENNA_GATE_AREA = 0.06
 PIN_BAND = 2.0  # met4 pins reach 1.06 um into the macro
 DRAWN = {"met3": (70, 20), "met4": (71, 20)}
+ACCESS_INSET = 0.45  # a wire's half width and the met4 spacing from the edge
+COLUMN_FREE = 1.5  # room for a met4 jog at the pin's inner end
 
 
 def copy_lef(source, target, gds):
     text = open(source).read()
     text, trimmed = trim_edges(text, gds)
+    text, reshaped = reshape_edge_pins(text, gds)
+    if reshaped == 0:
+        sys.exit(f"views: no met4 edge pin reshaped in {source}")
     pattern = re.compile(r"^(\s*)DIRECTION INPUT ;\n", re.M)
     count = len(pattern.findall(text))
     text = pattern.sub(lambda match: f"{match.group(0)}{match.group(1)}ANTENNAGATEAREA {ANTENNA_GATE_AREA} ;\n", text)
     open(target, "w").write(text)
-    return count, trimmed
+    return count, trimmed, reshaped
 
 
 def signal_pins(text, layer):
@@ -96,6 +101,51 @@ def trim_edges(text, gds):
     return text[:start] + "\n".join(lines) + text[end:], trimmed
 
 
+def reshape_edge_pins(text, gds):
+    # The detailed router reaches a macro pin only by a planar access point,
+    # and its on-grid point on these pins lies 0.04 um inside the edge, so the
+    # wire left on met4 straight across a reserved track's end. Each edge pin
+    # now starts ACCESS_INSET from the edge, behind an obstruction over its
+    # own metal: the access point moves inside, and the wire drops to met3 at
+    # the pin or jogs on met4 to a free track. The pin's drawn column further
+    # in is obstructed from COLUMN_FREE, so that no jog comes within a met4
+    # spacing of the inner obstruction.
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cells()[0]
+    height = top.dbbox().height()
+    metal = db.Region(top.begin_shapes_rec(layout.find_layer(*DRAWN["met4"]))).merged()
+    guards = []
+
+    def reshape(match):
+        x0, y0, x1, y1 = map(float, match.groups()[1:])
+        if y0 < 0.001:
+            column = (x0, 0.0, x1, PIN_BAND)
+            guards.extend([(x0, 0.0, x1, ACCESS_INSET), (x0, COLUMN_FREE, x1, PIN_BAND)])
+            y0 = ACCESS_INSET
+        elif y1 > height - 0.001:
+            column = (x0, height - PIN_BAND, x1, height)
+            guards.extend([(x0, height - ACCESS_INSET, x1, height), (x0, height - PIN_BAND, x1, height - COLUMN_FREE)])
+            y1 = height - ACCESS_INSET
+        else:
+            return match.group(0)
+        if not (db.Region(db.DBox(*column).to_itype(layout.dbu)) - metal).is_empty():
+            sys.exit(f"views: the drawn met4 of {gds} does not fill the pin column at x {x0:.3f}")
+        return f"{match.group(1)}RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;"
+
+    def pin(match):
+        body = match.group(0)
+        if re.search(r"USE (POWER|GROUND)", body):
+            return body
+        return re.sub(r"(?<=LAYER met4 ;\n)(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", reshape, body)
+
+    text = re.sub(r"\n\s*PIN (\S+).*?\n\s*END \1", pin, text, flags=re.S)
+    start = text.index("\n   OBS")
+    at = text.index("LAYER met4 ;", start) + len("LAYER met4 ;")
+    rows = "".join(f"\n         RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;" for x0, y0, x1, y1 in guards)
+    return text[:at] + rows + text[at:], len(guards) // 2
+
+
 def copy_lib(source, target):
     # The macro's pin slew limit of 0.04 ns is below what any driver meets, so
     # it is dropped here and the SDC sets the limit for these pins.
@@ -113,12 +163,12 @@ def main():
     kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros")
     os.makedirs(args.output, exist_ok=True)
     for macro in MACROS:
-        pins, trimmed = copy_lef(f"{kit}/lef/{macro}.lef", f"{args.output}/{macro}.lef", f"{kit}/gds/{macro}.gds")
+        pins, trimmed, reshaped = copy_lef(f"{kit}/lef/{macro}.lef", f"{args.output}/{macro}.lef", f"{kit}/gds/{macro}.gds")
         limits = copy_lib(f"{kit}/lib/{macro}_TT_1p8V_25C.lib", f"{args.output}/{macro}.lib")
         if pins == 0 or limits == 0:
             sys.exit(f"views: {macro} gave {pins} input pins and {limits} slew limits")
         print(f"{macro}: antenna area on {pins} input pins, {trimmed} obstructions trimmed at the port edges, "
-              f"{limits} slew limits removed")
+              f"{reshaped} edge pins moved inside, {limits} slew limits removed")
 
 
 if __name__ == "__main__":
