@@ -2,8 +2,9 @@ Run place6: global placement without routability mode
 =====================================================
 
 A second clean-clone CI run (commit 984e0e4) placed with the same settings
-as place5 but a netlist that synthesis mapped differently, since ABC's
-result is not the same from run to run. Its routability mode reverted
+as place5 but a different netlist. That netlist came from a later RTL
+(commit cf7b41a split an output-unit select), not from a change in ABC's
+mapping: synthesis repeats exactly (see the note below). Its routability mode reverted
 every iteration, as in every earlier run, and after the last timing-driven
 repair the placement did not converge::
 
@@ -35,3 +36,21 @@ west slice and the north-east corner. Congestion was not read here; it
 must be judged at global routing, where the closing notes for sky130hd
 advise layer adjustments of 0.45, 0.35 and 0.1 for a flat block with
 SRAMs.
+
+Synthesis repeats
+-----------------
+
+We first took the difference between the place5 and place6 netlists
+(44,363 lines) for run-to-run variation in ABC. It is not. Synthesising
+both RTL versions again gives 145,755 and 145,880 cells (145,747 and
+145,872 without the SRAMs, the two runs' counts). Five syntheses of the
+RTL of commit 328d884 in fresh worktrees, with other paths, TMPDIR,
+PYTHONHASHSEED, locale and NUM_CORES, and with yosys's cache empty or
+filled, gave byte-identical ``1_2_yosys.v`` (sha256 49e39140d01f...,
+145,563 cells), equal to the netlists of runs route7 and the CI clone.
+The three-line RTL edit remapped six modules, five of which it did not
+touch. An unused module that only declares some internal wire names in
+another order also changed the netlist (16,620 lines), so yosys's mapping
+depends on the order in which it meets names across the design. That is
+deterministic: the same RTL gives the same netlist on this machine's yosys
+(0.69+post), whose version each synthesis log records.
