@@ -50,7 +50,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new
 	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
-	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco_export.tcl flow/eco.tcl flow/padding.tcl)
+	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/eco_route.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -109,16 +109,16 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
 # ECO AFTER ROUTING
-# flow/eco_export.tcl writes the router's result as DEF and guides, and
-# flow/eco.tcl reads them, repairs timing, slew and antennas on extracted
-# parasitics, routes again and writes 5_2_route.odb, which the stock fill
-# step reads. With ECO = 0 the router's database goes to fill as it is.
+# flow/eco.tcl repairs timing, slew and antennas on extracted parasitics
+# and writes the result as DEF and guides; flow/eco_route.tcl routes it
+# again from there and writes 5_2_route.odb, which the stock fill step
+# reads. With ECO = 0 the router's database goes to fill as it is.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def
 	if [ "$(ECO)" = 1 ]; then \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_export.tcl RUN_LOG_NAME_STEM=5_2_eco_export && \
-		test -s $(RESULTS)/5_2_route_drt.def && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+		test -s $(RESULTS)/5_2_eco.def && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
 	else \
 		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
 	fi

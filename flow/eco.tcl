@@ -1,23 +1,8 @@
 # Repair after detailed routing, on extracted parasitics. Reads the router's
-# result as DEF (flow/eco_export.tcl) with this checkout's SRAM views and
-# writes 5_2_route.odb, which the stock fill step takes.
+# database, repairs it, and writes the result as DEF and guides for
+# flow/eco_route.tcl, which routes it again.
 source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-# LOAD
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/5_2_route_drt.def
-read_guides $::env(RESULTS_DIR)/5_2_route_drt.guide
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(PPMRX_SDC)
 set_propagated_clock [all_clocks]
@@ -76,7 +61,7 @@ repair_antennas -ratio_margin 10
 
 # TIMING AND ELECTRICAL REPAIR
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -156,47 +141,11 @@ dict for {name net} $access_nets {
 }
 puts "eco: [dict size $access_nets] nets on SRAM met4 pins routed again"
 
-# PINS WITHOUT ACCESS POINTS
-# The router stops (DRT-1231) on a routed net that it must repair at a pin
-# with no access point, which two cell pins of run route7 have. Those nets
-# lose their wires and are routed from their guides.
-pin_access
-set no_access 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      puts "eco: no access point at [$inst getName]/[[$iterm getMTerm] getName], net [$net getName]"
-      incr no_access
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-puts "eco: $no_access cell pins without an access point"
-
-# DETAILED ROUTING
-# The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL, sourced
-# above; this detailed_route refuses -bottom_routing_layer (DRT-0509).
-set route_args [list -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
-
-# One more round where rerouted nets broke the antenna rule again.
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
-}
-
 # RESULT
-extract
-report_state after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The detailed router misreads the wiring that it stored once the database
+# is read back in a new session (DRT-1010 on 83 nets of run route7, then a
+# million violations in its first pass). The same wiring read from DEF
+# routes on, but the timer of such a session lost the parasitics of 2,000
+# instances, so the repairs above run here and the routing from DEF.
+write_def $::env(RESULTS_DIR)/5_2_eco.def
+write_guides $::env(RESULTS_DIR)/5_2_eco.guide
