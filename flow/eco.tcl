@@ -55,9 +55,10 @@ foreach inst [$block getInsts] {
 
 # ANTENNAS
 # Diodes go in first, on the router's own wires, and are routed with the
-# repair below in one pass of the detailed router.
+# repair below in one pass of the detailed router. Jumpers are left out:
+# the router stopped on 76 nets whose wires they had split (DRT-1010).
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log
-repair_antennas -ratio_margin 10
+repair_antennas -ratio_margin 10 -diode_only
 
 # TIMING AND ELECTRICAL REPAIR
 global_route -start_incremental

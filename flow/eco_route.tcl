@@ -50,7 +50,7 @@ detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*
 # ANTENNAS
 # One more round where rerouted nets broke the antenna rule again.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
-  repair_antennas
+  repair_antennas -diode_only
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
 }
