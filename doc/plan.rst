@@ -521,14 +521,27 @@ channel-buffer SRAM's 107 edge pins (43 and 40 at the two offsets of run
 route7) and 7 of the extrinsic SRAM's 31 (13 in run route7). All but one of
 route7's 276 detailed-routing markers stood at such pins. The channel-buffer
 SRAMs move east only, so that no channel narrows below its width above; the
-extrinsic row moves towards its middle. The detailed router reaches a
-macro pin only on the pin's own layer, so such a pin must leave sideways on
-met4 inside the macro, at least 0.3 um from the edge, and drop to met3
-there. The kit's LEF obstructs met3 and met4 about 0.74 um beyond the drawn
-metal, which leaves no room for that inside the outline. The flow's
-run-time LEF copy (``flow/views.py``) replaces both obstructions within 2 um
-of the two port edges by the drawn metal of the macro's GDS, the pins'
-own columns aside. DRC of the merged GDS judges the real shapes.
+extrinsic row moves towards its middle.
+
+The offsets alone left 206 markers (run route8). The detailed router reaches
+a macro pin only by a planar access point on the pin's own layer, and on
+these pins its on-grid point lies 0.04 um inside the edge, where the met5
+track crosses the pin. From there every access runs on met4 across the edge,
+into the reserved track's obstruction when the pin stands on or beside one.
+The kit's LEF obstructs met3 and met4 about 0.74 um beyond the drawn metal,
+so the run-time LEF copy (``flow/views.py``) replaces both obstructions
+within 2 um of the two port edges by the drawn metal of the macro's GDS.
+It also declares each met4 edge pin from 0.45 um inside the edge (half a
+wire and a met4 spacing) to its usual 1.06 um, and obstructs the pin's own
+column between the edge and the pin and from 1.5 to 2 um. The access point
+then lies at the pin's centre, and the router either drops to met3 at the
+pin and leaves on met3, or jogs on met4 to a free track at most 1.17 um
+from the edge. The script checks that the drawn met4 fills every such
+column, so that the obstructions stand only over the pin's own metal. In
+trials on nets cut out of route8's database, the two SRAMs of one column
+with their 212 met4 pin nets ended with 56 markers after 20 passes on the
+kit's pin shapes, and three SRAMs with 243 nets ended with none after 4
+passes on these. DRC of the merged GDS judges the real shapes.
 
 The power grid follows the chip grid on met5: horizontal VDD and VSS straps,
 3.2 um wide, alternating at a pair pitch of 54.4 um, VDD centred 13.6 um
