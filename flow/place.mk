@@ -16,3 +16,10 @@ export ENABLE_DPO = 0
 # The stock metrics reports took about six minutes a stage at this size
 # (run route1), and every figure we use comes from our own reports.
 export SKIP_REPORT_METRICS = 1
+
+# REPAIR MARGINS
+# In percent, for the stock repair from placement on and the routing hook's
+# pass after the diodes. Sign-off's extraction read six times the slew and
+# capacitance misses of the flow's estimate on run route3b.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 30

@@ -20,10 +20,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # (MAX_REPAIR_ANTENNAS_ITER_GRT is left empty).
 repair_antennas -iterations 5 -ratio_margin 30
 
-# The diodes are legalised without the masters' padding, which left 21
-# padded flops with a diode beside them (DPL-0011 in run route3), so the
-# design is legalised again and the moved nets routed again.
+# SLEW AND CAPACITANCE AFTER THE DIODES
+# The diodes load nets that the stock repair had already passed, and in run
+# route7 sign-off read 1,320 pins over the 0.75 ns slew limit at ss, nearly
+# all on nets with diodes (the reset synchronisers' inputs among them, at
+# 1.743 ns). Repair runs again with the diodes in place, with margins for
+# the gap between these estimates and sign-off's extraction.
+estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# The diodes and buffers are legalised without the masters' padding, which
+# left 21 padded flops with a diode beside them (DPL-0011 in run route3), so
+# the design is legalised again and the moved nets routed again.
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
 check_placement -verbose

@@ -11,6 +11,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # estimated at half an hour here. What remains is left to the sign-off
 # antenna check and an ECO.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Route7's markers fell to 215 by the 13th pass and rose to 276 by the 64th.
+# What is left after this count goes to the ECO.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # ECO AFTER ROUTING
 # Past this pass count the ECO's router only shuffles what it cannot fix.
