@@ -14,38 +14,50 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(PADDING_TCL)
 set block [ord::get_db_block]
 
-# PINS WITHOUT ACCESS POINTS
-# The router stops (DRT-1231) on a routed net that it must repair at a pin
-# with no access point, which two cell pins of run route7 have. Those nets
-# lose their wires and are routed from their guides.
-pin_access
-set no_access 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
+# DETAILED ROUTING
+# This router misreads some of the wires that the DEF reader stores,
+# pairing points on either side of a via (DRT-1010 on 73 nets of route8's
+# ECO), and stops on a routed net that it must repair at a pin without an
+# access point (DRT-1231, on two cell pins of run route7). It names every
+# misread net before it stops, and each such pin, so those nets lose their
+# wires and are routed from their guides, and the router starts again. The
+# layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL; this
+# detailed_route refuses -bottom_routing_layer (DRT-0509).
+proc drop_wire {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name not found"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      puts "eco: no access point at [$inst getName]/[[$iterm getMTerm] getName], net [$net getName]"
-      incr no_access
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "eco: $no_access cell pins without an access point"
 
-# DETAILED ROUTING
-# The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL; this
-# detailed_route refuses -bottom_routing_layer (DRT-0509).
+pin_access
 set route_args [list -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  set failed [catch {tee -variable route_log {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args}} message]
+  if {!$failed} {
+    break
+  }
+  set dropped 0
+  foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
+    drop_wire $block $name
+    incr dropped
+  }
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    drop_wire $block [[$iterm getNet] getName]
+    incr dropped
+  }
+  puts "eco: routing attempt $attempt stopped; $dropped nets lose their wires"
+  if {$dropped == 0 || $attempt == 5} {
+    error $message
+  }
+}
 
 # ANTENNAS
 # One more round where rerouted nets broke the antenna rule again.
