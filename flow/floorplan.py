@@ -26,6 +26,7 @@ RESERVED_OFFSET = 0.46
 RESERVED_PITCH = 3.68
 PIN_OFFSET = 1.61  # met2 track between reserved tracks
 MET4_HALF_WIDTH = 0.15  # a reserved track's obstruction is one met4 wire wide
+EDGE_BAND = 1.0  # the LEF copy declares edge pins from 0.45 um inside the edge
 MET4_SPACING = 0.3
 
 CHANNEL_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -102,7 +103,7 @@ def read_edge_pins(path, name):
             continue
         for shapes in re.findall(r"LAYER met4 ;(.*?)(?=LAYER|END)", pin_body, re.S):
             for x0, y0, x1, y1 in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shapes):
-                if float(y0) < 0.01 or float(y1) > height - 0.01:
+                if float(y0) < EDGE_BAND or float(y1) > height - EDGE_BAND:
                     pins.append((float(x0), float(x1)))
     if not pins:
         sys.exit(f"floorplan: no met4 signal pins on the edges of {name} in {path}")
