@@ -36,8 +36,9 @@ proc drop_wire {block name} {
 
 pin_access
 set route_args [list -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+set command [list detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args]
 for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  set failed [catch {tee -variable route_log {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args}} message]
+  set failed [catch {tee -variable route_log $command} message]
   if {!$failed} {
     break
   }
