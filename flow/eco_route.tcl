@@ -34,37 +34,42 @@ proc drop_wire {block name} {
   }
 }
 
-pin_access
-set route_args [list -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-set command [list detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args]
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  set failed [catch {tee -variable route_log $command} message]
-  if {!$failed} {
-    break
+proc route {block report} {
+  set command [list detailed_route -no_pin_access -output_drc $report -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {tee -variable route_log $command} message]} {
+      return
+    }
+    set dropped 0
+    foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
+      drop_wire $block $name
+      incr dropped
+    }
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      drop_wire $block [[$iterm getNet] getName]
+      incr dropped
+    }
+    puts "eco: routing attempt $attempt stopped; $dropped nets lose their wires"
+    if {$dropped == 0} {
+      error $message
+    }
   }
-  set dropped 0
-  foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
-    drop_wire $block $name
-    incr dropped
-  }
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    drop_wire $block [[$iterm getNet] getName]
-    incr dropped
-  }
-  puts "eco: routing attempt $attempt stopped; $dropped nets lose their wires"
-  if {$dropped == 0 || $attempt == 5} {
-    error $message
-  }
+  error "eco: the router stopped five times"
 }
+
+pin_access
+route $block $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 
 # ANTENNAS
 # One more round where rerouted nets broke the antenna rule again.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
   repair_antennas -diode_only
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt {*}$route_args
+  pin_access
+  route $block $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
 }
 
