@@ -16,12 +16,13 @@ set block [ord::get_db_block]
 
 # DETAILED ROUTING
 # This router misreads some of the wires that the DEF reader stores,
-# pairing points on either side of a via (DRT-1010 on 73 nets of route8's
-# ECO), and stops on a routed net that it must repair at a pin without an
-# access point (DRT-1231, on two cell pins of run route7). It names every
-# misread net before it stops, and each such pin, so those nets lose their
-# wires and are routed from their guides, and the router starts again. The
-# layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL; this
+# pairing points on either side of a via (DRT-1010), and stops on a routed
+# net that it must repair at a pin without an access point (DRT-1231, on
+# two cell pins of run route7). It names every such net or pin before it
+# stops, so those nets lose their wires and are routed from their guides,
+# and the router starts again. On route8's ECO it stopped four times, on
+# 74, 22, 6 and 4 nets, mostly long reset nets with staircase met1 wires.
+# The layers come from set_routing_layers in PRE_GLOBAL_ROUTE_TCL; this
 # detailed_route refuses -bottom_routing_layer (DRT-0509).
 proc drop_wire {block name} {
   set net [$block findNet $name]
@@ -37,7 +38,7 @@ proc drop_wire {block name} {
 proc route {block report} {
   set command [list detailed_route -no_pin_access -output_drc $report -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
     if {![catch {tee -variable route_log $command} message]} {
       return
     }
@@ -58,7 +59,7 @@ proc route {block report} {
       error $message
     }
   }
-  error "eco: the router stopped five times"
+  error "eco: the router stopped ten times"
 }
 
 pin_access
