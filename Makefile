@@ -114,7 +114,7 @@ route: $(STAMPS)/route.done
 # again from there and writes 5_2_route.odb, which the stock fill step
 # reads. With ECO = 0 the router's database goes to fill as it is.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_dropped.txt
 	if [ "$(ECO)" = 1 ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
 		test -s $(RESULTS)/5_2_eco.def && \

@@ -35,6 +35,12 @@ proc drop_wire {block name} {
   }
 }
 
+proc remember {name} {
+  set stream [open $::env(RESULTS_DIR)/5_2_eco_dropped.txt a]
+  puts $stream $name
+  close $stream
+}
+
 proc route {block report} {
   set command [list detailed_route -no_pin_access -output_drc $report -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
@@ -45,6 +51,7 @@ proc route {block report} {
     set dropped 0
     foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
       drop_wire $block $name
+      remember $name
       incr dropped
     }
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
@@ -52,6 +59,7 @@ proc route {block report} {
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
       drop_wire $block [[$iterm getNet] getName]
+      remember [[$iterm getNet] getName]
       incr dropped
     }
     puts "eco: routing attempt $attempt stopped; $dropped nets lose their wires"
@@ -60,6 +68,18 @@ proc route {block report} {
     }
   }
   error "eco: the router stopped ten times"
+}
+
+# Nets misread by an earlier attempt on this DEF lose their wires at once.
+set dropped_list $::env(RESULTS_DIR)/5_2_eco_dropped.txt
+if {[file exists $dropped_list]} {
+  set stream [open $dropped_list]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach name $names {
+    drop_wire $block $name
+  }
+  puts "eco: [llength $names] nets misread by an earlier attempt lose their wires"
 }
 
 pin_access
