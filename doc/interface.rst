@@ -50,6 +50,49 @@ the start of every codeword or only once.
 Apertures 1 to 3 may arrive up to 16 slots before or after aperture 0. The
 tracker finds their offsets. Aperture 0 is the reference.
 
+Link down and flush
+-------------------
+
+When every ``apN_valid`` has been low for ``LINK_TIMEOUT`` cycles, the front
+end flushes. It performs 35 steps with every count zero and ``slot_sync`` low,
+which empty the delay windows. The framer takes the first 17 of them, which
+bring the last slot taken before the link went down to the prompt tap of
+aperture 0. A
+codeword whose slots all arrived before the link went down is therefore
+completed, decoded and delivered. A codeword that still lacks slots after
+those 17 steps is dropped without being counted, and the framer waits for
+``slot_sync``. ``EVENTS.FLUSHED`` is set.
+
+There is no backpressure, so a slot in any cycle after the timeout is taken,
+even while flush steps remain. The outcome is the same as if the flush had
+finished in the cycle before that slot:
+
+* the codeword completed before the link went down is delivered,
+* window entries from before the link went down read as zero, for the
+  combiner and for the tracker,
+* framing starts at the first delayed ``slot_sync`` of the new slots, and no
+  ``EVENTS.RESYNC`` is set,
+* the tracker starts again as after a reset.
+
+We chose this outcome so that the frames delivered depend only on what
+arrived at the pins, not on how far the 35 flush steps had got when the link
+came back.
+
+Tracker start
+-------------
+
+After a reset or a flush the delay windows hold no counts. The tracker sums
+a step only when every entry of every window holds a count taken since
+then, which is from the 35th slot on. Earlier steps still advance the step
+number, so an interval that ends before the 35th slot makes no decision. With
+``INTERVAL`` 4 the first interval that can step an aperture is the third, and
+with ``INTERVAL`` 5 the second. A write of ``OFFSETS`` restarts the step
+numbering but leaves the windows as they are.
+
+Without this rule the far taps read zero in the first interval. With
+apertures 1 and 2 preset at +15 for a true +16, aperture 0 would then step up
+at step 31 (``INTERVAL`` 5) and move both to +14.
+
 Decoded data
 ------------
 
@@ -149,6 +192,8 @@ Link down (every valid low)           After ``LINK_TIMEOUT`` cycles the
 Link up again                         Slots are taken from the first valid
                                       cycle. Framing starts at the next
                                       delayed ``slot_sync``.
+Slot during the 35 flush steps        Taken. The outcome is that of a flush
+                                      finished before it.
 Gap of any length below the timeout   No effect on the data.
 ``dec_ready`` low for a long time     Frames wait. A codeword that cannot
                                       start its first iteration before the

@@ -98,18 +98,29 @@ count of zero. With every valid low the link is down.
 
 A link-down timer on the free clock counts cycles since the last taken slot.
 When it reaches ``LINK_TIMEOUT`` the front end flushes: it performs 35 flush
-steps, each a step with every count zero and ``slot_sync`` low, then drops
-its partial codeword and waits for ``slot_sync``. Flush steps push the
-codeword that ended just before the link went down out of the delay windows,
-so that it is framed, decoded and delivered. The tracker does not accumulate
-during flush steps. The front-end clock gate stays open from the last taken
-slot until the flush has finished and the framer has written its last word.
+steps, each a step with every count zero and ``slot_sync`` low, which empty
+the delay windows. The framer takes the first 17, which bring the last slot
+taken before the link went down to aperture 0's prompt tap, so the codeword
+that ended just before the link went down is framed, decoded and delivered.
+After the 17th flush step the framer drops a partial codeword and waits for
+``slot_sync``. The tracker does not accumulate during flush steps. The
+front-end clock gate stays open from the last taken slot until the flush
+has finished and the framer has written its last word.
 
-The timer flushes only once the link has been up since the last flush. A
-slot that arrives while the 35 flush steps are still running ends the flush
-at once: the partial codeword is dropped, the sync delay is cleared and the
-slot is an ordinary step. The reference model performs a flush as one event
-and cannot show this case.
+The timer flushes only once the link has been up since the last flush.
+There is no backpressure, so a slot that arrives while flush steps remain is
+taken, and the outcome is that of a flush finished in the cycle before it
+(interface description, Link down and flush). If the framer has had fewer
+than 17 flush steps, the slots that follow stand in for the rest of them:
+the taps read zero for their own counts, so that the older counts behind
+them still reach the framer. Window entries from before the link went down
+read zero once the framer is done, the sync delay is not cleared (an old
+sync can only reach the framer within the 17 framed steps), and framing
+starts at the first delayed ``slot_sync`` of the new slots. The reference
+model performs a flush as one event; the ``flush_return`` case brings the
+link back after 0, 16, 17 and 34 flush steps and compares the frames. A
+second timeout while slots are still standing in for framed flush steps is
+not covered by any case.
 
 A *step* is a taken slot or a flush step. The delay windows, the tracker's
 accumulators and the framer advance on steps only, so everything below is
@@ -172,11 +183,12 @@ would have applied. New offsets take effect from step (j+1)N + 8. With
 ``CONTROL.TRACK_EN`` low no aperture steps. A flush or an ``OFFSETS`` write
 clears the sums, the step number and any pending step.
 
-Note that the first interval after a reset or flush reads windows that are
-still filling with zeros. With a short interval and offsets near the window
-ends this can step an aperture the wrong way. The default interval of 256
-steps keeps the effect small, and the ``align`` case starts with 64 slots of
-background to fill the windows first.
+A fill counter holds the number of slots taken since the last reset or flush (up to
+35), and the tracker sums a step only when every window entry holds such a
+slot, from the 35th slot on; earlier steps still advance the step number.
+Before this rule the first interval read windows still filling with zeros,
+and with apertures preset one slot off it stepped aperture 0 the wrong way
+(the ``track_start`` case, with signal from the first slot after reset).
 
 Symbol framer
 ~~~~~~~~~~~~~

@@ -43,9 +43,12 @@ class Case:
     gap_period: int = 0
     link_break: tuple = None
     long_gap: tuple = None    # (slot, idle cycles before it)
+    link_returns: tuple = ()    # (slot, idle cycles before it, slots lost before the idle cycles)
     extra_sync: tuple = ()
     expect_offsets: tuple = None
     expect_refused: int = None
+    expect_sources: tuple = None    # transmitted codeword of each frame
+    probe_cycle: int = 0    # cycle at which the bench reads OFFSETS, 0 for none
     check_end: bool = True
 
 
@@ -54,9 +57,16 @@ def moderate_scale(light):
     return round(4 * math.log(1 + signal / background))
 
 
-# The align case opens with 64 background-only slots. Without them the first
-# tracker interval reads delay windows that are still zero at the far taps,
-# and with offsets near +16 that biases aperture 0 into a wrong step.
+# The align case opens with 64 background-only slots. The track_start case
+# has signal from the first slot after a reset, with apertures 1 and 2 one
+# slot short of +16. A tracker that summed steps before the windows are full
+# reads their late taps at x[33] as zero and steps aperture 0 up at step 31,
+# which its OFFSETS probe sees.
+# The link comes back in the flush_return case after 0, 16, 17 and 34 flush
+# steps. Codeword 3 ends six slots early and must be dropped, the others
+# delivered. Aperture 1 at +16 has no counts for the first 16 slots after a
+# return, where windows that kept their older entries would add stale ones,
+# and the faint codewords after the first two returns show any such count.
 # The slot_reset case leaves OFFSETS and STEP_REFUSED unchecked because the
 # bench resets the slot domain in mid-traffic. Its apertures arrive aligned,
 # so that the offsets that the bench writes after the reset change no count.
@@ -95,6 +105,12 @@ CASES = [
     Case("limit", 110, 2, (0, 1, -1), LIMIT, scale=7, iterations=2, track_enable=0,
          preset=(0, 1, -1)),
     Case("csr", 111, 1, (1, 2, -1), BRIGHT, preset=(1, 2, -1)),
+    Case("track_start", 114, 2, (16, 16, -16), BRIGHT, interval=5, preset=(15, 15, -15),
+         expect_offsets=(16, 16, -16), probe_cycle=190),
+    Case("flush_return", 113, 5, (16, 1, -1), (MODERATE, FAINT, FAINT, MODERATE, MODERATE),
+         scale=moderate_scale(LOW), link_timeout=20, preset=(16, 1, -1), expect_offsets=(16, 1, -1),
+         expect_sources=(0, 1, 2, 4),
+         link_returns=((8400, 20, 0), (16800, 36, 0), (25200, 37, 0), (33600, 54, 6))),
     Case("ack_reset", 112, 1, (0, 1, -1), BRIGHT, preset=(0, 1, -1)),
 ]
 
@@ -134,9 +150,16 @@ def make_stream(case, rng):
 def make_cycles(case, counts, margin):
     sync_slots = {c * SLOTS_PER_CODEWORD for c in range(case.codewords)}
     sync_slots |= {c * SLOTS_PER_CODEWORD + slot for c, slot in case.extra_sync}
+    returns = {slot: idle for slot, idle, _ in case.link_returns}
+    lost = {slot - n for slot, _, count in case.link_returns for n in range(1, count + 1)}
     cycles = [0] * case.lead_idle
     since_gap = 0
     for slot in range(-case.preamble, case.codewords * SLOTS_PER_CODEWORD):
+        if slot in lost:
+            continue
+        if slot in returns:
+            cycles += [0] * returns[slot]
+            since_gap = 0
         if case.link_break and slot == case.link_break[0] * SLOTS_PER_CODEWORD:
             cycles += [0] * case.link_break[1]
             since_gap = 0
@@ -166,7 +189,7 @@ def build(case):
     cycles = make_cycles(case, counts, margin)
     preset = case.preset if case.preset is not None else (0, 0, 0)
     ends = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
-                           interval=case.interval, link_timeout=case.link_timeout)
+                           interval=case.interval, link_timeout=case.link_timeout, log=True)
 
     frames = []
     table = []
@@ -182,6 +205,17 @@ def build(case):
         raise RuntimeError("%s: end offsets %s, expected %s" % (case.name, ends.offsets, case.expect_offsets))
     if case.expect_refused is not None and int(ends.step_refused) != case.expect_refused:
         raise RuntimeError("%s: STEP_REFUSED %d, expected %d" % (case.name, ends.step_refused, case.expect_refused))
+    sources = tuple(source for source, _, _ in table)
+    if case.expect_sources is not None and sources != case.expect_sources:
+        raise RuntimeError("%s: frames from codewords %s, expected %s" % (case.name, sources, case.expect_sources))
+
+    # The read takes about 25 cycles, so the offsets must hold for 64.
+    probe = []
+    if case.probe_cycle:
+        seen = {entry[7] for entry in ends.step_log if case.probe_cycle <= entry[0] < case.probe_cycle + 64}
+        if len(seen) != 1:
+            raise RuntimeError("%s: offsets %s change near the probe at cycle %d" % (case.name, seen, case.probe_cycle))
+        probe = [case.probe_cycle, model.offsets_word(seen.pop())]
 
     meta = [
         len(cycles),
@@ -195,7 +229,7 @@ def build(case):
         model.offsets_word(ends.offsets) if case.check_end else UNCHECKED,
         case.track_enable,
         int(ends.step_refused) if case.check_end else UNCHECKED,
-    ]
+    ] + probe
     return cycles, frames, meta, ends, table
 
 

@@ -360,6 +360,7 @@ def hard_decisions(words):
 TAPS = 35
 SYNC_DELAY = 18
 FLUSH_STEPS = 35
+FRAMED_FLUSH_STEPS = 17    # the last slot taken reaches x_0[17]
 OFFSET_LIMIT = 16
 APERTURES = 4
 
@@ -413,6 +414,7 @@ class FrontEnd:
         self.cycle = 0
         self.idle = 0
         self.link_active = False
+        self.filled = 0
         self.offsets_history = []
         self.tracker_steps = []
         self.codewords = []
@@ -446,6 +448,8 @@ class FrontEnd:
         self.sum_late = [0] * APERTURES
 
     # ONE CYCLE AT THE PINS
+    # The flush is one event in the cycle in which the timer runs out, so a
+    # slot in the next cycle already finds it complete.
     def cycle_in(self, word):
         counts, valids, sync = split_cycle(word)
         if any(valids):
@@ -458,17 +462,20 @@ class FrontEnd:
                 self.flush()
         self.cycle += 1
 
+    # A codeword that is still incomplete after the framed flush steps is
+    # dropped. The later flush steps only clear the delay windows.
     def flush(self):
         self.link_active = False
         self.idle = 0
-        for _ in range(FLUSH_STEPS):
-            self.step([0] * APERTURES, 0, flush=True)
+        for index in range(FLUSH_STEPS):
+            self.step([0] * APERTURES, 0, flush=True, framed=index < FRAMED_FLUSH_STEPS)
         self.flushes += 1
         self.framing = False
+        self.filled = 0
         self._restart_tracker()
 
     # ONE STEP
-    def step(self, counts, sync, flush):
+    def step(self, counts, sync, flush, framed=True):
         for n in range(APERTURES):
             window = self.windows[n]
             window.pop()
@@ -484,23 +491,28 @@ class FrontEnd:
         prompt = [self.windows[n][17 + self.offsets[n]] for n in range(APERTURES)]
         combined = min(15, sum(prompt))
         if not flush:
+            self.filled = min(TAPS, self.filled + 1)
             self._track(prompt)
         delayed_sync = self.sync_line[SYNC_DELAY - 1]
-        self._frame(combined, delayed_sync)
+        if framed:
+            self._frame(combined, delayed_sync)
         if self.step_log is not None:
             self.step_log.append((self.cycle, combined, delayed_sync, int(flush), int(self.framing),
                                   self.symbol, self.slot, tuple(self.offsets[1:])))
         self.step_count += 1
 
     # CORRELATION TRACKER
+    # Steps are summed only once every tap holds a count taken since the last
+    # reset or flush, so that no decision rests on windows still filling.
     def _track(self, prompt):
-        total = sum(prompt)
-        for n in range(APERTURES):
-            tap = 17 + self.offsets[n]
-            rest = total - prompt[n]
-            self.sum_prompt[n] += prompt[n] * rest
-            self.sum_early[n] += self.windows[n][tap - 1] * rest
-            self.sum_late[n] += self.windows[n][tap + 1] * rest
+        if self.filled == TAPS:
+            total = sum(prompt)
+            for n in range(APERTURES):
+                tap = 17 + self.offsets[n]
+                rest = total - prompt[n]
+                self.sum_prompt[n] += prompt[n] * rest
+                self.sum_early[n] += self.windows[n][tap - 1] * rest
+                self.sum_late[n] += self.windows[n][tap + 1] * rest
 
         if self.track_step % self.interval == self.interval - 1:
             self._decide()

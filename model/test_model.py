@@ -280,10 +280,35 @@ def test_tracker_step_takes_effect_eight_steps_after_interval():
     rng = np.random.default_rng(9)
     positions = model.encode(rng.integers(0, 2, 1258).tolist())[:40]
     result = model.front_end(clean_stream(positions, lateness=(0, 1, 0, 0)), interval=4)
-    # the first interval ends before any count reaches the prompt taps
-    assert result.tracker_steps[0][:3] == (31, 1, -1)
-    assert result.offsets_history[:2] == [(0, (0, 0, 0)), (40, (-1, 0, 0))]
+    # the first sums are taken at step 34, in the third interval
+    assert result.tracker_steps[0][:3] == (47, 1, -1)
+    assert result.offsets_history[:2] == [(0, (0, 0, 0)), (56, (-1, 0, 0))]
     assert result.offsets == (-1, 0, 0)
+
+
+def test_tracker_sums_only_full_windows():
+    word = model.join_cycle([1, 1, 1, 1], [1, 1, 1, 1], 0)
+    unit = model.FrontEnd(interval=6)
+    for _ in range(34):
+        unit.cycle_in(word)
+    assert unit.sum_prompt == [0] * 4 and unit.sum_early == [0] * 4 and unit.sum_late == [0] * 4
+    unit.cycle_in(word)
+    assert unit.sum_prompt == [3] * 4 and unit.sum_early == [3] * 4 and unit.sum_late == [3] * 4
+
+    # a flush empties the windows, so the count starts again after it
+    unit.flush()
+    for _ in range(34):
+        unit.cycle_in(word)
+    assert unit.sum_prompt == [0] * 4
+    unit.cycle_in(word)
+    assert unit.sum_prompt == [3] * 4
+
+
+def test_track_start_probe_follows_full_windows():
+    cycles, meta, _ = model.read_case("track_start")
+    result = model.run_case_meta(cycles, meta)
+    assert result.tracker_steps[0][:3] == (63, 0, -1)
+    assert meta[11] == 190 and model.signed_offsets(meta[12]) == (16, 16, -16)
 
 
 def test_tracker_disabled_holds_offsets():
@@ -303,6 +328,36 @@ def test_gap_below_timeout_has_no_effect():
     assert model.front_end(short, link_timeout=100).codewords == plain.codewords
     broken = model.front_end(long, link_timeout=100)
     assert broken.codewords == [] and broken.flushes == 2
+
+
+# FLUSH
+def test_flush_frames_only_slots_taken_before_it():
+    rng = np.random.default_rng(13)
+    positions = model.encode(rng.integers(0, 2, 1258).tolist())
+    cycles = clean_stream(positions)
+    assert len(model.front_end(cycles).codewords) == 1
+    for lost in (1, 6, 18):
+        assert model.front_end(cycles[:-lost]).codewords == []
+
+
+def test_slot_after_timeout_finds_flush_complete():
+    rng = np.random.default_rng(14)
+    first = clean_stream(model.encode(rng.integers(0, 2, 1258).tolist()))
+    second = clean_stream(model.encode(rng.integers(0, 2, 1258).tolist()))
+    results = []
+    for idle in (20, 37, 54, 200):
+        results.append(model.front_end(first + [0] * idle + second, link_timeout=20))
+    for result in results:
+        assert result.flushes == 2 and result.resyncs == 0
+        assert result.codewords == results[-1].codewords
+        assert len(result.codewords) == 2
+
+
+def test_flush_return_case_drops_only_the_short_codeword():
+    cycles, meta, frames = model.read_case("flush_return")
+    result = model.run_case_meta(cycles, meta)
+    assert result.flushes == 5 and result.resyncs == 0
+    assert len(result.codewords) == 4 and len(frames) == 4 * 158
 
 
 def test_front_end_aligns_resync_case():

@@ -5,12 +5,10 @@ module ppmrx_combiner (
     input  logic [3:0][3:0] prompt,
     input  logic            valid_b,
     input  logic            sync_b,
-    input  logic            drop_before_b,
     input  logic            drop_after_b,
     output logic [3:0]      combined,
     output logic            valid_c,
     output logic            sync_c,
-    output logic            drop_before_c,
     output logic            drop_after_c
 );
 
@@ -23,13 +21,11 @@ module ppmrx_combiner (
             combined      <= 4'd0;
             valid_c       <= 1'b0;
             sync_c        <= 1'b0;
-            drop_before_c <= 1'b0;
             drop_after_c  <= 1'b0;
         end else begin
             combined      <= (sum > 6'd15) ? 4'd15 : sum[3:0];
             valid_c       <= valid_b;
             sync_c        <= sync_b;
-            drop_before_c <= drop_before_b;
             drop_after_c  <= drop_after_b;
         end
     end

@@ -6,6 +6,8 @@ module ppmrx_delay_window #(
     input  logic              rst_n,
     input  logic              shift,
     input  logic [3:0]        count_in,
+    input  logic [5:0]        fill,      // entries written since the last reset or flush
+    input  logic              old_view,  // keep the entries behind the fill instead
     input  logic signed [5:0] offset,    // -16 .. +16
     output logic [3:0]        early,
     output logic [3:0]        prompt,
@@ -31,6 +33,10 @@ module ppmrx_delay_window #(
     end
 
     // TAP SELECT
+    function automatic logic [3:0] tap(input logic [3:0] value, input logic [5:0] index);
+        return ((index < fill) != old_view) ? value : 4'd0;
+    endfunction
+
     if (TRACKED) begin : g_select
         logic [5:0] prompt_index;
         logic [5:0] early_index;
@@ -46,9 +52,9 @@ module ppmrx_delay_window #(
                 prompt <= 4'd0;
                 late   <= 4'd0;
             end else begin
-                early  <= window[early_index];
-                prompt <= window[prompt_index];
-                late   <= window[late_index];
+                early  <= tap(window[early_index], early_index);
+                prompt <= tap(window[prompt_index], prompt_index);
+                late   <= tap(window[late_index], late_index);
             end
         end
     end else begin : g_fixed
@@ -58,9 +64,9 @@ module ppmrx_delay_window #(
                 prompt <= 4'd0;
                 late   <= 4'd0;
             end else begin
-                early  <= window[16];
-                prompt <= window[17];
-                late   <= window[18];
+                early  <= tap(window[16], 6'd16);
+                prompt <= tap(window[17], 6'd17);
+                late   <= tap(window[18], 6'd18);
             end
         end
     end

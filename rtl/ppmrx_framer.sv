@@ -5,7 +5,6 @@ module ppmrx_framer (
     input  logic        valid,
     input  logic [3:0]  combined,
     input  logic        sync,
-    input  logic        drop_before,
     input  logic        drop_after,
     output logic        frame_write,
     output logic [1:0]  frame_macro,
@@ -38,7 +37,7 @@ module ppmrx_framer (
     logic        codeword_end;
 
     // POSITION OF THIS STEP
-    assign was_framing   = framing & ~drop_before;
+    assign was_framing   = framing;
     assign at_start      = (slot == 4'd0) && (word == 9'd0) && !half;
     assign active        = was_framing | sync;
     assign slot_now      = sync ? 4'd0 : slot;
@@ -66,7 +65,7 @@ module ppmrx_framer (
             event_resync   <= 1'b0;
             event_flushed  <= 1'b0;
             if (valid) begin
-                event_flushed <= drop_before | drop_after;
+                event_flushed <= drop_after;
                 if (active) begin
                     event_resync <= sync & was_framing & ~at_start;
                     if (codeword_end) begin

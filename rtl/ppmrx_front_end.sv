@@ -29,23 +29,27 @@ module ppmrx_front_end (
     logic                  shift;
     logic                  restart;
     logic                  flush_active;
+    logic [5:0]            fill;
+    logic                  old_view_a;
     logic                  valid_a;
     logic                  valid_b;
     logic                  accumulate_b;
+    logic                  sum_b;
     logic                  first_b;
     logic                  last_b;
     logic                  sync_b;
-    logic                  drop_before_b;
     logic                  drop_after_b;
 
     logic [3:0][3:0]       early;
     logic [3:0][3:0]       prompt;
     logic [3:0][3:0]       late;
+    logic [3:0][3:0]       track_early;
+    logic [3:0][3:0]       track_prompt;
+    logic [3:0][3:0]       track_late;
 
     logic [3:0]            combined;
     logic                  valid_c;
     logic                  sync_c;
-    logic                  drop_before_c;
     logic                  drop_after_c;
 
     logic                  move_valid;
@@ -69,13 +73,15 @@ module ppmrx_front_end (
         .shift              (shift),
         .restart            (restart),
         .flush_active       (flush_active),
+        .fill               (fill),
+        .old_view_a         (old_view_a),
         .valid_a            (valid_a),
         .valid_b            (valid_b),
         .accumulate_b       (accumulate_b),
+        .sum_b              (sum_b),
         .first_b            (first_b),
         .last_b             (last_b),
         .sync_b             (sync_b),
-        .drop_before_b      (drop_before_b),
         .drop_after_b       (drop_after_b),
         .offsets            (offsets),
         .event_step_refused (event_step_refused)
@@ -89,6 +95,8 @@ module ppmrx_front_end (
         .rst_n    (rst_n),
         .shift    (shift),
         .count_in (slot_counts[0]),
+        .fill     (fill),
+        .old_view (old_view_a),
         .offset   (6'sd0),
         .early    (early[0]),
         .prompt   (prompt[0]),
@@ -101,6 +109,8 @@ module ppmrx_front_end (
             .rst_n    (rst_n),
             .shift    (shift),
             .count_in (slot_counts[n]),
+            .fill     (fill),
+            .old_view (old_view_a),
             .offset   (offsets[n]),
             .early    (early[n]),
             .prompt   (prompt[n]),
@@ -115,16 +125,18 @@ module ppmrx_front_end (
         .prompt        (prompt),
         .valid_b       (valid_b),
         .sync_b        (sync_b),
-        .drop_before_b (drop_before_b),
         .drop_after_b  (drop_after_b),
         .combined      (combined),
         .valid_c       (valid_c),
         .sync_c        (sync_c),
-        .drop_before_c (drop_before_c),
         .drop_after_c  (drop_after_c)
     );
 
     // TRACKER
+    assign track_early  = sum_b ? early : '0;
+    assign track_prompt = sum_b ? prompt : '0;
+    assign track_late   = sum_b ? late : '0;
+
     ppmrx_tracker u_tracker (
         .clk           (clk_tracker),
         .rst_n         (rst_n),
@@ -133,9 +145,9 @@ module ppmrx_front_end (
         .accumulate    (accumulate_b),
         .first         (first_b),
         .last          (last_b),
-        .early         (early),
-        .prompt        (prompt),
-        .late          (late),
+        .early         (track_early),
+        .prompt        (track_prompt),
+        .late          (track_late),
         .move_valid    (move_valid),
         .move_aperture (move_aperture),
         .move_up       (move_up),
@@ -149,7 +161,6 @@ module ppmrx_front_end (
         .valid           (valid_c),
         .combined        (combined),
         .sync            (sync_c),
-        .drop_before     (drop_before_c),
         .drop_after      (drop_after_c),
         .frame_write     (frame_write),
         .frame_macro     (frame_macro),

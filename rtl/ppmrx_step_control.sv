@@ -14,13 +14,15 @@ module ppmrx_step_control (
     output logic                   shift,
     output logic                   restart,
     output logic                   flush_active,
+    output logic [5:0]             fill,
+    output logic                   old_view_a,
     output logic                   valid_a,
     output logic                   valid_b,
     output logic                   accumulate_b,
+    output logic                   sum_b,
     output logic                   first_b,
     output logic                   last_b,
     output logic                   sync_b,
-    output logic                   drop_before_b,
     output logic                   drop_after_b,
     output logic [3:1][5:0]        offsets,
     output logic                   event_step_refused
@@ -29,7 +31,9 @@ module ppmrx_step_control (
     logic        flush_step;
     logic        flush_abort;
     logic        flush_last;
-    logic [5:0]  flush_count;
+    logic        framed_last;
+    logic        draining;       // slots taken before the framer has had 17 flush steps
+    logic [5:0]  flush_count;    // steps since the flush began
     logic [17:0] sync_line;    // sync_line[17] lines up with x_0[17]
 
     logic [14:0] interval_step;    // index of the next real step in its interval
@@ -49,9 +53,9 @@ module ppmrx_step_control (
     logic [3:1]  field_in_range;
 
     logic        accumulate_a;
+    logic        sum_a;
     logic        first_a;
     logic        last_a;
-    logic        drop_before_a;
     logic        drop_after_a;
 
     // STEP AND FLUSH
@@ -59,32 +63,54 @@ module ppmrx_step_control (
     assign flush_step  = flush_active & ~slot_taken;
     assign flush_abort = flush_active & slot_taken;
     assign flush_last  = flush_step & (flush_count == 6'd34);
+    assign framed_last = (flush_active | draining) & shift & (flush_count == 6'd16);
     assign shift       = slot_taken | flush_active;
 
-    // A taken slot during a flush ends the flush at once, because there is
-    // no room to hold slots back until the flush steps are done.
+    // A taken slot ends the flush steps, since slots cannot be held back. If
+    // the framer has had fewer than 17 flush steps, the slots that follow
+    // serve as the rest of them: the taps read zero for their own counts and
+    // the older counts behind them still reach the framer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_active <= 1'b0;
+            draining     <= 1'b0;
             flush_count  <= '0;
         end else if (flush_request) begin
             flush_active <= 1'b1;
+            draining     <= 1'b0;
             flush_count  <= '0;
-        end else if (flush_abort | flush_last) begin
-            flush_active <= 1'b0;
-        end else if (flush_step) begin
-            flush_count <= flush_count + 6'd1;
+        end else begin
+            if (flush_abort | flush_last) begin
+                flush_active <= 1'b0;
+            end
+            if (flush_abort) begin
+                draining <= (flush_count < 6'd16);
+            end else if (framed_last) begin
+                draining <= 1'b0;
+            end
+            if ((flush_active | draining) & shift) begin
+                flush_count <= flush_count + 6'd1;
+            end
+        end
+    end
+
+    // WINDOW FILL
+    // Counts the slots taken since the last reset or flush, up to the 35
+    // window entries. Older entries read as zero.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill <= '0;
+        end else if (flush_request) begin
+            fill <= '0;
+        end else if (slot_taken && (fill != 6'd35)) begin
+            fill <= fill + 6'd1;
         end
     end
 
     // SYNC DELAY
-    // The line is cleared when a flush is cut short, so that no sync from
-    // before the link went down reaches the framer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sync_line <= '0;
-        end else if (flush_abort) begin
-            sync_line <= {17'd0, slot_sync_q};
         end else if (shift) begin
             sync_line <= {sync_line[16:0], slot_sync_q};
         end
@@ -175,36 +201,40 @@ module ppmrx_step_control (
     end
 
     // STAGE FLAGS
-    // Stage a is the window shift and stage b the tap registers.
+    // Stage a is the window shift and stage b the tap registers. The tracker
+    // sums a step only when every window entry holds a count taken since the
+    // last reset or flush.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_a       <= 1'b0;
+            old_view_a    <= 1'b0;
             accumulate_a  <= 1'b0;
+            sum_a         <= 1'b0;
             first_a       <= 1'b0;
             last_a        <= 1'b0;
-            drop_before_a <= 1'b0;
             drop_after_a  <= 1'b0;
             valid_b       <= 1'b0;
             accumulate_b  <= 1'b0;
+            sum_b         <= 1'b0;
             first_b       <= 1'b0;
             last_b        <= 1'b0;
             sync_b        <= 1'b0;
-            drop_before_b <= 1'b0;
             drop_after_b  <= 1'b0;
         end else begin
             valid_a       <= shift;
+            old_view_a    <= flush_step | draining | (flush_abort & (flush_count < 6'd17));
             accumulate_a  <= slot_taken;
+            sum_a         <= slot_taken & (fill >= 6'd34);
             first_a       <= slot_taken & first;
             last_a        <= slot_taken & last;
-            drop_before_a <= flush_abort;
-            drop_after_a  <= flush_last;
+            drop_after_a  <= framed_last;
 
             valid_b       <= valid_a;
             accumulate_b  <= accumulate_a;
+            sum_b         <= sum_a;
             first_b       <= first_a;
             last_b        <= last_a & ~restart;
             sync_b        <= valid_a & sync_line[17];
-            drop_before_b <= drop_before_a;
             drop_after_b  <= drop_after_a;
         end
     end

@@ -57,3 +57,73 @@ The all-modules figure sits exactly at the bar. A W = 1 or W = 3 bench run
 inside the sign-off draw would reach some of these, but a bench may not
 override parameters, so ``scripts/bench_windows.sh`` covers those widths
 outside it.
+
+Survivors at other widths
+-------------------------
+
+The draw on the frozen RTL (328d884) leaves mutants 2, 25, 26 and 30 of the
+all-modules sample and 109 of the control sample. We put each one by hand
+into a copy of the RTL, as close to the drawn change as the source allows,
+and ran ``scripts/bench_windows.sh`` with the runs that pass at every width
+(workload, csr, ack_reset and limit).
+
+======  ===========================================  ========  ========  ========
+Mutant  Change                                       W = 1     W = 2     W = 3
+======  ===========================================  ========  ========  ========
+2       Window 0 captures outer boundary betas in    survives  survives  survives
+        every cycle of the outer pass
+25      Extrinsic bank 1 takes its read address      survives  survives  caught
+        from window 0 in either half
+26      Window 1 never reads channel-buffer macro 0  absent    survives  caught
+30      ``front_busy`` stuck high                    survives  survives  survives
+109     Window 1 updates its outer alpha correction  absent    survives  survives
+        in every advancing cycle
+======  ===========================================  ========  ========  ========
+
+At W = 3 the workload, csr and limit runs all fail on mutants 25 and 26, with
+wrong frame bytes from the first frame on. The windows check, which runs the
+same script at W = 1 and 3, therefore already covers both. The sign-off draw
+cannot reach them, because its bench sets no parameter and at W = 2 the two
+windows read the same bank address and window 1 never reads macro 0.
+
+The other three change nothing at the ports at any width, so no test can
+show them. The logic behind them does no work that a port sees:
+
+* Mutant 2. In the outer pass each boundary entry is read when the
+  sub-window before its own starts, and the mutant writes it only while its
+  own sub-window runs, two cycles behind. The last write is the right beta,
+  so the entries end the same. The ``last`` term of ``boundary_capture`` in
+  the outer branch of ``ppmrx_pass_control`` only saves register writes.
+* Mutant 109. The outer forward recursion has no advancing cycle without a
+  step between its load and its last step. A trace of the limit run at W = 3
+  shows no cycle between the last step and the end of the pass in which the
+  correction would change, and the updates in the inner pass are cleared by
+  the next forward load. The ``forward_step`` term of the
+  ``alpha_correction`` enable in ``ppmrx_outer_window`` only saves register
+  writes.
+* Mutant 30. ``front_busy`` keeps the front-end and tracker clock gates
+  open. Every pulse that enters or leaves those units is a term of their
+  enables, so they behave the same with the gates always open. Only idle
+  power shows it.
+
+Flush and tracker cases
+-----------------------
+
+The gaps run now goes on, after a slot reset each, with the track_start and
+flush_return cases. Both fail on the frozen RTL, and with a failing run the
+sign-off command runs neither coverage nor mutants ("with no mutant on, run
+test=gaps of ppmrx_tb does not pass on the RTL"). The W = 2 figures after
+come from a copy whose gaps run plays the gaps case alone, and the draw is
+unchanged.
+
+=====================================  ============  ===============
+Figure                                 before        after
+=====================================  ============  ===============
+All modules, W = 2 draw                26 of 30      26 of 30
+Control logic, W = 2 draw              19 of 20      19 of 20
+Survivors caught at W = 1 or 3         not checked   2 of 5 (25, 26)
+Survivors with no effect at any width  not checked   3 of 5 (2, 30, 109)
+Mutant check on the repository         runs          cannot run
+=====================================  ============  ===============
+
+The mutant check runs again once the RTL passes both cases.

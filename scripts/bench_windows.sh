@@ -51,7 +51,7 @@ EOF
 
   # BUILD
   echo "bench_windows: building WINDOWS=$windows in $folder"
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-4}" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
       --x-initial unique --x-assign unique -O1 \
       --top-module ppmrx_tb -GWINDOWS="$windows" --Mdir "$folder/obj" -o bench \

@@ -9,6 +9,7 @@ module ppmrx_tb;
   localparam int CODEWORD_SLOTS = 8400;
   localparam int SYNC_DELAY = 17;
   localparam int FLUSH_STEPS = 35;
+  localparam int FRAMED_FLUSH_STEPS = 17;
   localparam int MAX_SLOTS = 1 << 17;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_CODEWORDS = 32;
@@ -63,6 +64,8 @@ module ppmrx_tb;
   localparam int META_END_OFFSETS = 8;
   localparam int META_TRACK_ENABLE = 9;
   localparam int META_REFUSED = 10;
+  localparam int META_PROBE_CYCLE = 11;
+  localparam int META_PROBE_OFFSETS = 12;
   localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
 
   // DESIGN PORTS
@@ -126,6 +129,7 @@ module ppmrx_tb;
 
   // RUN STATE
   string  test_name = "";
+  string  case_name = "";
   string  case_folder = "tests/cases";
   string  frames_file = "";
   bit     report_iterations = 1'b0;
@@ -625,7 +629,7 @@ module ppmrx_tb;
       end else if (active) begin
         idle++;
         if (idle >= limit) begin
-          for (int s = 0; s < FLUSH_STEPS; s++)
+          for (int s = 0; s < FRAMED_FLUSH_STEPS; s++)
             model_step(1'b0, i, 1'b1);
           model_framing = 1'b0;
           model_flushes++;
@@ -637,7 +641,7 @@ module ppmrx_tb;
 
   // CASE LOADING AND SET-UP
   task automatic load_case();
-    string base = {case_folder, "/", test_name};
+    string base = {case_folder, "/", case_name};
     for (int n = 0; n < 16; n++)
       meta[n] = 32'h0;
     for (int k = 0; k < MAX_FRAMES; k++)
@@ -646,7 +650,7 @@ module ppmrx_tb;
     slot_total = int'(meta[META_CYCLES]);
     frame_total = int'(meta[META_FRAMES]);
     if (slot_total <= 0 || slot_total > MAX_SLOTS || frame_total > MAX_FRAMES) begin
-      fail($sformatf("case %s: %0d slots and %0d frames do not fit the bench", test_name, slot_total, frame_total));
+      fail($sformatf("case %s: %0d slots and %0d frames do not fit the bench", case_name, slot_total, frame_total));
       slot_total = 0;
       frame_total = 0;
       return;
@@ -658,7 +662,7 @@ module ppmrx_tb;
     run_framer_model(int'(meta[META_TIMEOUT][15:0]));
     if (codeword_total != frame_total)
       fail($sformatf("case %s: the framer steps give %0d codewords, the case %0d frames",
-                     test_name, codeword_total, frame_total));
+                     case_name, codeword_total, frame_total));
     frame_deadline = slot_cycle + slot_total + int'(meta[META_TIMEOUT][15:0]) + iteration_limit * 3000 + 30000;
     watchdog_cycles = frame_deadline + 30000;
   endtask
@@ -811,6 +815,11 @@ module ppmrx_tb;
     fork
       play_slots();
       begin
+        if (meta[META_PROBE_CYCLE] != 0) begin
+          wait (play_index >= int'(meta[META_PROBE_CYCLE]) || traffic_done);
+          csr_expect(ADDR_OFFSETS, meta[META_PROBE_OFFSETS],
+                     $sformatf("OFFSETS at slot %0d of the case", meta[META_PROBE_CYCLE]));
+        end
         wait (play_index >= codeword_end[0] + 500 || traffic_done);
         if (!traffic_done)
           csr_expect_mask(ADDR_STATUS, STATUS_FRAMING | STATUS_DECODING, STATUS_FRAMING | STATUS_DECODING | STATUS_OUTPUT,
@@ -826,6 +835,37 @@ module ppmrx_tb;
     end_checks(frames_received, 0, 1'b1);
     check_full_iterations(iterations_end, "at the end");
     check(next_frame == frame_total, $sformatf("%0d frames received, expected %0d", next_frame, frame_total));
+  endtask
+
+  // A slot reset between two cases of one run returns every register and
+  // counter to its reset value, so the next case starts as after power-up.
+  task automatic start_next_case(input string name);
+    reg_step();
+    slot_reset_pulse(GRANT_EDGES + 3);
+    case_name = name;
+    frames_received = 0;
+    frames_since_reset = 0;
+    next_frame = 0;
+    in_order = 1'b1;
+    play_index = 0;
+    traffic_done = 1'b0;
+    iterations_end = ITERATIONS_RESET;
+    expect_reset_values({"before the case ", name});
+  endtask
+
+  // The gaps run goes on with tracking from the first slot after a reset and
+  // with the link coming back while a flush is running.
+  task automatic run_gaps();
+    string followers [2] = '{"track_start", "flush_return"};
+    int errors_before = errors;
+    run_plain_traffic();
+    $display("case %s: %0d frames, %0d errors", case_name, frames_received, errors - errors_before);
+    foreach (followers[n]) begin
+      start_next_case(followers[n]);
+      errors_before = errors;
+      run_plain_traffic();
+      $display("case %s: %0d frames, %0d errors", case_name, frames_received, errors - errors_before);
+    end
   endtask
 
   task automatic run_workload();
@@ -1390,9 +1430,11 @@ module ppmrx_tb;
     slot_rst_n = 1'b1;
     repeat (2) @(posedge reg_clk);
 
+    case_name = test_name;
     case (test_name)
       "workload": run_workload();
-      "align", "resync", "dim_track", "gaps": run_plain_traffic();
+      "align", "resync", "dim_track": run_plain_traffic();
+      "gaps": run_gaps();
       "limit": run_limit();
       "backpressure": run_backpressure();
       "stall": run_stall();
@@ -1400,7 +1442,16 @@ module ppmrx_tb;
       "reg_reset": run_reg_reset();
       "csr": run_csr();
       "ack_reset": run_ack_reset();
-      default: fail({"unknown test ", test_name});
+      default: begin
+        int handle;
+        handle = $fopen({case_folder, "/", test_name, ".meta"}, "r");
+        if (handle == 0)
+          fail({"unknown test ", test_name});
+        else begin
+          $fclose(handle);
+          run_plain_traffic();
+        end
+      end
     endcase
 
     run_done = 1'b1;
