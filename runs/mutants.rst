@@ -127,3 +127,35 @@ Mutant check on the repository         runs          cannot run
 =====================================  ============  ===============
 
 The mutant check runs again once the RTL passes both cases.
+
+Draw on the RTL of commit 46c8ea4
+---------------------------------
+
+The flush and tracker-start fix changed the RTL, so the draw changed with
+it. A clean-clone run of the test command on commit 46c8ea4 read::
+
+  FAIL  mutants      1 of 2 items passed, 645 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The control sample caught 18 of 20. The survivors:
+
+======  ====================================================  ============================
+Mutant  Change                                                Reading
+======  ====================================================  ============================
+1       ``accumulate_b`` stuck at 1 (step control)            no effect, below
+2       outer boundary capture, as mutant 2 above              no effect at any W
+25      extrinsic bank 1 read address, as above                caught at W = 3 only
+26      window 1 never reads channel-buffer macro 0, as above  caught at W = 3 only
+30      ``front_busy`` stuck high, as above                    no effect at the ports
+107     extrinsic bank 0 ``index >= 1260`` stuck at 0          not analysed
+109     outer alpha-correction enable, as above                no effect at any W
+======  ====================================================  ============================
+
+Mutant 1 is new. The tracker's taps now read zero unless a step is summed
+(``sum_b``), and ``sum_b`` implies ``accumulate_b``, so an accumulation on
+any other cycle adds zero products, and the interval's first and last flags
+are gated by the taken slot on their own. ``accumulate_b`` therefore does
+no work that a port sees, and no test can catch the mutant. Mutant 107 sits
+in the same bank-half selection as mutant 25, which only W = 3 reaches; we
+have not run it at other widths. With 25 of 30 the all-modules figure misses
+its bar, and ``signoff/pending`` lists it.
