@@ -9,6 +9,12 @@ export PLACE_DENSITY = 0.60
 # global placement past 10,000 iterations at an overflow of 0.31 to 0.35.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The density penalty grows at most 3% an iteration rather than the stock
+# 5%. At 5% the cells overshot (wirelength 5.69e6 um at overflow 0.5, against
+# 3.86e6 um at convergence) and were still drawing back at overflow 0.15,
+# where global placement diverged in runs route6 to route8.
+export MAX_PLACE_STEP_COEF = 1.03
+
 # The stock detailed placement's improve_placement broke the padding of two
 # decoder flops (DPL-0011, then DPL-0033) in run cts1.
 export ENABLE_DPO = 0
