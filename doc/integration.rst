@@ -107,9 +107,30 @@ its ``scan_out`` after as many shift clocks as the chain has flops.
 Views
 -----
 
-``make handoff``, run after ``make signoff``, writes the GDS, the LEF
-abstract, the final netlist, the functional SDC, and for ss, tt and ff the
-SPEF of sign-off's extraction and a Liberty timing model, each corner in a
-session of its own and with an ideal input drive. The models of run
-route3b were written this way; those of run route7 have not been. No
-database is signed off yet (see the README), so no view is delivered.
+``make handoff``, run after ``make signoff``, writes the GDS with the SRAM
+layouts merged, the LEF abstract, sign-off's netlist, the SDC of each mode
+and corner, and for ss, tt and ff the SPEF of sign-off's extraction and a
+Liberty timing model in mode ``func``, each corner in a session of its own.
+
+* The abstract has the outline, the pins with their layers and positions,
+  obstructions over the block's wiring on met1 to met4, and the supply pins
+  on the met5 straps. Its met4 obstruction leaves every reserved track open
+  over 0.45 um each side of its centre, outside the SRAM outlines and
+  wherever the block has no met4 of its own on the track.
+* The models are timed from the SDC with the driving cell on the data
+  inputs only, since ``write_timing_model`` would count the clock port's
+  driving cell into every arc. They carry no OCV derate, and their
+  clock-to-output arcs come from maximum delays only, so a hold check at
+  the chip's outputs against them is optimistic. Paths through the SRAMs
+  are estimates.
+* ``make handoff-views`` copies the abstract and the three models into
+  ``views/``. ``make handoff-check`` compares the abstract with the final
+  database: outline, every pin's name, direction, layer and rectangle, the
+  met5 straps against the chip grid, full obstruction of met1 to met3, and
+  the reserved tracks.
+
+``views/`` holds the views of run route7. Its check fails on two faults of
+that layout, not of the abstract: 177 met4 shapes on reserved tracks at the
+channel-buffer SRAM edges, which the abstract obstructs, and 7 met5 supply
+pieces off the chip grid. No database is signed off yet (see the README),
+so no view is delivered.

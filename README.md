@@ -21,29 +21,49 @@ end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 The block is **not signed off**. The last routed database judged by a
 full `signoff run` is run route7's (RTL of commit 328d884, flow of commit
 a0562f9 up to detailed routing, then fill and GDS by the stock flow's
-steps without the ECO stage; see its record). Timing is met in both modes
-at every corner, and LVS, IR drop, the power grid and sign-off's clock checks
-pass (the own clock report is open: 1.096 ns of skew at ss over all clock
-pins). Open, each in `signoff/pending` with its figure: DRC (94 met4
-errors) and the router's 276 markers, all at the channel-buffer SRAM pins
-beside reserved tracks; 86 antenna nets and 1,334 slew misses at ss, since
-no repair ran after detailed routing; and size. That run's verdict was
-SIGNOFF FAIL only because five rows of `signoff/pending` (route3b's
-slack, grid, clocks, IR and LVS misses) no longer had anything under them;
-with those rows removed, a second full run on the same database gave
+steps without the ECO stage; runs/route7.rst). Its second full run read
 SIGNOFF OPEN (24 checks passed; open: size, routing, antenna, DRC,
-electrical).
+electrical). The size row has since left `signoff/pending`, since the
+limits now plan 292,000 cells. The table below gives route7's figures.
 
-The RTL is frozen at commit 328d884 (doc/plan.rst, RTL freeze).
+The RTL has moved on since route7. The flush and tracker-start behaviour
+is now specified (interface description, Link down and flush; Tracker
+start), and the cases `flush_return` and `track_start`, which failed on the
+RTL of 328d884, pass on the RTL of commit 46c8ea4 (bench 16 of 16). The RTL
+is frozen again at 46c8ea4, and no routed database of it has been signed
+off yet. Its mutant draw catches 25 of 30, below the bar of 26; the new
+survivor changes nothing at the ports (runs/mutants.rst), and the figure
+stands in `signoff/pending`.
 
-The ECO stage after detailed routing (`flow/eco.tcl`) does not finish on
-this database: the detailed router of this OpenROAD misreads routed wires
-that it reads back from a database in a new session (DRT-1010, then a
-million violations in its first pass). Read back from DEF, the same
-wiring, with the wires of the two pins that have no access point
-removed, came out of the first pass with 423 violations, 276 of them
-route7's own (runs/route7.rst); the stage does not yet take that route.
-Until it does, the slew, capacitance and antenna misses of route7 stand.
+Work since route7, each with its record:
+
+* SRAM edge pins (runs/pinaccess.rst). The router reaches a macro pin only
+  by a planar access point, which on these pins lay 0.04 um inside the
+  edge, so every wire left on met4 across the reserved track's end. The
+  run-time LEF copy now declares each met4 edge pin from 0.45 um inside the
+  edge, behind an obstruction over its own metal. On trials cut out of
+  route8's database the markers went from 56 to none; the shapes have not
+  been routed on a whole design yet.
+* ECO after detailed routing (runs/eco8.rst). The repairs run on the
+  router's database and read the same parasitics as sign-off (1,171 slew
+  and capacitance misses on route8, 973 of them repaired by resizing and
+  154 buffers). Routing them from DEF did not finish: the router stops on
+  wires that it misreads (DRT-1010) and reported 258,734 violations in its
+  first pass. The stage stays off by default (`ECO=1` turns it on).
+* Global placement converges with the density penalty's growth capped at
+  3% an iteration: on route8's input it finished at iteration 843 at
+  overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
+  0.16 to 0.17, with 7% less wirelength.
+* Slew and capacitance are repaired again after the antenna diodes, with
+  margins of 40% and 30%: nearly all of route7's 1,320 slew misses at ss
+  were on nets loaded by diodes, the reset synchronisers' inputs among
+  them. Detailed routing stops after 24 passes and leaves the rest to the
+  ECO.
+* Synthesis repeats exactly: five syntheses of one RTL in fresh worktrees
+  gave byte-identical netlists. An earlier record that blamed ABC for a
+  changed netlist has been corrected (runs/place6.rst).
+* Hand-off views (`make handoff`), the routed-database report and the
+  idle-to-full power report (`make report`), run on route7's database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,8 +82,8 @@ Until it does, the slew, capacitance and antenna misses of route7 stand.
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
 | Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 141,968 cells at sign-off, buffers and ties aside (145,555 synthesised in all) | route7 |
 | Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route7 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | route7 |
-| Coverage | 90% lines and branches | 99.6%, 98.3% | route7 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | RTL 46c8ea4, CI run |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | RTL 46c8ea4, CI run |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
@@ -75,31 +95,32 @@ of it.
 
 ### Open
 
-* DRC and routing: route7's 276 router markers and 94 met4 DRC errors are
-  all at channel-buffer SRAM pins that lie on a reserved track or within a
-  met4 spacing of one. Commit efb51ad places each SRAM at the x offset that
-  leaves the fewest such pins (27 of 107 for the channel-buffer SRAM, 43
-  and 40 in route7); run route8 then ended detailed routing at 206
-  markers, still at nearly every such pin (runs/route8.rst). Those pins
-  need their own access (sideways on met4 inside the macro, down on met3),
-  which the router does not find by itself.
-* The ECO stage (slew, capacitance, antenna and timing repair after
-  detailed routing) does not finish on a database of this size (above and
-  runs/route7.rst). A DEF round trip with the wires of the two pins
-  without access points removed read route7's wiring back cleanly in a
-  one-pass trial; writing it into `flow/eco.tcl` and running the stage
-  with its repairs is the next step.
-* Clock: skew 1.096 ns at ss over all sinks, between the register side's
-  request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
-  (1.803 ns); 470.8 um of trunk wire on met1 and met2 at the root gates.
-* Timing-driven global placement diverges on the netlist of commit 328d884
-  and goes back to its snapshot at overflow 0.16 to 0.17 (routes 6, 7 and
-  8); the cause has not been studied.
-* Idle power is an estimate from RTL activity until the netlist workload
-  run exists.
-* Tracker start-up reads windows still filling in its first interval, and a
-  slot arriving during the 35 flush steps ends the flush in the RTL while
-  the model flushes atomically; no case tests that.
+* A routed database of the RTL of commit 46c8ea4 with the reshaped SRAM
+  pins, the converging placement and the repair after the diodes. Run
+  route9 builds it (runs/route9.rst).
+* The ECO's routing session (runs/eco8.rst): the router misreads stored
+  wires in a later session, from the database or from DEF. Until it
+  finishes, the slew, capacitance and antenna misses of route7 stand, and
+  route9's repair before detailed routing is the only one.
+* Clock: skew 1.096 ns at ss over all sinks (route7), between the register
+  side's request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
+  (1.803 ns), with the tree balanced on placement parasitics. Route7's
+  trunk carries 470.8 um below met3: 364.9 um of met2 and 135.4 um of met1
+  over 36 nets, 69.2 um of it on the first trunk inverter's net and 20.9 um
+  on the port's own met2 pin net. The own check counts every wire segment
+  of a trunk net below met3, except within 1 um of a pin (29.6 um on
+  route7), and no via.
+* The LEF abstract check fails on route7: its 177 met4 shapes on reserved
+  tracks, and 7 met5 supply pieces off the chip grid (VSS at y = 25.5 um
+  under the extrinsic SRAMs, VDD at y = 1932.9 um above the channel-buffer
+  SRAMs), whose source in the grid script is not traced.
+* Mutants: 25 of 30 on the RTL of 46c8ea4 (pending). Survivors 1, 2, 30
+  and 109 change nothing at the ports, 25 and 26 only at W = 3 (caught by
+  the windows check), 107 is not analysed.
+* Idle power is an RTL-activity estimate in the table; the netlist
+  workload report (`make report`) gives route7's figure.
+* A second link timeout while slots still stand in for framed flush steps
+  is not covered by any case.
 
 ## Tools
 
@@ -125,7 +146,8 @@ full sign-off run and an ECO trial (4,326 s for commit 8b71a8f beside one
 routing run; 2,192 s for commit 2f44b4a on a quiet machine).
 
 `make signoff` builds everything from a clean checkout to GDS (without
-the repair after detailed routing, which `ECO=1` turns on), runs
+the repair after detailed routing, which `ECO=1` turns on but which does
+not finish yet), runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
 checks (`scripts/own_checks.sh`): the bank-conflict proof, the four-state
 run, the bench at W = 1 and W = 3, the scan-shift simulation of the final
@@ -135,9 +157,14 @@ check fails when it cannot run. A miss whose key stands in
 `signoff/pending` is reported as open, and any other miss fails the target.
 
 `make handoff` (after `make signoff`) writes the hand-off views to
-`build/handoff/`: GDS, LEF abstract, netlist, the functional SDC, and for
-each corner the SPEF of sign-off's extraction and a Liberty timing model
-written in a session of its own. `make layout-image` draws the README's
+`build/handoff/`: GDS, LEF abstract, netlist, the SDC of each mode and
+corner, and for each corner the SPEF of sign-off's extraction and a
+Liberty timing model written in a session of its own. `make handoff-views`
+copies the abstract and the models into `views/`, where they are
+committed, and `make handoff-check` holds the abstract to the final
+database and the reserved tracks (`scripts/check_abstract.py`). `make
+report` writes the routed-database report and the idle-to-full power
+report from the final database and sign-off's netlist and extraction. `make layout-image` draws the README's
 picture from the final database. A flow variant is judged with
 `signoff run signoff/ppmrx.toml -D variant=NAME` and
 `FLOW_VARIANT=NAME scripts/own_checks.sh`.
