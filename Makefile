@@ -51,7 +51,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new
 	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
-	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/eco_route.tcl flow/padding.tcl)
+	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/def_segments.py flow/eco_route.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash
@@ -115,10 +115,10 @@ route: $(STAMPS)/route.done
 # again from there and writes 5_2_route.odb, which the stock fill step
 # reads. With ECO = 0 the router's database goes to fill as it is.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_dropped.txt
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt
 	if [ "$(ECO)" = 1 ]; then \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-		test -s $(RESULTS)/5_2_eco.def && \
+		$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
 	else \
 		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \

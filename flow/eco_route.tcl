@@ -8,7 +8,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_2_eco.def
+read_def $::env(RESULTS_DIR)/5_2_eco_segments.def
 read_guides $::env(RESULTS_DIR)/5_2_eco.guide
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(PADDING_TCL)
