@@ -18,3 +18,5 @@ eco3b,cf7b41a netlist,ECO on the routed database (failed in legalisation),func s
 route7,328d884,final without ECO; signoff (both modes),func ss_100C_1v60 signoff,0.239,0.000,0.011 (ff),0,276 router markers; 94 met4 DRC,1332509,145555,44.4 start / 46.7 end,outline solved for 328d884; placement diverged (overflow 0.163); routed tree skew 1.096 / insertion 2.898 ns at ss (own check); ECO stage failed three times (DRT-0509; DRT-1010; 1014884 violations after iteration 0 in a new session); LVS clean; 86 antenna nets; 1334 slew pins at ss; IR 0.54%
 eco7-def,328d884,ECO trial: routed database through DEF (one pass),,,,,,423 after iteration 0 (276 met4 of route7 and 147 on li1 to met2); 266296 at 30% read from the odb,,,,DRT-1231 on the two pins without access point until their nets lost their wires; iteration 0 in 3 min 40 s after 12 min of pin access
 route8,328d884,detailed route,,,,,0,206 router markers (route7 276); all met4 at channel-buffer pins on or beside reserved tracks,,145563,,SRAMs at the offset with fewest pins beside reserved tracks (efb51ad); 18 extra GRT iterations; 37.73%; 8179170 um; a clean clone of 7fc2890 placed the same floorplan at 44.5%
+pinaccess,328d884 (route8 cut-outs),detailed route of SRAM pin nets only,,,,,,56 markers with the kit's pin shapes (2 SRAMs; 20 passes); 0 with the reshaped pins (3 SRAMs; 4 passes),,,,trials cut out of route8's global-routing database; see runs/pinaccess.rst
+eco8,328d884,ECO on route8's database (stopped in routing),func ss_100C_1v60 extracted (kit rules),0.007,0.000,0.043,,DRT-1010 on 105 then 62 more nets over 8 attempts; 258734 violations reported at 30% of a first pass,,,,repairs: 393 diodes; 799 resized; 154 buffers for 973 slew and 22 cap misses; 6 hold buffers; a DEF session's timer lost 2000 instances' parasitics (18 misses for 1166)
