@@ -140,10 +140,11 @@ The test command, which CI runs, is
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
 (scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 7fc2890 passed it with an empty
-HOME in 7,460 s on 8 cores at nice 5, beside a detailed routing run, a
-full sign-off run and an ECO trial (4,326 s for commit 8b71a8f beside one
-routing run; 2,192 s for commit 2f44b4a on a quiet machine).
+placed database. A clean clone of commit 3402c7c passed it with an empty
+HOME in 4,509 s on 8 cores at nice 5, beside an ECO routing run and a
+placement run; global placement now runs 842 iterations to convergence
+where it used to stop at 465. A clean clone of commit 2f44b4a took 2,192 s
+on a quiet machine.
 
 `make signoff` builds everything from a clean checkout to GDS (without
 the repair after detailed routing, which `ECO=1` turns on but which does
