@@ -43,10 +43,9 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
 
-# ECO = 1 runs the repair after detailed routing, whose routing session
-# does not finish yet (runs/eco8.rst); ECO = 0 passes the router's database
-# on unrepaired.
-ECO ?= 0
+# ECO = 1 (the default) runs the repair after detailed routing (run eco8);
+# ECO = 0 passes the router's database on unrepaired.
+ECO ?= 1
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new

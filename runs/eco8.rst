@@ -1,11 +1,12 @@
-Run eco8: the ECO stage on route8's database, stopped in its routing
-=====================================================================
+Run eco8: the ECO stage on route8's database
+============================================
 
 Eco8 ran the ECO stage by hand on route8's router database (RTL 328d884),
 with the SRAM views of commit 32a07a4 onwards, whose edge pins sit inside
-the macro (runs/pinaccess.rst). It did not finish: the routing session ran
-into this router's misreading of stored wires, and was stopped. Route8 has
-no final database.
+the macro (runs/pinaccess.rst). The first routing sessions stopped on this
+router's misreading of stored wires. The last one, from a DEF written with
+one segment or via a path (commit 64a8bda), routed to zero violations, and
+fill, the final report and GDS followed by the stock steps.
 
 Repair on the router's database
 -------------------------------
@@ -58,12 +59,42 @@ all macro access points planar and none missing::
   #macroValidPlanarAp    = 409
   #macroNoAp             = 0
 
+Routing from a DEF of plain segments
+------------------------------------
+
+The router's reader ends a path only at a point without a wire extension,
+so a path that turns at a point with one comes out as one segment from the
+point before the turn to the point after it, which it reports as
+non-orthogonal. ``flow/def_segments.py`` writes every routed net of the DEF
+again with one segment or one via a path (155,663 nets, 1,105,845 segments
+and 1,087,833 vias, in 15 s). Read from that DEF the router stopped on no
+net, and its passes read::
+
+  pass        0       1      2     3     4     5     6     7     8     9    10   11
+  violations  18,251  4,892  4,580  536   232   147   143   129   128   128  30   0
+
+Antenna checking then found 88 nets, and repair added 220 diodes. Routing
+again took the violations from 2,962 to 0 in four passes, and 10 antenna
+nets were left (for example ``net33770`` to
+``u_channel_buffer/u_bank3/u_macro/addr0[5]``, on met3 and met4). The
+routing session took 1 h 24 min at 8 threads, 12 min of it for each of
+its two pin-access runs, beside a placement run and a CI run.
+
+On the final database ``scripts/reserved_tracks.py`` read::
+
+  shapes on reserved tracks outside SRAM outlines: 0
+  access shapes on reserved tracks inside SRAM outlines: 354
+
+against 177 outside the outlines on route7. The reshaped SRAM pins thus
+routed clean on a whole design, with the router stopping at no pin.
+
 Open
 ----
 
-* The router cannot be relied on to read back wires in a later session,
-  from the database or from DEF. Writing each wire again as plain
-  two-point segments before routing, or repairing within the routing
-  session before the router writes its result, are the next things to try.
-* The source of the 258,734 violations is not known.
-* The reshaped SRAM pins have not yet been routed on a whole design.
+* The 10 antenna nets that the second round left; a third round is not in
+  the stage.
+* The source of the 258,734 violations of the earlier sessions, which
+  read the unsplit DEF, is not known.
+* Route8's final database has the RTL of 328d884, which is no longer the
+  frozen RTL; its figures show what the stage does, and route9 must show
+  it on the RTL of 46c8ea4.

@@ -44,12 +44,17 @@ Work since route7, each with its record:
   edge, behind an obstruction over its own metal. On trials cut out of
   route8's database the markers went from 56 to none; the shapes have not
   been routed on a whole design yet.
-* ECO after detailed routing (runs/eco8.rst). The repairs run on the
-  router's database and read the same parasitics as sign-off (1,171 slew
-  and capacitance misses on route8, 973 of them repaired by resizing and
-  154 buffers). Routing them from DEF did not finish: the router stops on
-  wires that it misreads (DRT-1010) and reported 258,734 violations in its
-  first pass. The stage stays off by default (`ECO=1` turns it on).
+* ECO after detailed routing (runs/eco8.rst), now on by default in `make
+  final`. It repairs on the router's database, whose timer reads the same
+  parasitics as sign-off (route8: 1,171 slew and capacitance misses, 973
+  of them taken by resizing and 154 buffers; 393 diodes), and routes from a
+  DEF written with one segment or via a path, since the router misreads a
+  stored path that turns at a point with a wire extension (DRT-1010). On
+  route8's database it routed to zero violations in 11 passes, added 220
+  diodes in a second round and routed to zero again, leaving 10 antenna
+  nets. The final database has no shape on a reserved track outside the
+  SRAM outlines (route7: 177), so the reshaped SRAM pins route clean on a
+  whole design. That database has the RTL of 328d884.
 * Global placement converges with the density penalty's growth capped at
   3% an iteration: on route8's input it finished at iteration 843 at
   overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
@@ -98,10 +103,8 @@ of it.
 * A routed database of the RTL of commit 46c8ea4 with the reshaped SRAM
   pins, the converging placement and the repair after the diodes. Run
   route9 builds it (runs/route9.rst).
-* The ECO's routing session (runs/eco8.rst): the router misreads stored
-  wires in a later session, from the database or from DEF. Until it
-  finishes, the slew, capacitance and antenna misses of route7 stand, and
-  route9's repair before detailed routing is the only one.
+* The ECO leaves 10 antenna nets after its second round (route8), and
+  has not yet run on a database of the RTL of 46c8ea4.
 * Clock: skew 1.096 ns at ss over all sinks (route7), between the register
   side's request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
   (1.803 ns), with the tree balanced on placement parasitics. Route7's
@@ -146,9 +149,8 @@ placement run; global placement now runs 842 iterations to convergence
 where it used to stop at 465. A clean clone of commit 2f44b4a took 2,192 s
 on a quiet machine.
 
-`make signoff` builds everything from a clean checkout to GDS (without
-the repair after detailed routing, which `ECO=1` turns on but which does
-not finish yet), runs
+`make signoff` builds everything from a clean checkout to GDS (with the
+repair after detailed routing, which `ECO=0` leaves out), runs
 `signoff run signoff/ppmrx.toml` in full, and then the project's own
 checks (`scripts/own_checks.sh`): the bank-conflict proof, the four-state
 run, the bench at W = 1 and W = 3, the scan-shift simulation of the final
