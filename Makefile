@@ -136,6 +136,7 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 include flow/handoff.mk
+include flow/report.mk
 
 # ROUTED PICTURE
 # The README's picture, from the final database.

@@ -79,7 +79,7 @@ Work since route7, each with its record:
 | Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 1.096 ns and insertion 2.898 ns at ss, 0.387 and 1.075 ns at ff; sign-off's own skew figure 0.573 ns | route7 |
 | Utilisation | 45% at the start | 44.4% at first placement, 46.7% at the end | route7 |
 | Static IR drop | 2% per rail | 0.54% (9.76 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate) | route7 |
-| Idle power | at most 15% of full load | 1.0% of the standard cells' 159 mW (RTL activity on the final netlist, an estimate); 195.7 mW in all at full load | route7 |
+| Idle power | at most 15% of full load | 0.8% of the standard cells' 160.95 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 201.0 mW in all with the SRAMs at 5 mW each (an estimate) | route7 |
 | Reserved met4 tracks | zero block wiring | 177 met4 shapes on reserved tracks, all at channel-buffer SRAM pins | route7 |
 | Clock trunks | met3 and met4 only | 470.8 um of trunk wire on met1 and met2 at the root gates | route7 |
 | DRC, LVS, antenna | clean | 44 m4.1 and 50 m4.2 errors; LVS clean; 86 nets over the antenna rule | route7 |
@@ -120,8 +120,9 @@ of it.
 * Mutants: 25 of 30 on the RTL of 46c8ea4 (pending). Survivors 1, 2, 30
   and 109 change nothing at the ports, 25 and 26 only at W = 3 (caught by
   the windows check), 107 is not analysed.
-* Idle power is an RTL-activity estimate in the table; the netlist
-  workload report (`make report`) gives route7's figure.
+* The own idle-power check (`scripts/own_checks.sh`) still uses RTL
+  activity; `make report` uses the netlist's own workload run and needs
+  OpenSTA's `sta`.
 * A second link timeout while slots still stand in for framed flush steps
   is not covered by any case.
 
