@@ -112,7 +112,10 @@ of it.
   over 36 nets, 69.2 um of it on the first trunk inverter's net and 20.9 um
   on the port's own met2 pin net. The own check counts every wire segment
   of a trunk net below met3, except within 1 um of a pin (29.6 um on
-  route7), and no via.
+  route7), and no via. The routed report (`make report`) draws the trunk
+  from the pin to each subtree's first buffer, free registers' path
+  included, and reads 335.5 um off met3 and met4 on route7; the two
+  definitions are not yet one.
 * The LEF abstract check fails on route7: its 177 met4 shapes on reserved
   tracks, and 7 met5 supply pieces off the chip grid (VSS at y = 25.5 um
   under the extrinsic SRAMs, VDD at y = 1932.9 um above the channel-buffer
@@ -130,7 +133,7 @@ of it.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only SIGNOFF PASS signs the block off. It also uses OpenROAD-flow-scripts
-(`$FLOW_HOME`) with OpenROAD and Yosys (read_slang), Verilator, Icarus
+(`$FLOW_HOME`) with OpenROAD, OpenSTA (`sta`) and Yosys (read_slang), Verilator, Icarus
 Verilog, the sky130A kit in `$PDK_ROOT` with its SRAM macros, and Python 3
 with numpy, pytest and KLayout's module (`klayout.db`, which reads the SRAMs'
 GDS for the run-time LEF copies).
