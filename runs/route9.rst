@@ -44,10 +44,33 @@ Resizing with the new margins found 3,722 slew and 245 capacitance misses,
 resized 3,369 cells and inserted 2,232 buffers. Detailed placement moved
 cells 1.7 um on average and 215.7 um at most.
 
+Clock tree
+----------
+
+The hook kept 803 builder leaves under the five root gates, grew 256 tree
+cells above them and added 392 pad buffers (29 by subtree, 363 by branch;
+157 last branches between 2.844 and 3.277 ns before padding, target
+3.091 ns, placement parasitics). The step took 12 min.
+
+Global routing
+--------------
+
+Global routing ended without overflow::
+
+  Total          2204747        783263           35.53%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 7730214 um
+
+against 37.73% and 8,179,170 um on route8. The stock repair with the new
+margins found 5,347 slew and 51 capacitance misses (5,027 cells resized,
+393 buffers) and 6 hold endpoints (5 buffers). Antenna repair inserted
+5,099 diodes in five rounds. The second repair, after the diodes, found
+290 slew and 6 capacitance misses and resized 258 cells and inserted 36
+buffers, and 7 nets stayed over the antenna rule with the 30% margin. The
+step took 61 min.
+
 Not yet run
 -----------
 
-The clock tree, global routing and detailed routing of route9 were still
-running when this record was written; their figures, and whether the
-reshaped SRAM pins route clean on the whole design, belong to the next
-record.
+Detailed routing was stopped at its pin access to free the machine for the
+sign-off checks of run eco8. The global-routing database is kept, and the
+next run starts from it.
