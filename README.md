@@ -42,8 +42,8 @@ Work since route7, each with its record:
   edge, so every wire left on met4 across the reserved track's end. The
   run-time LEF copy now declares each met4 edge pin from 0.45 um inside the
   edge, behind an obstruction over its own metal. On trials cut out of
-  route8's database the markers went from 56 to none; the shapes have not
-  been routed on a whole design yet.
+  route8's database the markers went from 56 to none, and on the whole of
+  route8 the ECO's router ended at none (next item).
 * ECO after detailed routing (runs/eco8.rst), now on by default in `make
   final`. It repairs on the router's database, whose timer reads the same
   parasitics as sign-off (route8: 1,171 slew and capacitance misses, 973
@@ -58,7 +58,10 @@ Work since route7, each with its record:
 * Global placement converges with the density penalty's growth capped at
   3% an iteration: on route8's input it finished at iteration 843 at
   overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
-  0.16 to 0.17, with 7% less wirelength.
+  0.16 to 0.17, with 7% less wirelength. Run route9 (RTL 46c8ea4) converged
+  at iteration 842 in the full flow and routed globally without overflow at
+  35.53% of the capacity and 7.73 m (route8: 37.73%, 8.18 m); its detailed
+  routing has not run (runs/route9.rst).
 * Slew and capacitance are repaired again after the antenna diodes, with
   margins of 40% and 30%: nearly all of route7's 1,320 slew misses at ss
   were on nets loaded by diodes, the reset synchronisers' inputs among
