@@ -88,9 +88,36 @@ On the final database ``scripts/reserved_tracks.py`` read::
 against 177 outside the outlines on route7. The reshaped SRAM pins thus
 routed clean on a whole design, with the router stopping at no pin.
 
+Sign-off checks on the final database
+-------------------------------------
+
+Sign-off ran in parts on eco8's final database (its own checkout, commit
+e39270d with the routing scripts of 64a8bda)::
+
+  PASS  placement    4 of 4 items passed
+  OPEN  antenna      0 of 1 items passed      10 nets
+  PASS  parasitics   3 of 3 items passed
+  OPEN  electrical   7 of 19 items passed
+  FAIL  slack        44 of 45 items passed
+        fail setup/func/ss_100C_1v60: -2.0957 ns (at least 0), u_decoder/u_control/decode_pair$_DFFE_PN0P_/Q to u_gate_decoder/u_cell/GATE; 55 of 43084 endpoints miss, by 34.2 ns in all
+
+Slew misses at ss fell from route7's 1,334 pins to 682, but the worst are
+now SRAM pins whose nets the stage routed again after its repairs
+(``u_channel_buffer/u_bank0/u_macro/addr1[1]`` at 5.334 ns), and 36 pins
+miss capacitance. Setup at ss in mode ``func`` misses by 2.096 ns at the
+decoder's clock gate, where route7 met timing by +0.239 ns, and the own
+clock check reads 1.292 ns of skew at ss (route7 1.096 ns). The stage
+routes every net on an SRAM met4 pin again, the SRAM clock pins included,
+and does not repair after that routing, which fits both misses; we have not
+traced the setup path further. Hold is met in both modes at every corner.
+Sign-off's drc check had not finished when this record was written, and
+routing, LVS and the rest were not run.
+
 Open
 ----
 
+* Repair after the ECO's own routing (extract, repair, route again), and
+  leave the SRAM clock nets out of the nets routed again.
 * The 10 antenna nets that the second round left; a third round is not in
   the stage.
 * The source of the 258,734 violations of the earlier sessions, which

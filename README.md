@@ -54,7 +54,12 @@ Work since route7, each with its record:
   diodes in a second round and routed to zero again, leaving 10 antenna
   nets. The final database has no shape on a reserved track outside the
   SRAM outlines (route7: 177), so the reshaped SRAM pins route clean on a
-  whole design. That database has the RTL of 328d884.
+  whole design. That database has the RTL of 328d884, and sign-off's
+  checks on it are not better everywhere: 682 slew pins at ss (route7
+  1,334) and 36 capacitance pins, and setup in mode `func` at ss missing by
+  2.096 ns at the decoder's clock gate (route7 +0.239 ns), since the stage
+  routes the SRAM nets, clock pins included, again after its repairs and
+  does not repair after that.
 * Global placement converges with the density penalty's growth capped at
   3% an iteration: on route8's input it finished at iteration 843 at
   overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
@@ -106,8 +111,10 @@ of it.
 * A routed database of the RTL of commit 46c8ea4 with the reshaped SRAM
   pins, the converging placement and the repair after the diodes. Run
   route9 builds it (runs/route9.rst).
-* The ECO leaves 10 antenna nets after its second round (route8), and
-  has not yet run on a database of the RTL of 46c8ea4.
+* The ECO needs a repair after its own routing and must leave the SRAM
+  clock nets alone (run eco8: -2.096 ns setup at ss, 682 slew pins); it
+  leaves 10 antenna nets after its second round and has not yet run on a
+  database of the RTL of 46c8ea4.
 * Clock: skew 1.096 ns at ss over all sinks (route7), between the register
   side's request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
   (1.803 ns), with the tree balanced on placement parasitics. Route7's
