@@ -19,5 +19,5 @@ route7,328d884,final without ECO; signoff (both modes),func ss_100C_1v60 signoff
 eco7-def,328d884,ECO trial: routed database through DEF (one pass),,,,,,423 after iteration 0 (276 met4 of route7 and 147 on li1 to met2); 266296 at 30% read from the odb,,,,DRT-1231 on the two pins without access point until their nets lost their wires; iteration 0 in 3 min 40 s after 12 min of pin access
 route8,328d884,detailed route,,,,,0,206 router markers (route7 276); all met4 at channel-buffer pins on or beside reserved tracks,,145563,,SRAMs at the offset with fewest pins beside reserved tracks (efb51ad); 18 extra GRT iterations; 37.73%; 8179170 um; a clean clone of 7fc2890 placed the same floorplan at 44.5%
 pinaccess,328d884 (route8 cut-outs),detailed route of SRAM pin nets only,,,,,,56 markers with the kit's pin shapes (2 SRAMs; 20 passes); 0 with the reshaped pins (3 SRAMs; 4 passes),,,,trials cut out of route8's global-routing database; see runs/pinaccess.rst
-eco8,328d884,ECO on route8's database to GDS,func ss_100C_1v60 extracted (kit rules; before repair),0.007,0.000,0.043,,router 0 violations after 11 passes from a DEF of plain segments (earlier sessions stopped on DRT-1010); 220 diodes and 0 again after 4 passes; 10 antenna nets; 0 reserved-track shapes outside SRAMs,,,,repairs: 393 diodes; 799 resized; 154 buffers for 973 slew and 22 cap misses; 6 hold buffers; a DEF session's timer lost 2000 instances' parasitics (18 misses for 1166)
+eco8,328d884,ECO on route8's database to GDS,func ss_100C_1v60 extracted (kit rules; before repair),0.007,0.000,0.043,,router 0 violations after 11 passes from a DEF of plain segments (earlier sessions stopped on DRT-1010); 220 diodes and 0 again after 4 passes; 10 antenna nets; 0 reserved-track shapes outside SRAMs; sign-off parts: func ss setup -2.096 ns (55 endpoints) at the decoder clock gate; 682 slew and 36 cap pins at ss; placement pass; drc unfinished,,,,repairs: 393 diodes; 799 resized; 154 buffers for 973 slew and 22 cap misses; 6 hold buffers; a DEF session's timer lost 2000 instances' parasitics (18 misses for 1166)
 route9,46c8ea4,global route (running at landing),,,,,0,,1273728 (placed),146094 (instances with SRAMs),45.7 (placer),GPL converged at iteration 842 (overflow 0.100; route8 reverted to 464 at 0.168); resize 3369 resized and 2232 buffers at 40/30% margins; GRT 35.53% usage and 7730214 um without overflow (route8 37.73% and 8179170 um)
