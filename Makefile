@@ -44,11 +44,16 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
 
 # ECO = 1 (the default) runs the repair after detailed routing (run eco8);
-# ECO = 0 passes the router's database on unrepaired.
+# ECO = 0 passes the router's database on unrepaired. Each ECO round
+# extracts, repairs and routes again; the rounds end early once one finds
+# nothing to change. A round's new buffers are sized without the wires that
+# routing gives them (eco8), which the next round sees.
 ECO ?= 1
+ECO_ROUNDS ?= 3
+ECO_ANTENNA_ROUNDS ?= 2
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
-	@echo "ECO = $(ECO)" > $(STAMPS)/eco.mode.new
+	@echo "ECO = $(ECO) ROUNDS = $(ECO_ROUNDS) ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS)" > $(STAMPS)/eco.mode.new
 	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
 	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/def_segments.py flow/eco_route.tcl flow/padding.tcl)
 
@@ -110,18 +115,28 @@ route: $(STAMPS)/route.done
 
 # ECO AFTER ROUTING
 # flow/eco.tcl repairs timing, slew and antennas on extracted parasitics
-# and writes the result as DEF and guides; flow/eco_route.tcl routes it
-# again from there and writes 5_2_route.odb, which the stock fill step
-# reads. With ECO = 0 the router's database goes to fill as it is.
+# and writes the result as DEF and guides; flow/def_segments.py writes that
+# DEF again with one segment a path; flow/eco_route.tcl routes it and
+# writes 5_2_eco_<round>.odb, which the next round reads. The last
+# database goes to the stock fill step as 5_2_route.odb. With ECO = 0 the
+# router's database goes to fill as it is.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco*.odb $(RESULTS)/5_2_eco*.def $(RESULTS)/5_2_eco_dropped.txt $(RESULTS)/5_2_eco_clean
+	set -e; input=5_2_route_drt.odb; \
 	if [ "$(ECO)" = 1 ]; then \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-		$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
-	else \
-		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
-	fi
+		for round in $$(seq 1 $(ECO_ROUNDS)); do \
+			rm -f $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt; \
+			ECO_INPUT=$$input ECO_ROUND=$$round \
+				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$round; \
+			if [ -e $(RESULTS)/5_2_eco_clean ]; then break; fi; \
+			$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def; \
+			ECO_OUTPUT=5_2_eco_$$round.odb ECO_ROUND=$$round ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round; \
+			test -s $(RESULTS)/5_2_eco_$$round.odb; \
+			input=5_2_eco_$$round.odb; \
+		done; \
+	fi; \
+	cp $(RESULTS)/$$input $(RESULTS)/5_2_route.odb
 	test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -1,8 +1,11 @@
-# Repair after detailed routing, on extracted parasitics. Reads the router's
-# database, repairs it, and writes the result as DEF and guides for
-# flow/eco_route.tcl, which routes it again.
+# One round of repair after detailed routing, on extracted parasitics.
+# Reads the routed database ECO_INPUT (the router's in the first round, the
+# previous round's after that), repairs it, and writes the result as DEF and
+# guides for flow/eco_route.tcl, which routes it again. A round that finds
+# nothing to change writes 5_2_eco_clean instead, and the rounds end.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set round $::env(ECO_ROUND)
 set ::clock_tree_built 1
 source $::env(PPMRX_SDC)
 set_propagated_clock [all_clocks]
@@ -16,7 +19,7 @@ proc report_state {label} {
   set stream [open $report]
   set violations [regexp -all {VIOLATED} [read $stream]]
   close $stream
-  puts "eco $label: $violations slew and capacitance violations"
+  puts "eco round $::round $label: $violations slew and capacitance violations"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -31,12 +34,21 @@ set rcx_rules [dict create \
   slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
+# A net that the SPEF does not annotate would be timed without its wire,
+# so the round stops on any.
 proc extract {} {
   foreach corner $::env(CORNERS) {
     set spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
     extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
     write_spef $spef
     read_spef -corner $corner $spef
+  }
+  tee -variable annotation {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+    error "eco: report_parasitic_annotation gave no count"
+  }
+  if {$unannotated > 0} {
+    error "eco: $unannotated drivers lack parasitics"
   }
 }
 
@@ -57,7 +69,8 @@ foreach inst [$block getInsts] {
 # Diodes go in first, on the router's own wires, and are routed with the
 # repair below in one pass of the detailed router. Jumpers are left out:
 # the router stopped on 76 nets whose wires they had split (DRT-1010).
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before_$round.log]
+puts "eco round $round: $antenna_nets antenna nets"
 repair_antennas -ratio_margin 10 -diode_only
 
 # TIMING AND ELECTRICAL REPAIR
@@ -79,7 +92,7 @@ foreach inst [$block getInsts] {
     lappend changed $name
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco round $round: [llength $changed] new or resized cells"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -108,39 +121,8 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $rerouted] nets routed again"
+puts "eco round $round: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# SRAM PIN ACCESS
-# Wires to the SRAMs' met4 edge pins were laid to the access points of the
-# kit's pin shapes. The views now place those points inside the macro, so
-# every such net is routed again.
-set access_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "met4"} {
-          dict set access_nets [$net getName] $net
-        }
-      }
-    }
-  }
-}
-dict for {name net} $access_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $access_nets] nets on SRAM met4 pins routed again"
 
 # RESULT
 # The detailed router misreads the wiring that it stored once the database
@@ -148,5 +130,10 @@ puts "eco: [dict size $access_nets] nets on SRAM met4 pins routed again"
 # million violations in its first pass). The same wiring read from DEF
 # routes on, but the timer of such a session lost the parasitics of 2,000
 # instances, so the repairs above run here and the routing from DEF.
-write_def $::env(RESULTS_DIR)/5_2_eco.def
-write_guides $::env(RESULTS_DIR)/5_2_eco.guide
+if {[llength $changed] == 0 && [dict size $rerouted] == 0} {
+  puts "eco round $round: nothing to change"
+  close [open $::env(RESULTS_DIR)/5_2_eco_clean w]
+} else {
+  write_def $::env(RESULTS_DIR)/5_2_eco.def
+  write_guides $::env(RESULTS_DIR)/5_2_eco.guide
+}

@@ -1,6 +1,6 @@
-# Routing of the ECO, from the DEF and guides of flow/eco.tcl with this
-# checkout's SRAM views. Writes 5_2_route.odb, which the stock fill step
-# takes.
+# Routing of one ECO round, from the DEF and guides of flow/eco.tcl with
+# this checkout's SRAM views. Writes ECO_OUTPUT, which the next round reads;
+# the last one goes to the stock fill step as 5_2_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -83,15 +83,21 @@ if {[file exists $dropped_list]} {
 }
 
 pin_access
-route $block $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+route $block $::env(REPORTS_DIR)/5_2_eco_drc_$::env(ECO_ROUND).rpt
 
 # ANTENNAS
-# One more round where rerouted nets broke the antenna rule again.
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log] > 0} {
+# Rerouted nets can break the antenna rule again, so diodes go in and the
+# router runs again, up to ECO_ANTENNA_ROUNDS times a round.
+for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$::env(ECO_ROUND)_$pass.log]
+  puts "eco round $::env(ECO_ROUND) antenna pass $pass: $antenna_nets antenna nets"
+  if {$antenna_nets == 0} {
+    break
+  }
   repair_antennas -diode_only
   pin_access
-  route $block $::env(REPORTS_DIR)/5_2_eco_antenna_drc.rpt
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log
+  route $block $::env(REPORTS_DIR)/5_2_eco_antenna_drc_$::env(ECO_ROUND)_$pass.rpt
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final_$::env(ECO_ROUND).log
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
