@@ -12,7 +12,7 @@ RTL_FILES = $(shell $(ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p'
 PLACED := $(RESULTS)/3_3_place_gp.odb
 REPORT_LOOP ?= u_(inner|outer)/(alpha|beta)_metric
 
-.PHONY: test model-test cases function windows synth floorplan place cts route eco final handoff layout-image signoff own-checks ci-flow early place-report FORCE
+.PHONY: test model-test cases function windows synth floorplan place cts route eco final handoff layout-image signoff own-checks ci-flow ci-checks place-checks early place-report FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -34,8 +34,14 @@ $(STAMPS)/synth.hash: $(STAMPS)/views.done FORCE
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/synth.hash $(BUILD)/views/*.lef flow/floorplan.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
 
+# PLACE_TIMING_DRIVEN = 0 places without the placer's timing-driven mode,
+# as CI does (see CI FLOW below).
+PLACE_TIMING_DRIVEN ?= 1
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/floorplan.hash flow/place.mk flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
+	@mkdir -p $(STAMPS)
+	@echo "PLACE_TIMING_DRIVEN = $(PLACE_TIMING_DRIVEN)" > $(STAMPS)/place.mode.new
+	@if cmp -s $(STAMPS)/place.mode.new $(STAMPS)/place.mode; then rm $(STAMPS)/place.mode.new; else mv $(STAMPS)/place.mode.new $(STAMPS)/place.mode; fi
+	$(call content_hash,$@,$(STAMPS)/floorplan.hash $(STAMPS)/place.mode flow/place.mk flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
@@ -84,7 +90,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # PLACEMENT
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) GPL_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 place: $(STAMPS)/place.done
@@ -160,14 +166,32 @@ layout-image:
 		openroad -no_init -no_splash -exit flow/save_routed_image.tcl
 
 # CHECKS
-# ci-flow fails on an unconstrained endpoint, an SDC name that matches
+# place-checks fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply, and on any floorplan
 # rule of the specification that the placed design breaks.
-ci-flow: place
-	$(PYTHON_EXE) flow/flow_checks.py --logs $(LOGS) --odb $(PLACED)
-	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk
+place-checks: place
+	$(PYTHON_EXE) flow/flow_checks.py --logs $(LOGS) --odb $(PLACED) --views $(BUILD)/views
+	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk \
+		--sources $(BUILD)/floorplan/ppmrx_power_sources.toml
 
 early: place
+	signoff run signoff/ppmrx.toml --early $(PLACED)
+
+# CI FLOW
+# CI synthesises, floorplans and places in a folder of its own, build/ci,
+# without the placer's timing-driven mode, and runs the placed checks and
+# sign-off's early run there. The timing-driven mode took 46 of the 51
+# minutes of global placement in a CI run of commit 3402c7c (its two
+# repair_design rounds and net weighting); without it the same input placed
+# in 5 minutes and converged at iteration 845, overflow 0.0997. The checks
+# judge constraints, macros, supplies, taps and the floorplan rules, which
+# that mode does not change. Sign-off's early run reads the SRAM LEF copies
+# under build/flow/views, so those are built there too.
+CI_BUILD = $(CURDIR)/build/ci
+ci-flow: $(STAMPS)/views.done
+	$(MAKE) --no-print-directory ci-checks BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
+
+ci-checks: place-checks
 	signoff run signoff/ppmrx.toml --early $(PLACED)
 
 # PLACED REPORT
@@ -185,7 +209,7 @@ place-report: place
 # The README's test command: model tests, the bench with coverage and
 # mutants under sign-off, then the flow through global placement with its
 # checks and the early sign-off run on the placed database.
-test: model-test function ci-flow early
+test: model-test function ci-flow
 
 model-test:
 	python3 -m pytest -q model/test_model.py
