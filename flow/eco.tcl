@@ -34,21 +34,76 @@ set rcx_rules [dict create \
   slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
-# A net that the SPEF does not annotate would be timed without its wire,
-# so the round stops on any.
+# A database that the routing session wrote from DEF is flat: its instance
+# and net names hold the hierarchy's slashes, which the SPEF reader takes
+# for dividers (STA-1648 and STA-1650 on 2,000 instances in run eco8). Its
+# SPEF is therefore read with the divider '|', as sign-off writes its own.
+# A driver that the SPEF does not annotate is timed without its wire, so
+# the round stops on any driver without parasitics that has a load. A
+# driver with no load, such as a flip-flop's unused inverted output, has no
+# wire to annotate: the hierarchical router's database of run eco8 gave
+# 10,799 unannotated drivers at the slow corner. Each listed driver is
+# looked up in the database, and a name that is not found stops the round.
+proc loaded_unannotated {annotation} {
+  set block [ord::get_db_block]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+          $annotation match count listing partial]} {
+    error "eco: report_parasitic_annotation gave no counts"
+  }
+  set pins [regexp -all -inline {\S+} $listing]
+  if {[llength $pins] != $count} {
+    error "eco: $count unannotated drivers counted but [llength $pins] listed"
+  }
+  set loaded {}
+  foreach pin $pins {
+    set name [string map {\\ {}} $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: unannotated driver $name not found"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: unannotated driver $name not found"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "eco: unannotated driver $name not found"
+      }
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $name
+    }
+  }
+  puts "eco round $::round: $count unannotated drivers, [llength $loaded] of them with a load; $partial partially unannotated"
+  if {[llength $loaded] > 0 || $partial > 0} {
+    error "eco: drivers with a load lack parasitics: [lrange $loaded 0 9]"
+  }
+}
+
 proc extract {} {
+  set flat [expr {[llength [[ord::get_db_block] getModInsts]] == 0}]
   foreach corner $::env(CORNERS) {
     set spef $::env(RESULTS_DIR)/5_2_eco_$corner.spef
     extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
     write_spef $spef
-    read_spef -corner $corner $spef
-  }
-  tee -variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
-    error "eco: report_parasitic_annotation gave no count"
-  }
-  if {$unannotated > 0} {
-    error "eco: $unannotated drivers lack parasitics"
+    if {$flat} {
+      exec sed -i {1,20s/^\*DIVIDER \/$/*DIVIDER |/} $spef
+      if {[exec sed -n {1,20{/^\*DIVIDER/p}} $spef] ne "*DIVIDER |"} {
+        error "eco: no divider line in $spef"
+      }
+      sta::set_path_divider |
+      read_spef -corner $corner $spef
+      sta::set_path_divider /
+    } else {
+      read_spef -corner $corner $spef
+    }
+    tee -variable annotation {report_parasitic_annotation -report_unannotated}
+    loaded_unannotated $annotation
   }
 }
 
