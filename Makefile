@@ -34,8 +34,8 @@ $(STAMPS)/synth.hash: $(STAMPS)/views.done FORCE
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/synth.hash $(BUILD)/views/*.lef flow/floorplan.mk flow/floorplan.py flow/post_floorplan.tcl flow/pdn.tcl)
 
-# PLACE_TIMING_DRIVEN = 0 places without the placer's timing-driven mode,
-# as CI does (see CI FLOW below).
+# PLACE_TIMING_DRIVEN = 0 places without the placer's timing-driven mode
+# (see CI FLOW below).
 PLACE_TIMING_DRIVEN ?= 1
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@mkdir -p $(STAMPS)
@@ -179,17 +179,17 @@ early: place
 
 # CI FLOW
 # CI synthesises, floorplans and places in a folder of its own, build/ci,
-# without the placer's timing-driven mode, and runs the placed checks and
-# sign-off's early run there. The timing-driven mode took 46 of the 51
-# minutes of global placement in a CI run of commit 3402c7c (its two
-# repair_design rounds and net weighting); without it the same input placed
-# in 5 minutes and converged at iteration 845, overflow 0.0997. The checks
-# judge constraints, macros, supplies, taps and the floorplan rules, which
-# that mode does not change. Sign-off's early run reads the SRAM LEF copies
-# under build/flow/views, so those are built there too.
+# with the placer's timing-driven mode as the full flow has it, and runs
+# the placed checks and sign-off's early run there. Sign-off's early run
+# reads the SRAM LEF copies under build/flow/views, so those are built
+# there too. Placing without the timing-driven mode (PLACE_TIMING_DRIVEN=0)
+# took global placement from 51 minutes to 5 on commit 3402c7c's input, but
+# a CI run of commit b6a312f then read 41.3% utilisation at first placement
+# against the floorplan rule of 45 +- 2%: the mode's repair buffers are
+# part of the start figure (route7: 44.4%), so CI keeps the mode.
 CI_BUILD = $(CURDIR)/build/ci
 ci-flow: $(STAMPS)/views.done
-	$(MAKE) --no-print-directory ci-checks BUILD=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
+	$(MAKE) --no-print-directory ci-checks BUILD=$(CI_BUILD)
 
 ci-checks: place-checks
 	signoff run signoff/ppmrx.toml --early $(PLACED)
