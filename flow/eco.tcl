@@ -56,7 +56,9 @@ proc loaded_unannotated {annotation} {
   }
   set loaded {}
   foreach pin $pins {
-    set name [string map {\\ {}} $pin]
+    # The timer escapes a slash inside a flat name; the database keeps the
+    # escapes before brackets (u_clock_control/buffer_hold\[0\]$_DFF_PN0_).
+    set name [string map {\\/ /} $pin]
     set slash [string last / $name]
     if {$slash < 0} {
       set bterm [$block findBTerm $name]
