@@ -156,7 +156,7 @@ foreach inst $locked {
 }
 # A padded cell whose neighbour stands within its padding is listed in the
 # log (DPL-0011) and does not stop the round: run10's first round found 4
-# flip-flops, none of them new, resized or moved by the round. Legality is
+# flip-flops (whether the round moved them was not read). Legality is
 # then checked again without the padding, and any overlap or off-row cell
 # stops the round.
 if {[catch {check_placement -verbose} message]} {

@@ -74,3 +74,11 @@ Not yet run
 Detailed routing was stopped at its pin access to free the machine for the
 sign-off checks of run eco8. The global-routing database is kept, and the
 next run starts from it.
+
+Detailed routing, second start
+------------------------------
+
+Detailed routing was started again from the kept global-routing database
+and was cut off, unfinished, when its machine was shut down. Run route10
+(runs/route10.rst) rebuilt the same inputs from a clean build folder and
+routed them.

@@ -21,3 +21,6 @@ route8,328d884,detailed route,,,,,0,206 router markers (route7 276); all met4 at
 pinaccess,328d884 (route8 cut-outs),detailed route of SRAM pin nets only,,,,,,56 markers with the kit's pin shapes (2 SRAMs; 20 passes); 0 with the reshaped pins (3 SRAMs; 4 passes),,,,trials cut out of route8's global-routing database; see runs/pinaccess.rst
 eco8,328d884,ECO on route8's database to GDS,func ss_100C_1v60 extracted (kit rules; before repair),0.007,0.000,0.043,,router 0 violations after 11 passes from a DEF of plain segments (earlier sessions stopped on DRT-1010); 220 diodes and 0 again after 4 passes; 10 antenna nets; 0 reserved-track shapes outside SRAMs; sign-off parts: func ss setup -2.096 ns (55 endpoints) at the decoder clock gate; 682 slew and 36 cap pins at ss; placement pass; drc unfinished,,,,repairs: 393 diodes; 799 resized; 154 buffers for 973 slew and 22 cap misses; 6 hold buffers; a DEF session's timer lost 2000 instances' parasitics (18 misses for 1166)
 route9,46c8ea4,global route (running at landing),,,,,0,,1273728 (placed),146094 (instances with SRAMs),45.7 (placer),GPL converged at iteration 842 (overflow 0.100; route8 reverted to 464 at 0.168); resize 3369 resized and 2232 buffers at 40/30% margins; GRT 35.53% usage and 7730214 um without overflow (route8 37.73% and 8179170 um)
+ci-b6a312f,46c8ea4,CI dry run without timing-driven placement (failed),,,,,,,,,41.3 (placer),check_floorplan: utilisation 41.3% against 45 +- 2% at first placement; CI placement returned to the timing-driven mode (ed7224d)
+ci-ed7224d,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1619 s with detailed routing of route10 alongside at 8 threads
+route10,46c8ea4,detailed route; ECO round 1 stopped,func ss_100C_1v60 extracted (kit rules; before ECO),-0.130,-0.301,0.034,0,0 router violations after 36 min,,,,GPL converged at 842 and GRT 35.53% / 7730214 um as route9; ECO: 28 slew/cap misses before repair; 73 antenna nets and 226 diodes; setup -0.080 left at an SRAM read-data flop (estimate); stopped on DPL-0033 padding of 4 flops

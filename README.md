@@ -63,10 +63,19 @@ Work since route7, each with its record:
 * Global placement converges with the density penalty's growth capped at
   3% an iteration: on route8's input it finished at iteration 843 at
   overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
-  0.16 to 0.17, with 7% less wirelength. Run route9 (RTL 46c8ea4) converged
-  at iteration 842 in the full flow and routed globally without overflow at
-  35.53% of the capacity and 7.73 m (route8: 37.73%, 8.18 m); its detailed
-  routing has not run (runs/route9.rst).
+  0.16 to 0.17, with 7% less wirelength. Runs route9 and route10 (RTL
+  46c8ea4) converged at iteration 842 in the full flow and routed globally
+  without overflow at 35.53% of the capacity and 7.73 m (route8: 37.73%,
+  8.18 m). Route10's detailed routing ended at zero violations in 36 min
+  (runs/route10.rst).
+* The ECO stage now runs in rounds (up to three): each extracts, repairs
+  and routes again, and the rounds end once one finds nothing to change.
+  Its extraction stops on any driver with a load that the SPEF does not
+  annotate. On route10's routed database the first round read 28 slew and
+  capacitance misses and setup -0.130 ns at ss before repair, the worst at
+  an SRAM read-data flip-flop (an estimate), and stopped on the padding of
+  4 flip-flops; the stage now lists such a breach and checks legality
+  without the padding. No round has yet routed on route10.
 * Slew and capacitance are repaired again after the antenna diodes, with
   margins of 40% and 30%: nearly all of route7's 1,320 slew misses at ss
   were on nets loaded by diodes, the reset synchronisers' inputs among
@@ -108,13 +117,12 @@ of it.
 
 ### Open
 
-* A routed database of the RTL of commit 46c8ea4 with the reshaped SRAM
-  pins, the converging placement and the repair after the diodes. Run
-  route9 builds it (runs/route9.rst).
-* The ECO needs a repair after its own routing and must leave the SRAM
-  clock nets alone (run eco8: -2.096 ns setup at ss, 682 slew pins); it
-  leaves 10 antenna nets after its second round and has not yet run on a
-  database of the RTL of 46c8ea4.
+* A signed-off routed database of the RTL of commit 46c8ea4. Route10
+  routed it to zero router violations; its ECO rounds, final database and
+  sign-off run have not yet run (runs/route10.rst).
+* The ECO leaves setup at an SRAM read-data flip-flop (-0.080 ns at ss on
+  its own extraction after route10's first repair, an estimate on the
+  SRAM's typical-only view) and has not yet routed a round on route10.
 * Clock: skew 1.096 ns at ss over all sinks (route7), between the register
   side's request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
   (1.803 ns), with the tree balanced on placement parasitics. Route7's
@@ -156,12 +164,13 @@ The test command, which CI runs, is
 
 It runs the model tests and the bank-conflict proof, the bench with
 coverage and mutants under `signoff`, the flow through global placement
-(scan stitching included) with its checks, and `signoff run --early` on the
-placed database. A clean clone of commit 3402c7c passed it with an empty
-HOME in 4,509 s on 8 cores at nice 5, beside an ECO routing run and a
-placement run; global placement now runs 842 iterations to convergence
-where it used to stop at 465. A clean clone of commit 2f44b4a took 2,192 s
-on a quiet machine.
+(scan stitching included) in a build folder of its own (`build/ci`) with
+its checks, and `signoff run --early` on the placed database. A clean
+clone of commit ed7224d passed it with an empty HOME in 1,619 s on
+15 cores, beside a detailed-routing run at 8 threads. Placement without
+the placer's timing-driven mode took 5 minutes instead of 51 on an
+earlier machine, but failed the floorplan rule's utilisation at first
+placement (41.3% against 45 +- 2%), so CI keeps the mode.
 
 `make signoff` builds everything from a clean checkout to GDS (with the
 repair after detailed routing, which `ECO=0` leaves out), runs
