@@ -225,10 +225,16 @@ windows:
 	scripts/bench_windows.sh
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, the sign-off command, then the
-# project's own checks. The own checks run even when sign-off reports a
-# miss, and fail on any miss not listed in signoff/pending.
+# Everything from a clean checkout to GDS, then sign-off's extraction alone
+# (its own folder), the hand-off views from that extraction, the whole
+# sign-off run, which holds the committed views to the ones just built
+# ([[rebuilt]]), and the project's own checks. The own checks run even when
+# sign-off reports a miss, and fail on any miss not listed in signoff/pending.
+SIGNOFF_EXTRACT = build/signoff/extract
+
 signoff: final
+	signoff run signoff/ppmrx.toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_EXTRACT)
+	$(MAKE) --no-print-directory handoff SIGNOFF_OUT=$(SIGNOFF_EXTRACT)
 	signoff run signoff/ppmrx.toml -j $(NUM_CORES); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

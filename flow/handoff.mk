@@ -1,11 +1,13 @@
 # HAND-OFF VIEWS
 # Built from a routed flow folder and sign-off's outputs of that database:
 # its copy of the database, whose names the extraction uses, and the
-# extraction of each corner. Run after make signoff, or point HANDOFF_FLOW
-# and SIGNOFF_OUT at another run's folders.
+# extraction of each corner. make signoff builds them from its
+# parasitics-only run in build/signoff/extract before the whole run; point
+# HANDOFF_FLOW and SIGNOFF_OUT at another run's folders to build them from
+# that run.
 HANDOFF ?= build/handoff
 HANDOFF_FLOW ?= $(BUILD)
-SIGNOFF_OUT ?= build/signoff/ppmrx
+SIGNOFF_OUT ?= build/signoff/extract
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 

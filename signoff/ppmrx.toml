@@ -96,6 +96,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan ports stand in the RTL with the outputs tied low, and the flow swaps flops for scan flops and stitches the chains"
 
+# The committed hand-off views (views/) equal the ones that make handoff
+# builds from the final database and the extraction of sign-off's first,
+# parasitics-only run (make signoff runs it before the full run).
+[[rebuilt]]
+committed = "views/ppmrx.lef"
+built = "build/handoff/ppmrx.lef"
+
+[[rebuilt]]
+committed = "views/ppmrx_*.lib"
+built = "build/handoff/ppmrx_*.lib"
+
 # Feed points at the west and east ends of every met5 strap, where the
 # chip grid joins the block. They follow the outline that flow/floorplan.py
 # writes for the current netlist.
