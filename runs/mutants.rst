@@ -147,7 +147,7 @@ Mutant  Change                                                Reading
 25      extrinsic bank 1 read address, as above                caught at W = 3 only
 26      window 1 never reads channel-buffer macro 0, as above  caught at W = 3 only
 30      ``front_busy`` stuck high, as above                    no effect at the ports
-107     extrinsic bank 0 ``index >= 1260`` stuck at 0          not analysed
+107     extrinsic bank 0 ``index >= 1260`` stuck at 0          no effect at any W (control)
 109     outer alpha-correction enable, as above                no effect at any W
 ======  ====================================================  ============================
 
@@ -155,7 +155,43 @@ Mutant 1 is new. The tracker's taps now read zero unless a step is summed
 (``sum_b``), and ``sum_b`` implies ``accumulate_b``, so an accumulation on
 any other cycle adds zero products, and the interval's first and last flags
 are gated by the taken slot on their own. ``accumulate_b`` therefore does
-no work that a port sees, and no test can catch the mutant. Mutant 107 sits
-in the same bank-half selection as mutant 25, which only W = 3 reaches; we
-have not run it at other widths. With 25 of 30 the all-modules figure misses
-its bar, and ``signoff/pending`` lists it.
+no work that a port sees, and no test can catch the mutant. With 25 of 30
+the all-modules figure misses its bar, and ``signoff/pending`` lists it.
+
+Mutants 25, 26 and 107 at each width
+------------------------------------
+
+A second draw on the RTL of 46c8ea4 (``--only mutants``, 4 jobs, 440 s)
+gave the same survivors. Mutant 107 belongs to the control sample, whose
+bar (14 of 20) is met, so it does not move the all-modules figure. Each
+mutant was applied by hand to a copy of the RTL, with a monitor beside the
+mutated term that counts the cycles where the term differs and where the
+bank's read pins differ.
+
+* Mutant 107 (``ppmrx_extrinsic``, bank 0, window 1's even lane). At
+  W = 2 both windows read in the same cycles, 1,260 indices apart: in the
+  inner pass window 0 reads 0 to 1,259 and window 1 reads 1,260 to 2,519,
+  and in the outer pass the interleaver keeps the distance, since
+  pi(i + 1260) = pi(i) + 1260 (mod 2520) for every i (checked for all
+  2,520). Whenever the mutated term sends window 1 to bank 0, window 0
+  holds bank 0 at the same address and wins the crossbar. The term differs
+  on 20,256 read cycles of the workload run, and bank 0's pins differ on
+  none, in all 12 runs. At W = 3 the pins differ on 1,296 cycles of the
+  workload run, each an extra read of an idle bank whose data no lane
+  takes, and the workload, limit and csr runs pass. At W = 1 there is no
+  lane 2. No test can catch it at any width.
+* Mutant 25 (bank 1, window 0's odd lane). At W = 2 the same distance
+  gives window 1 bank 1 at the same address: 0 pin differences in all 12
+  runs. At W = 1 the pins differ on 16,380 workload cycles, all unused
+  reads. At W = 3 it overrides real reads (3,618 cycles) and the workload
+  run fails ("frame 0 byte 9: expected 6e, seen ee").
+* Mutant 26 (``ppmrx_channel_access``). At W = 2 window 1 reads symbols
+  420 to 839, all in the upper macro, so it never asks for macro 0 (0
+  requests in all 12 runs). At W = 3 1,120 of window 1's workload reads of
+  macro 0 are lost and the run fails ("frame 0 byte 48: expected 8d, seen
+  0d").
+
+Of the five all-modules survivors (1, 2, 25, 26, 30), none changes a port
+at W = 2, so no bench run at the design's width can raise the figure to
+26. Mutants 25 and 26 are caught by ``scripts/bench_windows.sh`` at W = 3
+only, which the draw does not run.
