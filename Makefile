@@ -61,7 +61,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO = $(ECO) ROUNDS = $(ECO_ROUNDS) ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS)" > $(STAMPS)/eco.mode.new
 	@if cmp -s $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; then rm $(STAMPS)/eco.mode.new; else mv $(STAMPS)/eco.mode.new $(STAMPS)/eco.mode; fi
-	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/def_segments.py flow/eco_route.tcl flow/padding.tcl)
+	$(call content_hash,$@,$(STAMPS)/route.hash $(STAMPS)/eco.mode flow/eco.tcl flow/clock_balance.tcl flow/def_segments.py flow/eco_route.tcl flow/padding.tcl)
 
 # VIEWS
 $(STAMPS)/views.done: $(STAMPS)/views.hash

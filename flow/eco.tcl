@@ -122,6 +122,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK
+# Pads of clkbuf_2 (about 0.2 ns each at ss) bring every leaf within 0.4 ns
+# of the latest sink, which leaves room under the skew limit of 0.6 ns for
+# the wires that the round's routing gives them.
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
+
 # ANTENNAS
 # Diodes go in first, on the router's own wires, and are routed with the
 # repair below in one pass of the detailed router. Jumpers are left out:
