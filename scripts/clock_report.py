@@ -140,6 +140,7 @@ set ::clock_tree_built 1
 read_sdc {{{sdc}}}
 {parasitics}
 set_propagated_clock [all_clocks]
+report_parasitic_annotation -report_unannotated
 
 set sinks [all_registers -clock {clock} -clock_pins]
 foreach pin [get_pins -quiet {{{macro_pins}}}] {{
@@ -155,20 +156,43 @@ puts "TIMING DONE"
 """
 
 
-def corner_timing(args, corner, routed):
+# EXTRACTION
+# The timer annotates almost nothing that extract_parasitics finds on a
+# hierarchical database (170,660 unannotated drivers on run11's routed
+# database, and clock arrivals without their wires), so the extraction goes
+# through a SPEF file, as in the ECO stage. A flat database holds slashes in
+# its names, and its SPEF is read with the divider '|'.
+EXTRACTION_TCL = """
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file {{{rules}}}
+write_spef {{{spef}}}
+if {{{flat}}} {{
+  exec sed -i {{1,20s/^\\*DIVIDER \\/$/*DIVIDER |/}} {{{spef}}}
+  sta::set_path_divider |
+  read_spef {{{spef}}}
+  sta::set_path_divider /
+}} else {{
+  read_spef {{{spef}}}
+}}
+"""
+
+
+def corner_timing(args, corner, routed, flat, drivers):
     libs = [os.path.join(args.lib_dir, f"sky130_fd_sc_hd__{corner}.lib")] + args.macro_libs
     for lib in libs:
         if not os.path.isfile(lib):
             stop(f"missing Liberty file {lib}")
-    if routed:
-        parasitics = f"extract_parasitics -ext_model_file {{{args.rcx}}}"
-        if not os.path.isfile(args.rcx):
-            stop(f"missing extraction rules {args.rcx}")
-    else:
-        parasitics = f"source {{{args.set_rc}}}\nestimate_parasitics -placement"
-    script = TIMING_TCL.format(libs=" ".join(libs), odb=os.path.abspath(args.odb), sdc=os.path.abspath(args.sdc),
-                               parasitics=parasitics, clock=CLOCK, macro_pins=" ".join(args.macro_clock_pins))
     with tempfile.TemporaryDirectory() as folder:
+        if routed:
+            rules = args.rcx_max if corner.startswith("ss") else args.rcx_min
+            if not os.path.isfile(rules):
+                stop(f"missing extraction rules {rules}")
+            parasitics = EXTRACTION_TCL.format(rules=rules, spef=os.path.join(folder, "clock.spef"),
+                                               flat=1 if flat else 0)
+        else:
+            parasitics = f"source {{{args.set_rc}}}\nestimate_parasitics -placement"
+        script = TIMING_TCL.format(libs=" ".join(libs), odb=os.path.abspath(args.odb), sdc=os.path.abspath(args.sdc),
+                                   parasitics=parasitics, clock=CLOCK, macro_pins=" ".join(args.macro_clock_pins))
         path = os.path.join(folder, "timing.tcl")
         with open(path, "w") as handle:
             handle.write(script)
@@ -177,6 +201,20 @@ def corner_timing(args, corner, routed):
     if result.returncode != 0 or "TIMING DONE" not in result.stdout:
         tail = "\n".join((result.stdout + result.stderr).strip().splitlines()[-10:])
         stop(f"timing at {corner} did not finish:\n{tail}")
+
+    # Every driver of the clock network must carry its wires.
+    annotation = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers",
+                           result.stdout, re.S)
+    if annotation is None:
+        stop(f"{corner}: no parasitic annotation report")
+    listed = [name.replace("\\/", "/") for name in annotation.group(2).split()]
+    if len(listed) != int(annotation.group(1)):
+        stop(f"{corner}: {annotation.group(1)} unannotated drivers counted, {len(listed)} listed")
+    missing = sorted(set(listed) & drivers)
+    if routed and (missing or int(annotation.group(3)) > 0):
+        stop(f"{corner}: {len(missing)} clock drivers without parasitics (first {missing[:3]}), "
+             f"{annotation.group(3)} drivers partially annotated")
+    print(f"  {corner}: {len(listed)} unannotated drivers, none in the clock network")
     arrivals = {}
     expected = None
     for line in result.stdout.splitlines():
@@ -202,7 +240,9 @@ def main():
     parser.add_argument("--lib-dir", default=f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/lib")
     parser.add_argument("--macro-libs", nargs="*", default=sorted(glob.glob("build/flow/views/*.lib")))
     parser.add_argument("--macro-clock-pins", nargs="*", default=["*/u_macro/clk0", "*/u_macro/clk1"])
-    parser.add_argument("--rcx", default=f"{flow_home}/platforms/sky130hd/rcx_patterns.rules")
+    rules = f"{pdk_root}/sky130A/libs.tech/openlane/rules.openrcx.sky130A"
+    parser.add_argument("--rcx-max", default=f"{rules}.max.calibre")
+    parser.add_argument("--rcx-min", default=f"{rules}.min.calibre")
     parser.add_argument("--set-rc", default=f"{flow_home}/platforms/sky130hd/setRC.tcl")
     args = parser.parse_args()
 
@@ -266,8 +306,18 @@ def main():
     # TIMING BY CORNER
     estimate = "" if routed else " (estimate from placement, clock nets not routed)"
     print(f"{'corner':14s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
+    flat = len(list(block.getModInsts())) == 0
+    drivers = set()
+    for network in (nets, reg_nets):
+        for net in network.values():
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    drivers.add(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "INPUT":
+                    drivers.add(bterm.getName())
     for corner in CORNERS:
-        arrivals = corner_timing(args, corner, routed)
+        arrivals = corner_timing(args, corner, routed, flat, drivers)
         late = {pin: values[0] for pin, values in arrivals.items()}
         early = {pin: values[1] for pin, values in arrivals.items()}
         latest = max(late, key=late.get)
