@@ -14,7 +14,7 @@ source $::env(PADDING_TCL)
 set block [ord::get_db_block]
 
 proc report_state {label} {
-  set report $::env(REPORTS_DIR)/eco_electrical_$label.rpt
+  set report $::env(REPORTS_DIR)/eco_electrical_${label}_$::round.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set stream [open $report]
   set violations [regexp -all {VIOLATED} [read $stream]]
@@ -136,6 +136,99 @@ balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before_$round.log]
 puts "eco round $round: $antenna_nets antenna nets"
 repair_antennas -ratio_margin 10 -diode_only
+
+# DRIVERS ON EXTRACTED WIRES
+# repair_design times nets on its own estimates, where run11's misses did
+# not show: the same 28 slew and capacitance misses stood before its first
+# and second rounds. Each driver of a missing pin is sized up here on the
+# extraction. test_mode is held constant in the flow's SDC, so no port
+# buffer went in, and the port drove the reset logic over 1.94 ns of slew;
+# a net driven straight from a port gets a buf_16 beside the port.
+# The smallest size of the same function with at least twice the drive,
+# else the largest there is.
+proc larger_master {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] match base size]} {
+    return ""
+  }
+  set sizes [dict create]
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {[regexp "^${base}_(\\d+)\$" [$candidate getName] match other] && $other > $size} {
+        dict set sizes $other $candidate
+      }
+    }
+  }
+  if {[dict size $sizes] == 0} {
+    return ""
+  }
+  set ordered [lsort -integer [dict keys $sizes]]
+  foreach other $ordered {
+    if {$other >= 2 * $size} {
+      return [dict get $sizes $other]
+    }
+  }
+  return [dict get $sizes [lindex $ordered end]]
+}
+
+proc find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
+proc drive_up {report} {
+  set stream [open $report]
+  set pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [read $stream]]
+  close $stream
+  set drivers [dict create]
+  set unfound {}
+  foreach {match name} $pins {
+    set pin [find_pin $name]
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        lappend unfound $name
+        continue
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    dict set drivers [$net getName] $net
+  }
+  set sized 0
+  set buffered 0
+  dict for {name net} $drivers {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set core [[ord::get_db_block] getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+      insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr buffered
+      continue
+    }
+    set inst [$driver getInst]
+    set master [larger_master [$inst getMaster]]
+    if {$master eq ""} {
+      puts "eco round $::round: no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+    incr sized
+  }
+  puts "eco round $::round: [dict size $drivers] nets with slew or capacitance misses, $sized drivers sized up, $buffered port buffers"
+  if {[llength $unfound] > 0} {
+    puts "eco round $::round: [llength $unfound] violating pins not found by name: [lrange $unfound 0 4]"
+  }
+}
+
+drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
 
 # TIMING AND ELECTRICAL REPAIR
 global_route -start_incremental
