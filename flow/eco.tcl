@@ -187,12 +187,12 @@ proc drive_up {report} {
   foreach {match name} $pins {
     set pin [find_pin $name]
     if {$pin eq ""} {
-      set port [get_ports -quiet $name]
-      if {$port eq ""} {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         lappend unfound $name
         continue
       }
-      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+      set net [$bterm getNet]
     } else {
       set net [[sta::sta_to_db_pin $pin] getNet]
     }
