@@ -231,11 +231,12 @@ windows:
 # ([[rebuilt]]), and the project's own checks. The own checks run even when
 # sign-off reports a miss, and fail on any miss not listed in signoff/pending.
 SIGNOFF_EXTRACT = build/signoff/extract
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	signoff run signoff/ppmrx.toml --only parasitics -j $(NUM_CORES) --out $(SIGNOFF_EXTRACT)
 	$(MAKE) --no-print-directory handoff SIGNOFF_OUT=$(SIGNOFF_EXTRACT)
-	signoff run signoff/ppmrx.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/ppmrx.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
