@@ -124,10 +124,11 @@ route: $(STAMPS)/route.done
 # and writes the result as DEF and guides; flow/def_segments.py writes that
 # DEF again with one segment a path; flow/eco_route.tcl routes it and
 # writes 5_2_eco_<round>.odb, which the next round reads. The last
-# database goes to the stock fill step as 5_2_route.odb. With ECO = 0 the
+# database, with its supply pins tied again, goes to the stock fill step as
+# 5_2_route.odb. With ECO = 0 the
 # router's database goes to fill as it is.
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco*.odb $(RESULTS)/5_2_eco*.def $(RESULTS)/5_2_eco_dropped.txt $(RESULTS)/5_2_eco_clean
+$(STAMPS)/eco_rounds.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_eco*.odb $(RESULTS)/5_2_eco*.def $(RESULTS)/5_2_eco_dropped.txt $(RESULTS)/5_2_eco_clean
 	set -e; input=5_2_route_drt.odb; \
 	if [ "$(ECO)" = 1 ]; then \
 		for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -142,7 +143,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 			input=5_2_eco_$$round.odb; \
 		done; \
 	fi; \
-	cp $(RESULTS)/$$input $(RESULTS)/5_2_route.odb
+	cp $(RESULTS)/$$input $(RESULTS)/5_2_route_eco.odb
+	test -s $(RESULTS)/5_2_route_eco.odb
+	touch $@
+
+# SUPPLY PINS
+# flow/supply.tcl ties every cell's supply pins again after the ECO's DEF
+# sessions, and fails on any left open.
+$(STAMPS)/supply.hash: $(STAMPS)/eco.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl)
+
+$(STAMPS)/eco.done: $(STAMPS)/supply.hash $(STAMPS)/eco_rounds.done
+	SUPPLY_INPUT=5_2_route_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply.tcl RUN_LOG_NAME_STEM=5_2_supply
 	test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
