@@ -122,13 +122,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# CLOCK
-# Pads of clkbuf_2 (about 0.2 ns each at ss) bring every leaf within 0.4 ns
-# of the latest sink, which leaves room under the skew limit of 0.6 ns for
-# the wires that the round's routing gives them.
-source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
-
 # ANTENNAS
 # Diodes go in first, on the router's own wires, and are routed with the
 # repair below in one pass of the detailed router. Jumpers are left out:
@@ -136,6 +129,18 @@ balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before_$round.log]
 puts "eco round $round: $antenna_nets antenna nets"
 repair_antennas -ratio_margin 10 -diode_only
+
+# Global routing follows every change from here on, so that the new nets
+# get guides (run12's second round found 81 clock pads unrouted when the
+# pads went in before this).
+global_route -start_incremental
+
+# CLOCK
+# Pads of clkbuf_2 (about 0.2 ns each at ss) bring every leaf within 0.4 ns
+# of the latest sink, which leaves room under the skew limit of 0.6 ns for
+# the wires that the round's routing gives them.
+source [file join [file dirname [info script]] clock_balance.tcl]
+balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
 
 # DRIVERS ON EXTRACTED WIRES
 # repair_design times nets on its own estimates, where run11's misses did
@@ -231,7 +236,6 @@ proc drive_up {report} {
 drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
 
 # TIMING AND ELECTRICAL REPAIR
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
