@@ -34,24 +34,24 @@ SRAM outlines. Over an SRAM the macro's own met4 covers the track, so a
 track crosses the block end to end only where no macro lies under it: in the
 front-end slice and in the gaps of the extrinsic row. The list of those
 tracks is written by ``scripts/reserved_tracks.py`` from the routed database.
-In run route7, 175 of the 796 tracks are clear of every macro
+In run route11, 173 of the 796 tracks are clear of every macro
 (``scripts/reserved_tracks.py`` on its final database):
 
 ===========  =====================
 Tracks       x (um)
 ===========  =====================
 0 to 45      0.46 to 166.06
-232 to 251   854.22 to 924.14
-439 to 457   1,615.98 to 1,682.22
-582 to 663   2,142.22 to 2,440.30
-788 to 795   2,900.30 to 2,926.06
+232 to 250   854.22 to 920.46
+440 to 456   1,619.66 to 1,678.54
+581 to 662   2,138.54 to 2,436.62
+787 to 795   2,896.62 to 2,926.06
 ===========  =====================
 
-The floorplan of commit efb51ad moves each SRAM east or west by less than
-one track pitch (3.68 um), so the first and last track of each span can
-change with the next run. Route7 still has 177 met4 shapes of the block on
-reserved tracks outside the SRAM outlines, all at pins of the
-channel-buffer SRAMs, whose tracks end at those macros.
+The block has no met4 shape on a reserved track outside the SRAM outlines
+(route11). Inside the outlines the script lists 350 access shapes at the
+SRAMs' met4 edge pins, which the run-time LEF copies declare from 0.45 um
+inside the macro edge. A track whose span ends at a macro is therefore
+usable by the chip router up to that macro's outline.
 
 Clocks and resets
 -----------------

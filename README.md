@@ -19,131 +19,88 @@ end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 ## Status
 
 The block is **not signed off**. The last routed database judged by a
-full `signoff run` is run route7's (RTL of commit 328d884, flow of commit
-a0562f9 up to detailed routing, then fill and GDS by the stock flow's
-steps without the ECO stage; runs/route7.rst). Its second full run read
-SIGNOFF OPEN (24 checks passed; open: size, routing, antenna, DRC,
-electrical). The size row has since left `signoff/pending`, since the
-limits now plan 292,000 cells. The table below gives route7's figures.
+whole `signoff run` is run route11's: the RTL of commit 46c8ea4 (frozen),
+the flow of commit 7cffd98 from a fresh build folder to GDS with three ECO
+rounds (runs/route11.rst). Sign-off read SIGNOFF FAIL with 20 checks
+passed. LVS, equivalence, gate-level simulation, crossings, clocks, port
+budgets, constraints, placement and antennas pass. What failed, and the
+work that followed:
 
-The RTL has moved on since route7. The flush and tracker-start behaviour
-is now specified (interface description, Link down and flush; Tracker
-start), and the cases `flush_return` and `track_start`, which failed on the
-RTL of 328d884, pass on the RTL of commit 46c8ea4 (bench 16 of 16). The RTL
-is frozen again at 46c8ea4, and no routed database of it has been signed
-off yet. Its mutant draw catches 25 of 30, below the bar of 26; the new
-survivor changes nothing at the ports (runs/mutants.rst), and the figure
-stands in `signoff/pending`.
+* `grid` and `ir`: the ECO's routing sessions read DEF, which drops the
+  cells' supply connections and the global connection rules, so 1,510,996
+  supply pins were on no net (ECO cells and fill) and the IR check could not
+  count them. `flow/supply.tcl` now ties them before fill (commit a51d3a8);
+  no sign-off run has judged it yet.
+* `slack`: one endpoint misses setup in mode `func` at ss by 0.095 ns, an
+  SRAM read-data register beside its macro. The path rests on the SRAM's
+  typical-only view, so this is an estimate. Hold is met everywhere
+  (+0.051 ns at ff), and mode `shift` has +6.36 ns at ss.
+* `electrical`: 28 pins over the 0.75 ns slew limit at ss: the
+  `test_mode` net into the reset logic (1.94 ns, no port buffer, since the
+  flow's SDC holds it constant) and a few decoder nets (0.76 to 0.94 ns).
+  The ECO's `repair_design` had not seen them on its own estimates; each
+  round now sizes up the drivers of every miss on its extraction and puts
+  a buffer beside a port that drives a net (commits 49c5475 and later).
+* `routing` and `drc`: 52 met3 shapes under the minimum area (m3.6), 14 of
+  them on clock nets. The ECO's router ended at zero violations, so they
+  come from a later step that we have not traced.
+* `record`: cell area, wire length and setup slack moved beyond 2% of
+  runs/signoff.csv, which is renewed from the next judged run.
+* `mutants`: 25 of 30 (pending). None of the five all-modules survivors
+  changes a port at W = 2 (runs/mutants.rst).
 
-Work since route7, each with its record:
-
-* SRAM edge pins (runs/pinaccess.rst). The router reaches a macro pin only
-  by a planar access point, which on these pins lay 0.04 um inside the
-  edge, so every wire left on met4 across the reserved track's end. The
-  run-time LEF copy now declares each met4 edge pin from 0.45 um inside the
-  edge, behind an obstruction over its own metal. On trials cut out of
-  route8's database the markers went from 56 to none, and on the whole of
-  route8 the ECO's router ended at none (next item).
-* ECO after detailed routing (runs/eco8.rst), now on by default in `make
-  final`. It repairs on the router's database, whose timer reads the same
-  parasitics as sign-off (route8: 1,171 slew and capacitance misses, 973
-  of them taken by resizing and 154 buffers; 393 diodes), and routes from a
-  DEF written with one segment or via a path, since the router misreads a
-  stored path that turns at a point with a wire extension (DRT-1010). On
-  route8's database it routed to zero violations in 11 passes, added 220
-  diodes in a second round and routed to zero again, leaving 10 antenna
-  nets. The final database has no shape on a reserved track outside the
-  SRAM outlines (route7: 177), so the reshaped SRAM pins route clean on a
-  whole design. That database has the RTL of 328d884, and sign-off's
-  checks on it are not better everywhere: 682 slew pins at ss (route7
-  1,334) and 36 capacitance pins, and setup in mode `func` at ss missing by
-  2.096 ns at the decoder's clock gate (route7 +0.239 ns), since the stage
-  routes the SRAM nets, clock pins included, again after its repairs and
-  does not repair after that.
-* Global placement converges with the density penalty's growth capped at
-  3% an iteration: on route8's input it finished at iteration 843 at
-  overflow 0.0998, where routes 6 to 8 diverged and went back to overflow
-  0.16 to 0.17, with 7% less wirelength. Runs route9 and route10 (RTL
-  46c8ea4) converged at iteration 842 in the full flow and routed globally
-  without overflow at 35.53% of the capacity and 7.73 m (route8: 37.73%,
-  8.18 m). Route10's detailed routing ended at zero violations in 36 min
-  (runs/route10.rst).
-* The ECO stage now runs in rounds (up to three): each extracts, repairs
-  and routes again, and the rounds end once one finds nothing to change.
-  Its extraction stops on any driver with a load that the SPEF does not
-  annotate. On route10's routed database the first round read 28 slew and
-  capacitance misses and setup -0.130 ns at ss before repair, the worst at
-  an SRAM read-data flip-flop (an estimate), and stopped on the padding of
-  4 flip-flops; the stage now lists such a breach and checks legality
-  without the padding. No round has yet routed on route10.
-* Slew and capacitance are repaired again after the antenna diodes, with
-  margins of 40% and 30%: nearly all of route7's 1,320 slew misses at ss
-  were on nets loaded by diodes, the reset synchronisers' inputs among
-  them. Detailed routing stops after 24 passes and leaves the rest to the
-  ECO.
-* Synthesis repeats exactly: five syntheses of one RTL in fresh worktrees
-  gave byte-identical netlists. An earlier record that blamed ABC for a
-  changed netlist has been corrected (runs/place6.rst).
-* Hand-off views (`make handoff`), the routed-database report and the
-  idle-to-full power report (`make report`), run on route7's database.
+Each ECO round now also pads early clock leaves on its extraction so that
+every sink lies within 0.4 ns of the latest (`flow/clock_balance.tcl`).
+Run route12, the next commit's ECO on route11's routed database, was
+running at this writing; its figures are not yet in.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.239 ns at ss, +3.109 ns at tt, +3.937 ns at ff; `shift`: +5.860, +9.077 and +10.443 ns; no endpoint misses (TNS 0) | route7 |
-| Hold | ss and ff | +0.313 ns at ss, +0.088 ns at tt, +0.011 ns at ff, the same in both modes | route7 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route7 |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.302 ns at ss against 0.5 ns | route7 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 1.096 ns and insertion 2.898 ns at ss, 0.387 and 1.075 ns at ff; sign-off's own skew figure 0.573 ns | route7 |
-| Utilisation | 45% at the start | 44.4% at first placement, 46.7% at the end | route7 |
-| Static IR drop | 2% per rail | 0.54% (9.76 mV), fed at the plan's strap ends, SRAMs at 5 mW (estimate) | route7 |
-| Idle power | at most 15% of full load | 0.8% of the standard cells' 160.95 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 201.0 mW in all with the SRAMs at 5 mW each (an estimate) | route7 |
-| Reserved met4 tracks | zero block wiring | 177 met4 shapes on reserved tracks, all at channel-buffer SRAM pins | route7 |
-| Clock trunks | met3 and met4 only | 470.8 um of trunk wire on met1 and met2 at the root gates | route7 |
-| DRC, LVS, antenna | clean | 44 m4.1 and 50 m4.2 errors; LVS clean; 86 nets over the antenna rule | route7 |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: -0.095 ns at ss (one SRAM read-data endpoint, estimate), +2.425 ns at tt, +3.514 ns at ff; `shift`: +6.364, +9.260 and +10.524 ns | route11 |
+| Hold | ss and ff | +0.232 ns at ss, +0.114 ns at tt, +0.051 ns at ff, the same in both modes | route11 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route11 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.284 ns at ss against 0.5 ns | route11 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.578 ns and insertion 3.265 ns at ss, 0.257 and 1.251 ns at ff; sign-off's skew figure 0.555 ns | route11 |
+| Clock trunks | met3 and met4 only | 459.2 um of trunk wire on met1 and met2, in short hops between the pad chains and gates at the root and one 115.7 um met2 run | route11 |
+| Utilisation | 45% at the start | 45.7% at first placement (placer), 48.1% at the end | route11 |
+| Static IR drop | 2% per rail | not counted: supply pins of ECO cells and fill on no net | route11 |
+| Power | | 195.0 mW at tt on the bench workload, 64.2 mW of it the SRAMs (an estimate) | route11 |
+| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 350 access shapes inside them | route11 |
+| DRC, LVS, antenna | clean | 52 m3.6 minimum-area errors; LVS clean; antenna clean | route11 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 141,968 cells at sign-off, buffers and ties aside (145,555 synthesised in all) | route7 |
-| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route7 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | RTL 46c8ea4, CI run |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | RTL 46c8ea4, CI run |
+| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route11 |
+| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route11 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | RTL 46c8ea4 |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | route11 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
-and 1,884 cycles for 4 iterations per codeword. The bench also passes on
-the final netlist of route7 from three random starts and from all ones
-(signoff `gatesim`, 24 items), and the scan shift passes all eight chains
-of it.
+and 1,884 cycles for 4 iterations per codeword. The bench passes on
+route11's final netlist from three random starts and from all ones
+(signoff `gatesim`, 24 items).
+
+The own clock check read earlier databases without wire parasitics (the
+timer annotated almost nothing of `extract_parasitics` on a hierarchical
+database); it now reads the extraction back through SPEF and fails on any
+clock driver without parasitics. Its earlier skew figures (route7 1.096 ns)
+are not comparable (runs/route11.rst).
 
 ### Open
 
-* A signed-off routed database of the RTL of commit 46c8ea4. Route10
-  routed it to zero router violations; its ECO rounds, final database and
-  sign-off run have not yet run (runs/route10.rst).
-* The ECO leaves setup at an SRAM read-data flip-flop (-0.080 ns at ss on
-  its own extraction after route10's first repair, an estimate on the
-  SRAM's typical-only view) and has not yet routed a round on route10.
-* Clock: skew 1.096 ns at ss over all sinks (route7), between the register
-  side's request synchroniser (2.898 ns) and the channel-buffer SRAM clocks
-  (1.803 ns), with the tree balanced on placement parasitics. Route7's
-  trunk carries 470.8 um below met3: 364.9 um of met2 and 135.4 um of met1
-  over 36 nets, 69.2 um of it on the first trunk inverter's net and 20.9 um
-  on the port's own met2 pin net. The own check counts every wire segment
-  of a trunk net below met3, except within 1 um of a pin (29.6 um on
-  route7), and no via. The routed report (`make report`) draws the trunk
-  from the pin to each subtree's first buffer, free registers' path
-  included, and reads 335.5 um off met3 and met4 on route7; the two
-  definitions are not yet one.
-* The LEF abstract check fails on route7: its 177 met4 shapes on reserved
-  tracks, and 7 met5 supply pieces off the chip grid (VSS at y = 25.5 um
-  under the extrinsic SRAMs, VDD at y = 1932.9 um above the channel-buffer
-  SRAMs), whose source in the grid script is not traced.
-* Mutants: 25 of 30 on the RTL of 46c8ea4 (pending). Survivors 1, 2, 30
-  and 109 change nothing at the ports, 25 and 26 only at W = 3 (caught by
-  the windows check), 107 is not analysed.
+* Sign-off of the supply, electrical and clock fixes on one database
+  (route12 onwards), and a release run from a clean checkout.
+* Setup at the SRAM read-data register (-0.095 ns at ss, an estimate).
+* The 52 met3 minimum-area errors.
+* Clock trunk wire below met3 (459.2 um).
+* Four ECO diodes inside the padding of flip-flops (`scripts/padding_count.py`).
+* Mutants: 25 of 30 on the RTL of 46c8ea4 (pending).
+* Hand-off views: `views/` still holds route7's; `make signoff` now
+  builds them before the whole run, which holds them to the committed ones
+  (`[[rebuilt]]`).
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
-  activity; `make report` uses the netlist's own workload run and needs
-  OpenSTA's `sta`.
+  activity; `make report` uses the netlist's own workload run.
 * A second link timeout while slots still stand in for framed flush steps
   is not covered by any case.
 
@@ -173,8 +130,11 @@ earlier machine, but failed the floorplan rule's utilisation at first
 placement (41.3% against 45 +- 2%), so CI keeps the mode.
 
 `make signoff` builds everything from a clean checkout to GDS (with the
-repair after detailed routing, which `ECO=0` leaves out), runs
-`signoff run signoff/ppmrx.toml` in full, and then the project's own
+repair after detailed routing, which `ECO=0` leaves out), runs sign-off's
+extraction alone (`--only parasitics`, in `build/signoff/extract`), builds
+the hand-off views from it, runs `signoff run signoff/ppmrx.toml` in full
+(`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), which holds the
+committed views to the ones just built, and then the project's own
 checks (`scripts/own_checks.sh`): the bank-conflict proof, the four-state
 run, the bench at W = 1 and W = 3, the scan-shift simulation of the final
 netlist, utilisation, clock skew, insertion delay and wire by layer,
@@ -182,7 +142,7 @@ reserved-track occupancy, padded-instance count and idle power. An own
 check fails when it cannot run. A miss whose key stands in
 `signoff/pending` is reported as open, and any other miss fails the target.
 
-`make handoff` (after `make signoff`) writes the hand-off views to
+`make handoff` (part of `make signoff`) writes the hand-off views to
 `build/handoff/`: GDS, LEF abstract, netlist, the SDC of each mode and
 corner, and for each corner the SPEF of sign-off's extraction and a
 Liberty timing model written in a session of its own. `make handoff-views`
