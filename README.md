@@ -9,9 +9,9 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route7, routed](doc/images/ppmrx_routed.png)
+![Run route11, routed](doc/images/ppmrx_routed.png)
 
-Run route7, routed (`make layout-image`, signal wiring on met2 to met4):
+Run route11, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
 end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
