@@ -64,7 +64,7 @@ running at this writing; its figures are not yet in.
 | Clock trunks | met3 and met4 only | 459.2 um of trunk wire on met1 and met2, in short hops between the pad chains and gates at the root and one 115.7 um met2 run | route11 |
 | Utilisation | 45% at the start | 45.7% at first placement (placer), 48.1% at the end | route11 |
 | Static IR drop | 2% per rail | not counted: supply pins of ECO cells and fill on no net | route11 |
-| Power | | 195.0 mW at tt on the bench workload, 64.2 mW of it the SRAMs (an estimate) | route11 |
+| Idle power | at most 15% of full load | 0.8% of the standard cells' 160.07 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 200.1 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 195.0 mW | route11 |
 | Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 350 access shapes inside them | route11 |
 | DRC, LVS, antenna | clean | 52 m3.6 minimum-area errors; LVS clean; antenna clean | route11 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
