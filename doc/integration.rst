@@ -65,6 +65,19 @@ Clocks and resets
 * Both resets are released inside the block by synchronisers. Under
   ``test_mode`` they drive the flops directly.
 
+``slot_clk`` enters at the north edge through a clkbuf_16 beside the pin,
+which drives the five root clock gates (``u_gate_front``,
+``u_gate_tracker``, ``u_gate_decoder``, ``u_gate_output``, ``u_gate_csr``)
+placed side by side two rows under the pin, and the free registers. On run
+route11's final database, with sign-off's extraction rules, the insertion
+delay to the latest register or SRAM clock pin is 3.265 ns at ss and
+1.251 ns at ff, and the skew over all of them 0.578 ns and 0.257 ns
+(``scripts/clock_report.py``). Sign-off's mean arrival at the ``slot_clk``
+port registers is 2.831 ns at ss, 1.585 ns at tt and 1.070 ns at ff; at
+the ``reg_clk`` port registers it is 1.047, 0.593 and 0.400 ns. The chip's
+balancing should use these figures; the SRAM clock pins count in them, and
+their arrivals rest on the kit's typical-only SRAM view.
+
 Timing budgets
 --------------
 
