@@ -26,3 +26,4 @@ ci-ed7224d,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1619 
 route10,46c8ea4,detailed route; ECO round 1 stopped,func ss_100C_1v60 extracted (kit rules; before ECO),-0.130,-0.301,0.034,0,0 router violations after 36 min,,,,GPL converged at 842 and GRT 35.53% / 7730214 um as route9; ECO: 28 slew/cap misses before repair; 73 antenna nets and 226 diodes; setup -0.080 left at an SRAM read-data flop (estimate); stopped on DPL-0033 padding of 4 flops
 route11,46c8ea4,GDS and whole sign-off run (SIGNOFF FAIL),func ss_100C_1v60 (sign-off),-0.095,-0.095,0.050 (ECO ss),0,52 m3.6 min area (sign-off drc); 52 Min_Area met3 (routing),1370506,142513 (sign-off size),48.1 (end),ECO 3 rounds: 28/28/47 slew-cap misses and setup -0.130/-0.091/-0.094 at ss before each; sign-off: grid 1510996 supply pins on no net (ECO DEF sessions; fixed a51d3a8); IR not counted; electrical 28 pins at ss (test_mode 1.941 ns); LVS and antenna pass; own clock check 0.578 ns skew / 3.265 ns insertion at ss; 459.2 um trunk off met3-met4; reserved tracks 0
 ci-e188adb,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2084 s beside run route12 ECO routing at 8 threads
+route12,46c8ea4,ECO with clock pads and driver sizing on route11 routing to GDS,func ss_100C_1v60 extracted (ECO; before round 3),-0.092,-0.092,0.050,0,0 router violations after each ECO round,1371615,,48.1 (end),route11 stages up to detailed routing; ECO rounds: slew-cap misses 28/0/19 and clock sinks 2.688-3.263 / 2.784-3.262 / 2.847-3.270 ns before each; 198 pads; supply step 0 pins open; own clock check skew 0.428 ns ss / 0.198 ns ff and insertion 3.270 / 1.252 ns; trunk 475.8 um off met3-met4; sign-off parts running at landing
