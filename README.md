@@ -51,8 +51,13 @@ work that followed:
 
 Each ECO round now also pads early clock leaves on its extraction so that
 every sink lies within 0.4 ns of the latest (`flow/clock_balance.tcl`).
-Run route12, the next commit's ECO on route11's routed database, was
-running at this writing; its figures are not yet in.
+Run route12 ran that ECO (commit e188adb) on route11's routed database to
+GDS (runs/route12.rst). Its second round read no slew or capacitance miss
+on its extraction (route11: 28), the own clock check reads skew 0.428 ns
+at ss and 0.198 ns at ff (route11: 0.578 and 0.257 ns) with insertion
+3.270 ns, and the supply step left no pin open. Its third round's routing
+is not extracted again by the stage, and a whole sign-off run of it has
+not been made; parts of one were running when this was written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
