@@ -56,3 +56,12 @@ utilisation         48.1% (165,189 cells)                48.1%
 The pads bring the skew at ss from 0.578 to 0.428 ns and leave the
 insertion delay where it was, since only early leaves are padded. The
 trunk's layers are not touched by the ECO.
+
+Sign-off parts
+--------------
+
+``signoff run --only grid,routing,drc,antenna,electrical,slack,parasitics,placement``
+(8 jobs, own folder) on route12's final database: placement, antenna and
+grid pass (grid failed only on its pending row, which has left, since
+every supply pin is now tied). Routing, DRC, electrical, slack and
+parasitics had not finished when this record was written.

@@ -29,8 +29,8 @@ work that followed:
 * `grid` and `ir`: the ECO's routing sessions read DEF, which drops the
   cells' supply connections and the global connection rules, so 1,510,996
   supply pins were on no net (ECO cells and fill) and the IR check could not
-  count them. `flow/supply.tcl` now ties them before fill (commit a51d3a8);
-  no sign-off run has judged it yet.
+  count them. `flow/supply.tcl` now ties them before fill (commit a51d3a8),
+  and sign-off's grid check passes on route12; its IR check has not run.
 * `slack`: one endpoint misses setup in mode `func` at ss by 0.095 ns, an
   SRAM read-data register beside its macro. The path rests on the SRAM's
   typical-only view, so this is an estimate. Hold is met everywhere
