@@ -63,5 +63,14 @@ Sign-off parts
 ``signoff run --only grid,routing,drc,antenna,electrical,slack,parasitics,placement``
 (8 jobs, own folder) on route12's final database: placement, antenna and
 grid pass (grid failed only on its pending row, which has left, since
-every supply pin is now tied). Routing, DRC, electrical, slack and
-parasitics had not finished when this record was written.
+every supply pin is now tied). Electrical passes in both modes at every
+corner (route11: 28 pins at ss), and failed only on its pending row, which
+has left too. Parasitics pass. Slack misses at the same endpoint as
+route11::
+
+  setup/func/ss_100C_1v60: -0.10224 ns, u_channel_buffer/u_bank1/u_macro/dout1[29]
+  to u_channel_buffer/u_bank1/p1_rdata[29]$_DFF_P_/D; 1 of 43098 endpoints miss
+
+The path rests on the SRAM's typical-only view (an estimate). Routing and
+DRC had not finished when this record was written, and power, IR, LVS and
+the logic checks were not run on route12.

@@ -40,7 +40,8 @@ work that followed:
   flow's SDC holds it constant) and a few decoder nets (0.76 to 0.94 ns).
   The ECO's `repair_design` had not seen them on its own estimates; each
   round now sizes up the drivers of every miss on its extraction and puts
-  a buffer beside a port that drives a net (commits 49c5475 and later).
+  a buffer beside a port that drives a net (commits 49c5475 and later),
+  and sign-off's electrical check passes on route12.
 * `routing` and `drc`: 52 met3 shapes under the minimum area (m3.6), 14 of
   them on clock nets. The ECO's router ended at zero violations, so they
   come from a later step that we have not traced.
@@ -56,8 +57,10 @@ GDS (runs/route12.rst). Its second round read no slew or capacitance miss
 on its extraction (route11: 28), the own clock check reads skew 0.428 ns
 at ss and 0.198 ns at ff (route11: 0.578 and 0.257 ns) with insertion
 3.270 ns, and the supply step left no pin open. Its third round's routing
-is not extracted again by the stage, and a whole sign-off run of it has
-not been made; parts of one were running when this was written.
+is not extracted again by the stage. Sign-off's grid, antenna,
+electrical, parasitics and placement checks pass on route12, and setup
+misses at route11's SRAM read-data endpoint by 0.102 ns (an estimate); a
+whole sign-off run of it has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
