@@ -72,3 +72,78 @@ proc balance_clock {band step cell} {
     puts "  no room: $item"
   }
 }
+
+# USEFUL SKEW AT SRAM READ DATA
+# The SRAMs launch read data on the falling edge, so a read-data register
+# has half a period, and the router's detours showed only after routing
+# (run route12: -0.102 ns at ss at u_channel_buffer/u_bank1/p1_rdata[29],
+# 20 wire buffers from its macro, with repair_timing left without a move).
+# A register that still misses setup on a path from an SRAM pin gets pads
+# of CELL (about STEP ns each at ss) in front of its own clock pin: enough
+# for its miss plus MARGIN where there is room, and at least enough for the
+# miss, with every path that it launches keeping MARGIN after them and its
+# clock at or below the latest sink. Hold repair runs after this and sees
+# the later clock.
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$iterm getName]] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc skew_captures {step margin cell} {
+  set latest 0.0
+  dict for {name arrivals} [clock_leaves] {
+    set latest [tcl::mathfunc::max $latest {*}$arrivals]
+  }
+  set padded 0
+  set pads 0
+  set refused {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+    set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    if {$start eq "NULL" || $end eq "NULL" || ![[[$start getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$end getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      lappend refused [format "%s (%.3f ns, no CLK pin)" [$inst getName] $slack]
+      continue
+    }
+    set launched [output_slack $inst]
+    set arrival [get_property [get_pins [$clock getName]] arrival_max_rise]
+    set needed [expr {int(ceil(-$slack / $step))}]
+    set count [expr {min(int(ceil(($margin - $slack) / $step)), \
+      int(floor(($latest - $arrival) / $step)), int(floor(($launched - $margin) / $step)))}]
+    if {$count < $needed} {
+      lappend refused [format "%s (%.3f ns; launched paths %.3f ns, clock %.3f of %.3f ns)" \
+        [$inst getName] $slack $launched $arrival $latest]
+      continue
+    }
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    set next $clock
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list [get_pins [$next getName]]] -buffer_cell $cell \
+        -location $location -buffer_name useful_skew
+      set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+    }
+    puts [format "eco round %s useful skew: %d pads before %s (setup %.3f ns, launched paths %.3f ns)" \
+      $::round $count [$inst getName] $slack $launched]
+    incr padded
+    incr pads $count
+  }
+  puts "eco round $::round useful skew: $pads pads in front of $padded registers; [llength $refused] refused"
+  foreach item [lrange $refused 0 9] {
+    puts "  refused: $item"
+  }
+}

@@ -238,6 +238,7 @@ drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
 # TIMING AND ELECTRICAL REPAIR
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -verbose
+skew_captures 0.2 0.1 sky130_fd_sc_hd__clkbuf_2
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set changed {}
@@ -254,6 +255,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco round $round: [llength $changed] new or resized cells"
+# New diodes get one site of padding on each side, so that legalisation
+# moves them out of a padded neighbour's padding: repair_antennas puts them
+# beside the pin, and run route12 ended with 5 diodes inside flip-flop
+# padding (DPL-0011), since the locked flip-flops do not move.
+set new_diodes {}
+foreach name $changed {
+  if {[string match "*__diode_*" [[[$block findInst $name] getMaster] getName]]} {
+    lappend new_diodes $name
+  }
+}
+if {[llength $new_diodes] > 0} {
+  set_placement_padding -instances [get_cells $new_diodes] -left 1 -right 1
+}
+puts "eco round $round: [llength $new_diodes] new diodes padded"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -266,6 +281,9 @@ foreach inst $locked {
 if {[catch {check_placement -verbose} message]} {
   puts "eco round $round: placement check with padding failed ($message); checking legality without padding"
   set_placement_padding -masters $padded_masters -left 0 -right 0
+  if {[llength $new_diodes] > 0} {
+    set_placement_padding -instances [get_cells $new_diodes] -left 0 -right 0
+  }
   check_placement -verbose
   set_placement_padding -masters $padded_masters -left 1 -right 1
 }

@@ -70,6 +70,36 @@ proc route {block report} {
   error "eco: the router stopped ten times"
 }
 
+# The antenna repair puts its diodes beside the pins, inside a padded
+# flip-flop's padding where one stands there (5 diodes of run route12, which
+# the next round's legalisation could not move, as the flip-flops are
+# locked there). Each new diode gets one site of padding on each side and
+# is legalised with every other cell locked; a padding miss left after that
+# is listed.
+proc pad_new_diodes {block known} {
+  set new {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend new [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $new] > 0} {
+    set_placement_padding -instances [get_cells $new] -left 1 -right 1
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    puts "eco round $::env(ECO_ROUND): placement check with padding failed after the diodes ($message)"
+  }
+  puts "eco round $::env(ECO_ROUND): [llength $new] new diodes legalised with padding"
+}
+
 # Nets misread by an earlier attempt on this DEF lose their wires at once.
 set dropped_list $::env(RESULTS_DIR)/5_2_eco_dropped.txt
 if {[file exists $dropped_list]} {
@@ -94,9 +124,60 @@ for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
   if {$antenna_nets == 0} {
     break
   }
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
   repair_antennas -diode_only
+  pad_new_diodes $block $known
   pin_access
   route $block $::env(REPORTS_DIR)/5_2_eco_antenna_drc_$::env(ECO_ROUND)_$pass.rpt
+}
+
+# MINIMUM AREA
+# The router's count ended at 0 on the last round of run route11, but its
+# own checker, run on the same database afterwards, found 52 met3 shapes
+# under the minimum area (m3.6), the 52 of sign-off's routing check
+# (51 s on the whole block at 8 threads). The checker runs here after the
+# last pass; the nets of its Min Area markers lose their wires and are
+# routed again, up to three times, and any marker left is listed.
+proc min_area_nets {block report category} {
+  drt::check_drc -output_file $report -marker_name $category
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach {match name layer} [regexp -all -inline \
+      {violation type: Min Area\s+srcs: net:(\S+)[^\n]*\n[^\n]*on Layer (\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: Min Area net $name not found"
+    }
+    dict set nets [$net getName] $net
+  }
+  set markers [regexp -all {violation type:} $text]
+  set min_area [regexp -all {violation type: Min Area} $text]
+  puts "eco round $::env(ECO_ROUND) check: $markers markers, $min_area of them Min Area on [dict size $nets] nets"
+  return $nets
+}
+
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set nets [min_area_nets $block $::env(REPORTS_DIR)/5_2_eco_check_$::env(ECO_ROUND)_$attempt.rpt eco_check_$attempt]
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    drop_wire $block $name
+  }
+  pin_access
+  route $block $::env(REPORTS_DIR)/5_2_eco_min_area_drc_$::env(ECO_ROUND)_$attempt.rpt
+}
+if {$attempt > 3} {
+  set nets [min_area_nets $block $::env(REPORTS_DIR)/5_2_eco_check_$::env(ECO_ROUND)_final.rpt eco_check_final]
+  puts "eco round $::env(ECO_ROUND): Min Area left on [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final_$::env(ECO_ROUND).log
 
