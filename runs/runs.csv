@@ -28,3 +28,4 @@ route11,46c8ea4,GDS and whole sign-off run (SIGNOFF FAIL),func ss_100C_1v60 (sig
 ci-e188adb,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2084 s beside run route12 ECO routing at 8 threads
 route12,46c8ea4,ECO with clock pads and driver sizing on route11 routing to GDS,func ss_100C_1v60 extracted (ECO; before round 3),-0.092,-0.092,0.050,0,0 router violations after each ECO round,1371615,,48.1 (end),route11 stages up to detailed routing; ECO rounds: slew-cap misses 28/0/19 and clock sinks 2.688-3.263 / 2.784-3.262 / 2.847-3.270 ns before each; 198 pads; supply step 0 pins open; own clock check skew 0.428 ns ss / 0.198 ns ff and insertion 3.270 / 1.252 ns; trunk 475.8 um off met3-met4; sign-off parts running at landing
 eco15,46c8ea4,ECO rounds 4 and 5 on route12 ECO database (commit a882a1a),func ss_100C_1v60 extracted (ECO; before round 5),0.069,0.000,0.050,,28 Min Area met3 found by the router checker after routing and 0 after rerouting the 28 nets,,,,useful skew: 1 clkbuf_2 pad before u_channel_buffer/u_bank1/p1_rdata[29] (setup -0.102 to +0.069 ns at ss on the next extraction); pad_new_diodes moved 4 diodes out of flip-flop padding (padding_count passes on that database); no GDS or sign-off
+ci-a882a1a,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1931 s at nice 5 beside run route13 global and detailed routing at 8 threads
