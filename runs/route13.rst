@@ -9,8 +9,7 @@ routing ran, the clone was moved to commit a882a1a, which changes only
 begun, and the content stamps of the ECO and supply steps were written
 again for the new files. Every stage is therefore that of a882a1a. Once
 ``make final`` was done, the sign-off steps of ``make signoff`` were run
-side by side instead of one after the other, so that they ended inside the
-session: the whole sign-off run (``-j 8 --record``), sign-off's
+side by side instead of one after the other, to shorten the run: the whole sign-off run (``-j 8 --record``), sign-off's
 parasitics-only run followed by ``make handoff`` and ``make report``, and
 ``scripts/own_checks.sh``.
 
