@@ -30,3 +30,4 @@ route12,46c8ea4,ECO with clock pads and driver sizing on route11 routing to GDS,
 eco15,46c8ea4,ECO rounds 4 and 5 on route12 ECO database (commit a882a1a),func ss_100C_1v60 extracted (ECO; before round 5),0.069,0.000,0.050,,28 Min Area met3 found by the router checker after routing and 0 after rerouting the 28 nets,,,,useful skew: 1 clkbuf_2 pad before u_channel_buffer/u_bank1/p1_rdata[29] (setup -0.102 to +0.069 ns at ss on the next extraction); pad_new_diodes moved 4 diodes out of flip-flop padding (padding_count passes on that database); no GDS or sign-off
 ci-a882a1a,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1931 s at nice 5 beside run route13 global and detailed routing at 8 threads
 route13,46c8ea4,clean build of a882a1a to GDS and whole sign-off run (SIGNOFF FAIL on four stale pending rows only; open mutants and rebuilt),func ss_100C_1v60 (sign-off),0.083,0.000,0.051 (ff),0,0 (sign-off drc and routing),1371574,142513 (sign-off size),48.1 (end),ECO 3 rounds: slew-cap misses 23/19/0 and setup -0.110/+0.025/+0.083 at ss before each; 1 useful-skew pad; Min Area reroutes 31/19/16 nets to 0; IR 0.53%; power 195.5 mW; own clock check 0.409 ns skew / 3.273 ns insertion at ss; 469.2 um trunk off met3-met4; padding and reserved tracks pass; make report idle 0.8% of 160.68 mW
+ci-fbb0352,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2280 s on a quiet machine (global placement about 21 min of it)
