@@ -22,6 +22,8 @@ MARGIN_Y = 10.88  # 4 rows
 MET5_VDD = 13.6  # chip grid, VDD strap centre above the die origin
 MET5_PITCH = 54.4
 MET5_WIDTH = 3.2
+SRAM_HALO = 2.0  # the SRAM grid's halo in flow/pdn.tcl, where met4 straps stop
+STRAP_MARGIN = 0.5
 RESERVED_OFFSET = 0.46
 RESERVED_PITCH = 3.68
 PIN_OFFSET = 1.61  # met2 track between reserved tracks
@@ -182,12 +184,34 @@ def free_area(region, keepouts):
     return area
 
 
-def layout(core_width, core_height, front_width, channel_size, llr_size, phases=None):
+def outer_channels(core_height):
+    """Channels at the north and south core edges, in um from the edge to the
+    SRAM, that hold a whole met5 strap of each supply. The met4 straps in a
+    channel stop at the SRAM halo; where no met5 strap of their own net
+    crossed them, the grid generator joined them with a met5 piece off the
+    chip grid (4 VDD pieces along the north edge and 4 VSS along the south
+    in run route13, each a supply pin of the abstract)."""
+    top = MARGIN_Y + core_height
+    lowest_top = []
+    highest_bottom = []
+    for first in (MET5_VDD, MET5_VDD + MET5_PITCH / 2):
+        centres = [first + step * MET5_PITCH for step in range(int((top - first) / MET5_PITCH) + 2)]
+        inside = [centre for centre in centres
+                  if centre - MET5_WIDTH / 2 >= MARGIN_Y and centre + MET5_WIDTH / 2 <= top]
+        lowest_top.append(min(inside) + MET5_WIDTH / 2)
+        highest_bottom.append(max(inside) - MET5_WIDTH / 2)
+    north = top - (min(highest_bottom) - SRAM_HALO - STRAP_MARGIN)
+    south = max(lowest_top) + SRAM_HALO + STRAP_MARGIN - MARGIN_Y
+    return max(north, CHANNEL), max(south, CHANNEL)
+
+
+def layout(core_width, core_height, front_width, channel_size, llr_size, phases=None, outer=(CHANNEL, CHANNEL)):
     """Macro origins, orientations and keep-outs in core coordinates. With
     phases (die x offset from a reserved track, by master), each macro moves
     by less than one reserved-track pitch to its phase: the channel-buffer
     SRAMs east only, so that no channel narrows, the extrinsic row towards
-    its middle."""
+    its middle. outer gives the north and south edge channels."""
+    north, south = outer
     channel_w, channel_h = channel_size
     llr_w, llr_h = llr_size
     macros = []
@@ -198,8 +222,8 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
 
     # Channel buffer, 2 by 2 in the north-west, pair A west, window 0 north
     cluster_x = front_width
-    cluster_h = 2 * channel_h + 2 * CHANNEL + SHARED_CHANNEL
-    cluster_y = core_height - cluster_h
+    cluster_h = 2 * channel_h + CHANNEL + SHARED_CHANNEL
+    cluster_y = snap(core_height - north - cluster_h, ROW_HEIGHT)
     column_x = [placed(cluster_x + CHANNEL, CHANNEL_SRAM, 1)]
     column_x.append(placed(column_x[0] + channel_w + SHARED_CHANNEL, CHANNEL_SRAM, 1))
     shared_gap = column_x[1] - column_x[0] - channel_w
@@ -215,7 +239,8 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
     # Extrinsic row along the south edge, spread over the width east of the
     # front slice so that no short rows are left beside it
     row_w = core_width - front_width
-    row_h = llr_h + 2 * CHANNEL
+    llr_y = snap(south, ROW_HEIGHT, up=True)
+    row_h = llr_y + llr_h + CHANNEL
     gap = (row_w - 4 * llr_w - 2 * CHANNEL) / 3
     llr_x = [placed(front_width + CHANNEL + bank * (llr_w + gap), LLR_SRAM, (1, 0, 0, -1)[bank])
              for bank in range(4)]
@@ -223,7 +248,7 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
         gaps = [llr_x[bank] - llr_x[bank - 1] - llr_w if bank > 0 else None,
                 llr_x[bank + 1] - llr_x[bank] - llr_w if bank < 3 else None]
         macros.append({"master": LLR_SRAM, "name": name, "orient": orient,
-                       "x": llr_x[bank], "y": snap(CHANNEL, ROW_HEIGHT, up=True),
+                       "x": llr_x[bank], "y": llr_y,
                        "width": llr_w, "height": llr_h, "gap": gap, "gaps": gaps})
 
     # Channels, to the core edge or halfway to the next SRAM. Between the
@@ -238,6 +263,7 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
             before, after = macro.pop("gaps")
             left = CHANNEL if before is None else before / 2 + SITE_WIDTH
             right = CHANNEL if after is None else after / 2 + SITE_WIDTH
+            bottom = macro["y"]
         else:
             bank = int(re.search(r"bank(\d)", macro["name"]).group(1))
             if bank // 2 == 0:
@@ -246,6 +272,7 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
                 left = shared_x
             if bank % 2 == 0:
                 bottom = shared_y
+                top = core_height - macro["y"] - macro["height"]
             else:
                 top = shared_y
         macro["keepout"] = [round(max(macro["x"] - left, 0.0), 4),
@@ -464,7 +491,9 @@ def main():
         phases[master] = phase
         print(f"{master}: edge pins at risk by phase " + ", ".join(f"{step * SITE_WIDTH:.2f}: {count}" for count, step in at_risk)
               + f"; placed at {phase:.2f} um from a reserved track")
-    macros, cluster, row = layout(core_w, core_h, front_w, sizes[CHANNEL_SRAM], sizes[LLR_SRAM], phases)
+    outer = outer_channels(core_h)
+    print(f"outer channels: north {outer[0]:.2f} um, south {outer[1]:.2f} um, each holding a met5 strap of VDD and VSS")
+    macros, cluster, row = layout(core_w, core_h, front_w, sizes[CHANNEL_SRAM], sizes[LLR_SRAM], phases, outer)
     keepouts = merged_keepouts(macros)
     rows_area = core_w * core_h - blocked_area(core_w, core_h, keepouts)
     die_w = round(core_w + 2 * MARGIN_X, 4)
@@ -532,6 +561,7 @@ def main():
         "cell_area": total,
         "row_area": rows_area,
         "channel": CHANNEL,
+        "outer_channels": [round(value, 3) for value in outer],
         "macros": [{**macro, "x": round(cx + macro["x"], 4), "y": round(cy + macro["y"], 4),
                     "keepout": [round(cx + macro["keepout"][0], 4), round(cy + macro["keepout"][1], 4),
                                 round(cx + macro["keepout"][2], 4), round(cy + macro["keepout"][3], 4)]}
