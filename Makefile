@@ -220,8 +220,11 @@ place-report: place
 # FUNCTION
 # The README's test command: model tests, the bench with coverage and
 # mutants under sign-off, then the flow through global placement with its
-# checks and the early sign-off run on the placed database.
-test: model-test function ci-flow
+# checks and the early sign-off run on the placed database. The function
+# checks and the flow share no file and run side by side: on the CI run of
+# commit fbb0352 (2,280 s) they took 8 and 29 minutes one after the other.
+test: model-test
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-flow
 
 model-test:
 	python3 -m pytest -q model/test_model.py
