@@ -513,7 +513,16 @@ SRAMs stay unrotated (R0, MX, MY or R180), because only then do their
 vertical met4 supply bars cross the horizontal met5 straps. Every SRAM edge
 has pins, so every outer edge gets a channel of at least 20 um (22.08 um)
 and every edge between two SRAMs one of at least 81.6 um, all under a soft
-placement blockage that reaches the next SRAM's. The blockage also keeps the read registers out of
+placement blockage that reaches the next SRAM's or the core edge. The
+channels at the north and south core edges are wider, 36.74 and 34.02 um,
+so that each holds a whole met5 strap of VDD and of VSS beyond the SRAM
+grid's 2 um halo, where the met4 straps stop. With 24.1 and 24.48 um
+channels (run route13), the channel's met4 straps of one supply crossed no
+met5 strap of their own, and the grid generator joined them with met5
+pieces off the chip grid: 4 of VDD along the north edge and 4 of VSS along
+the south, each a supply pin of the abstract. ``flow/floorplan.py`` finds
+the straps from the chip grid and moves the channel-buffer cluster down
+by 5 rows and the extrinsic row up by 4. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
 
 Reserved tracks are the met4 tracks k = 0 mod 4, at x = 0.46 + 3.68 n um.
