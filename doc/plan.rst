@@ -522,7 +522,12 @@ met5 strap of their own, and the grid generator joined them with met5
 pieces off the chip grid: 4 of VDD along the north edge and 4 of VSS along
 the south, each a supply pin of the abstract. ``flow/floorplan.py`` finds
 the straps from the chip grid and moves the channel-buffer cluster down
-by 5 rows and the extrinsic row up by 4. The blockage also keeps the read registers out of
+by 5 rows and the extrinsic row up by 5. Four rows would have put the
+extrinsic banks' top edge, where their read-port pins are, 2.80 um into a
+6.9 um global routing cell, and run route16 stopped in global routing on
+7 such cells with no vertical capacity left (GRT-0116). Top edges 0.08 to
+1.24 um and 5.52 to 5.72 um into a cell routed, so the script moves the row
+out of the band from 2.0 to 4.5 um and stops on any SRAM top edge inside it. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
 
 Reserved tracks are the met4 tracks k = 0 mod 4, at x = 0.46 + 3.68 n um.

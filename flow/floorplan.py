@@ -24,6 +24,13 @@ MET5_PITCH = 54.4
 MET5_WIDTH = 3.2
 SRAM_HALO = 2.0  # the SRAM grid's halo in flow/pdn.tcl, where met4 straps stop
 STRAP_MARGIN = 0.5
+# Global routing cells are 6.9 um squares from the die origin. An SRAM top
+# edge, where the pins are, that ended 2.80 um into a cell left 7 cells
+# over the extrinsic banks' pins with a vertical capacity of 0 or 1 and
+# stopped global routing (GRT-0116, run route16); tops at 0.08 to 1.24 um
+# and at 5.52 to 5.72 um routed (runs route13 and route16).
+GCELL = 6.9
+CROWDED_TOP = (2.0, 4.5)
 RESERVED_OFFSET = 0.46
 RESERVED_PITCH = 3.68
 PIN_OFFSET = 1.61  # met2 track between reserved tracks
@@ -205,6 +212,13 @@ def outer_channels(core_height):
     return max(north, CHANNEL), max(south, CHANNEL)
 
 
+def crowded_top(top):
+    """Whether an SRAM top edge, in core coordinates, ends in the band of a
+    global routing cell that left its pins without vertical capacity."""
+    phase = math.fmod(MARGIN_Y + top, GCELL)
+    return CROWDED_TOP[0] <= phase <= CROWDED_TOP[1]
+
+
 def layout(core_width, core_height, front_width, channel_size, llr_size, phases=None, outer=(CHANNEL, CHANNEL)):
     """Macro origins, orientations and keep-outs in core coordinates. With
     phases (die x offset from a reserved track, by master), each macro moves
@@ -240,6 +254,8 @@ def layout(core_width, core_height, front_width, channel_size, llr_size, phases=
     # front slice so that no short rows are left beside it
     row_w = core_width - front_width
     llr_y = snap(south, ROW_HEIGHT, up=True)
+    while crowded_top(llr_y + llr_h):
+        llr_y = round(llr_y + ROW_HEIGHT, 4)
     row_h = llr_y + llr_h + CHANNEL
     gap = (row_w - 4 * llr_w - 2 * CHANNEL) / 3
     llr_x = [placed(front_width + CHANNEL + bank * (llr_w + gap), LLR_SRAM, (1, 0, 0, -1)[bank])
@@ -517,6 +533,9 @@ def main():
         failed.append("extrinsic row")
     if cluster[2] > core_w or cluster[1] < row[3]:
         failed.append("channel buffer")
+    for macro in macros:
+        if crowded_top(macro["y"] + macro["height"]):
+            failed.append(f"{macro['name']} top edge in a crowded routing-cell band")
 
     # PINS
     cx, cy = MARGIN_X, MARGIN_Y
