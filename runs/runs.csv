@@ -32,3 +32,4 @@ ci-a882a1a,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1931 
 route13,46c8ea4,clean build of a882a1a to GDS and whole sign-off run (SIGNOFF FAIL on four stale pending rows only; open mutants and rebuilt),func ss_100C_1v60 (sign-off),0.083,0.000,0.051 (ff),0,0 (sign-off drc and routing),1371574,142513 (sign-off size),48.1 (end),ECO 3 rounds: slew-cap misses 23/19/0 and setup -0.110/+0.025/+0.083 at ss before each; 1 useful-skew pad; Min Area reroutes 31/19/16 nets to 0; IR 0.53%; power 195.5 mW; own clock check 0.409 ns skew / 3.273 ns insertion at ss; 469.2 um trunk off met3-met4; padding and reserved tracks pass; make report idle 0.8% of 160.68 mW
 ci-fbb0352,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2280 s on a quiet machine (global placement about 21 min of it)
 route16,46c8ea4,clean build of 20b6dab to global routing (stopped),,,,,64 (GRT-0116),,,,,edge channels widened to hold a met5 strap of each supply (no met5 off the chip grid in a trial grid); extrinsic top edge 2.80 um into a 6.9 um routing cell left 7 cells over its read-port pins without vertical capacity; fixed in 02db549 (5 rows up; top 5.52 um into its cell)
+ci-35d2a71,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2001 s at nice 5 beside run route17 (8 threads) and an ECO routing trial (6 threads); function checks side by side with the flow (mutants 477 s); global placement 26 min 10 s of it
