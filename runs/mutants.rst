@@ -195,3 +195,15 @@ Of the five all-modules survivors (1, 2, 25, 26, 30), none changes a port
 at W = 2, so no bench run at the design's width can raise the figure to
 26. Mutants 25 and 26 are caught by ``scripts/bench_windows.sh`` at W = 3
 only, which the draw does not run.
+
+Proof time of the survivors
+---------------------------
+
+Sign-off replaces a mutant that its proof shows to change no output. The
+proofs of all seven survivors of the draw on 46c8ea4 (1, 2, 25, 26, 30,
+107 and 109) end undecided: each runs ABC's ``dprove`` under a CPU limit
+of 20 s (``prlimit --cpu=20`` in the proof's command file) and leaves an
+empty log. A run of ``--only mutants`` from a copy of the configuration
+with ``patience = 40`` in place of 4 gave the same limit, the same
+survivors and 25 of 30, so the setting does not reach the proof, and the
+configuration keeps 4.
