@@ -33,3 +33,4 @@ route13,46c8ea4,clean build of a882a1a to GDS and whole sign-off run (SIGNOFF FA
 ci-fbb0352,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2280 s on a quiet machine (global placement about 21 min of it)
 route16,46c8ea4,clean build of 20b6dab to global routing (stopped),,,,,64 (GRT-0116),,,,,edge channels widened to hold a met5 strap of each supply (no met5 off the chip grid in a trial grid); extrinsic top edge 2.80 um into a 6.9 um routing cell left 7 cells over its read-port pins without vertical capacity; fixed in 02db549 (5 rows up; top 5.52 um into its cell)
 ci-35d2a71,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 2001 s at nice 5 beside run route17 (8 threads) and an ECO routing trial (6 threads); function checks side by side with the flow (mutants 477 s); global placement 26 min 10 s of it
+ci-3ccbcbb,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1483 s at nice 5 beside run route18 synthesis and global placement (8 threads); synthesised netlist equal to route18's (sha256 869df77d...); mutants 310 s
