@@ -58,8 +58,75 @@ Trial  What was routed                              Result
 =====  ===========================================  ==========================================
 
 With the global router's clock layers (routes 11 to 13) these make three
-different attempts, none near zero. The wire stays open in
-``signoff/pending`` (``clock_report``) with route13's figure. A trunk
-that is routed before detailed routing, by a script that draws the via
-stacks and met3 and met4 segments and leaves them fixed, has not been
-tried.
+different attempts, none near zero.
+
+Pre-routed trunk on route18's database
+--------------------------------------
+
+A fourth trial draws the trunk before detailed routing
+(``flow/trunk_preroute.py``, not yet a step of the flow). It walks the
+trunk as ``scripts/clock_report.py`` does, removes the nets' global-routing
+wires, and for each pin stacks vias from the router's preferred access point
+(li1 pad inside the pin) up to met3. Between the stacks it routes on met3
+horizontal and met4 vertical tracks, clear of the reserved met4 tracks, the
+SRAM outlines, supply shapes, obstructions and 1.5 um around other nets'
+port pins. The wires are written with type FIXED.
+
+A small design (the flow's gcd) showed first how the router treats wiring
+that is already in the database:
+
+* ROUTED wiring is read as the net's routing, left alone in the first pass
+  and ripped up wherever a marker sits. The clock came back with 2.55 um of
+  met2 at a buffer pin.
+* FIXED wiring is kept exactly as drawn.
+* The router never completes a partial pre-route. A piece that it does not
+  see joined to a pin is deleted without a message, or stops the run
+  (``DRT-0206 checkConnectivity error``), and a FIXED net left open still
+  counts as routed. A join must be a via whose bottom shape overlaps the pin,
+  or a wire end without extension inside a port pin.
+* Its final count leaves out violations between two fixed shapes. A FIXED
+  run that ended at 0 violations held two met3 shorts with a port pin's
+  escape, which the router's checker found once the wires were written as
+  ROUTED. The port keep-out came from that.
+
+Route18's global-routing database (``5_1_grt.odb``) with the pre-route was
+then routed in full with the flow's settings at 6 threads:
+
+=========  ===========================  ===========================
+Pass       Violations, pre-routed       Violations, route18's own
+=========  ===========================  ===========================
+0          78,513                       78,468
+3          5,155                        5,893
+6          20                           35
+9          0                            0
+=========  ===========================  ===========================
+
+==========================  ==================  =================
+Trunk wire (um)             route18's own       pre-routed
+==========================  ==================  =================
+met1                        120.8               0
+met2                        264.1               17.6
+met3                        457.9               517.8
+met4                        1,401.5             1,653.8
+Off met3 and met4           353.1 on 35 nets    0.0
+==========================  ==================  =================
+
+The 17.6 um of met2 are jogs inside 1 um of a pin, which the check counts
+as the pin's via stack. The pre-routed block took 54 min at 6 threads
+(8.3 GB) against 43 min at 8 threads for route18's own route, with 0.2%
+less wire. The router's checker, with the trunk written as ROUTED, found 13
+li1 markers inside cells and none on a trunk net (route18's own database
+gives 17 of the same kind). ``scripts/clock_report.py`` on the routed trial
+reads skew 0.644 ns and insertion 3.443 ns at ss (route18's own route
+0.647 and 3.445 ns before the ECO's clock pads), so the pre-route does not
+move the clock tree's balance.
+
+Not yet run on the trial: the ECO stage, antenna repair and any sign-off
+check. The trunk nets carry the tree's non-default rule (0.6 um spacing on
+met3 and met4), and the pre-route keeps only the default spacing to other
+shapes. An ECO that resizes a trunk cell would leave a FIXED wire that no
+longer meets its pin, which the ECO does not yet handle. The step goes into
+the flow after global routing, with the router's checker on the trunk
+written as ROUTED and an open-pin check, in the next full run. Until a full
+run with it is signed off, the trunk stays open in ``signoff/pending``
+(``clock_report``).

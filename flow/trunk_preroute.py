@@ -1,0 +1,803 @@
+#!/usr/bin/env python3
+import argparse
+import heapq
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+CLOCK_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts")
+TRUNK_LAYERS = ("met3", "met4")
+JOG_REACH = 1.1  # um of met2 allowed from the access point to the met3 track
+WINDOW_MARGIN = 20.0  # um around a net's pins searched by the router
+VIA_COST = 4.0  # um of wire that one met3-met4 via is worth
+PORT_KEEP_OUT = 1.5  # um kept clear around another net's port pin
+
+
+# GEOMETRY
+def bloat(box, amount):
+    return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def transformed(transform, box):
+    low = odb.Point(box[0], box[1])
+    high = odb.Point(box[2], box[3])
+    transform.apply(low)
+    transform.apply(high)
+    return (min(low.getX(), high.getX()), min(low.getY(), high.getY()),
+            max(low.getX(), high.getX()), max(low.getY(), high.getY()))
+
+
+class Shapes:
+    """Rectangles by layer in bins, each with its owner (a net name or None)."""
+
+    def __init__(self, step):
+        self.step = step
+        self.bins = defaultdict(list)
+
+    def add(self, layer, box, owner):
+        step = self.step
+        item = (box, owner)
+        for i in range(int(box[0] // step), int(box[2] // step) + 1):
+            for j in range(int(box[1] // step), int(box[3] // step) + 1):
+                self.bins[(layer, i, j)].append(item)
+
+    def clash(self, layer, box, spacing, owner, min_width=0):
+        """First shape of another owner closer than spacing to box."""
+        area = bloat(box, spacing)
+        step = self.step
+        for i in range(int(area[0] // step), int(area[2] // step) + 1):
+            for j in range(int(area[1] // step), int(area[3] // step) + 1):
+                for other, other_owner in self.bins.get((layer, i, j), ()):
+                    if owner is not None and other_owner == owner:
+                        continue
+                    if min_width and min(other[2] - other[0], other[3] - other[1]) < min_width:
+                        continue
+                    if overlaps(area, other):
+                        return other, other_owner
+        return None
+
+
+# TECHNOLOGY
+class Rules:
+    def __init__(self, tech, block):
+        self.tech = tech
+        self.dbu = block.getDbUnitsPerMicron()
+        self.layers = {name: tech.findLayer(name) for name in
+                       ("li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4")}
+        self.vias = {via.getName(): via for via in tech.getVias()}
+        self.spacing = {}
+        for name, layer in self.layers.items():
+            self.spacing[name] = layer.getSpacing()
+        self.width = {name: self.layers[name].getWidth() for name in ("met1", "met2", "met3", "met4")}
+        self.area = {name: self.layers[name].getArea() for name in ("met1", "met2", "met3", "met4")}
+
+    def um(self, value):
+        return int(round(value * self.dbu))
+
+    def via_boxes(self, name, x, y):
+        return [(box.getTechLayer().getName(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+                for box in self.vias[name].getBoxes()]
+
+    def wide_spacing(self, layer, box):
+        """Spacing to a shape by its width (sky130 tables: 3 um and wider)."""
+        width = min(box[2] - box[0], box[3] - box[1])
+        if layer in ("met3", "met4"):
+            return self.um(0.4) if width >= self.um(3) else self.spacing[layer]
+        if layer in ("met1", "met2"):
+            return self.um(0.28) if width >= self.um(3) else self.spacing[layer]
+        return self.spacing[layer]
+
+
+# OBSTACLES
+def collect_obstacles(block, rules, trunk_names, pin_regions):
+    shapes = Shapes(rules.um(5.0))
+    wanted = {"met1", "via", "met2", "via2", "met3", "via3", "met4"}
+
+    # supply wiring
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    x, y = sbox.getViaXY()
+                    for box in via.getBoxes():
+                        layer = box.getTechLayer().getName()
+                        if layer in wanted:
+                            shapes.add(layer, (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y),
+                                       net.getName())
+                else:
+                    layer = sbox.getTechLayer().getName()
+                    if layer in wanted:
+                        shapes.add(layer, (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), net.getName())
+
+    # routing obstructions, the reserved met4 tracks among them
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in wanted:
+            shapes.add(layer.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()), None)
+
+    # macro outlines on every layer, and cell shapes near the trunk pins
+    upper = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = inst.getBBox()
+        outline = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if master.isBlock():
+            for layer in wanted:
+                shapes.add(layer, outline, "macro " + inst.getName())
+            continue
+        name = master.getName()
+        if name not in upper:
+            upper[name] = any(b.getTechLayer() is not None and b.getTechLayer().getName() in wanted
+                              for b in master.getObstructions()) or \
+                any(b.getTechLayer() is not None and b.getTechLayer().getName() in wanted
+                    for mterm in master.getMTerms() for mpin in mterm.getMPins() for b in mpin.getGeometry())
+        near = any(overlaps(outline, region) for region in pin_regions)
+        if not (upper[name] or near):
+            continue
+        transform = inst.getTransform()
+        for b in master.getObstructions():
+            layer = b.getTechLayer()
+            if layer is not None and layer.getName() in wanted:
+                shapes.add(layer.getName(), transformed(transform, (b.xMin(), b.yMin(), b.xMax(), b.yMax())),
+                           "obs " + inst.getName())
+        for iterm in inst.getITerms():
+            owner = iterm.getNet().getName() if iterm.getNet() is not None else "pin " + iterm.getName()
+            for mpin in iterm.getMTerm().getMPins():
+                for b in mpin.getGeometry():
+                    layer = b.getTechLayer()
+                    if layer is not None and layer.getName() in wanted:
+                        shapes.add(layer.getName(),
+                                   transformed(transform, (b.xMin(), b.yMin(), b.xMax(), b.yMax())), owner)
+
+    # block pins
+    for bterm in block.getBTerms():
+        owner = bterm.getNet().getName() if bterm.getNet() is not None else "port " + bterm.getName()
+        for bpin in bterm.getBPins():
+            for b in bpin.getBoxes():
+                layer = b.getTechLayer()
+                if layer is not None and layer.getName() in wanted:
+                    # Room is kept in front of another net's port pin for its own escape.
+                    keep_out = 0 if bterm.getNet() is not None and bterm.getNet().getName() in trunk_names \
+                        else rules.um(PORT_KEEP_OUT)
+                    shapes.add(layer.getName(), bloat((b.xMin(), b.yMin(), b.xMax(), b.yMax()), keep_out), owner)
+    return shapes
+
+
+# TRUNK NETS
+def trunk_nets(block):
+    """The trunk of slot_clk, walked as scripts/clock_report.py walks it."""
+    sys.path.insert(0, CLOCK_REPORT)
+    import clock_report
+    nets, parent, _, _ = clock_report.trace(block, clock_report.CLOCK)
+    gates = sorted({inst.getName() for _, inst in parent.values()
+                    if clock_report.is_gate(inst.getMaster()) and re.search(r"(^|[/.])u_gate_\w+[/.]", inst.getName())})
+    gate_inputs = set()
+    trunk = set()
+    for name, (source, inst) in parent.items():
+        if inst.getName() in gates:
+            gate_inputs.add(source)
+            trunk.add(name)
+    for name in list(gate_inputs):
+        while name in nets:
+            trunk.add(name)
+            if name not in parent:
+                break
+            name = parent[name][0]
+    grown = True
+    while grown:
+        grown = False
+        for name, (source, inst) in parent.items():
+            if source in trunk and name not in trunk and inst.getName().startswith("clock_trunk"):
+                trunk.add(name)
+                grown = True
+    return [nets[name] for name in sorted(trunk)], gates
+
+
+# PIN LANDINGS
+def access_point(iterm):
+    points = iterm.getPrefAccessPoints()
+    if not points:
+        return None
+    # The point is stored as an offset from the placed cell's lower left
+    # corner, already in the cell's orientation.
+    ap = points[0]
+    x, y = ap.getPoint()
+    left, bottom = iterm.getInst().getLocation()
+    return left + x, bottom + y, ap.getLayer().getName()
+
+
+def pin_shapes(iterm, layer):
+    transform = iterm.getInst().getTransform()
+    boxes = []
+    for mpin in iterm.getMTerm().getMPins():
+        for b in mpin.getGeometry():
+            if b.getTechLayer() is not None and b.getTechLayer().getName() == layer:
+                boxes.append(transformed(transform, (b.xMin(), b.yMin(), b.xMax(), b.yMax())))
+    return boxes
+
+
+def inside_any(box, boxes):
+    return any(box[0] >= b[0] and box[1] >= b[1] and box[2] <= b[2] and box[3] <= b[3] for b in boxes)
+
+
+class Landing:
+    """A pin's via stack up to met3: shapes, vias and the met3 point."""
+
+    def __init__(self, name, x, y, vias, wires, shapes, truncate=None):
+        self.truncate = truncate  # (layer, x, y) of a wire end that must stop in a port pin
+        self.name = name
+        self.x = x
+        self.y = y
+        self.vias = vias  # (via name, x, y)
+        self.wires = wires  # (layer, x0, y0, x1, y1)
+        self.shapes = shapes  # (layer, box)
+
+
+def stack_shapes(rules, vias, wires):
+    shapes = []
+    for name, x, y in vias:
+        shapes += rules.via_boxes(name, x, y)
+    for layer, x0, y0, x1, y1 in wires:
+        half = rules.width[layer] // 2
+        shapes.append((layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)))
+    return shapes
+
+
+def clear_box(rules, obstacles, layer, box, owner, spacing=None):
+    spacing = rules.spacing[layer] if spacing is None else spacing
+    if obstacles.clash(layer, box, spacing, owner) is not None:
+        return False
+    wide = {"met1": 0.28, "met2": 0.28, "met3": 0.4, "met4": 0.4}.get(layer)
+    if wide is not None and obstacles.clash(layer, box, max(spacing, rules.um(wide)), owner,
+                                            min_width=rules.um(3)) is not None:
+        return False
+    return True
+
+
+def clear(rules, obstacles, shapes, owner):
+    for layer, box in shapes:
+        if layer in ("li1", "mcon"):
+            continue
+        if not clear_box(rules, obstacles, layer, box, owner):
+            return False
+    return True
+
+
+def land_iterm(rules, obstacles, rows, iterm, owner):
+    found = access_point(iterm)
+    if found is None:
+        return None, "no access point"
+    x, y, layer = found
+    lower = []
+    if layer == "li1":
+        li1 = pin_shapes(iterm, "li1")
+        for name in ("L1M1_PR_MR", "L1M1_PR", "L1M1_PR_R", "L1M1_PR_M", "L1M1_PR_C"):
+            pad = [box for lname, box in rules.via_boxes(name, x, y) if lname == "li1"][0]
+            if inside_any(pad, li1):
+                lower.append(name)
+        if not lower:
+            lower = ["L1M1_PR_MR"]
+        first = [[(name, x, y)] for name in lower]
+    elif layer == "met1":
+        first = [[]]
+    else:
+        return None, f"access point on {layer}"
+    reach = rules.um(JOG_REACH)
+    tracks = sorted((row for row in rows if abs(row - y) <= reach), key=lambda row: abs(row - y))
+    for row in tracks:
+        for bottom in first:
+            for via1 in ("M1M2_PR", "M1M2_PR_R", "M1M2_PR_M", "M1M2_PR_MR"):
+                for via2 in ("M2M3_PR", "M2M3_PR_R"):
+                    vias = bottom + [(via1, x, y), (via2, x, row)]
+                    wires = [("met2", x, y, x, row)] if row != y else []
+                    shapes = stack_shapes(rules, vias, wires)
+                    if clear(rules, obstacles, shapes, owner):
+                        return Landing(iterm.getName(), x, row, vias, wires, shapes), None
+    return None, f"no clear stack at ({x / rules.dbu:.3f} {y / rules.dbu:.3f})"
+
+
+def land_bterm(rules, obstacles, rows, bterm, owner):
+    # The router joins a port pin only at a wire end without extension that
+    # lies in the pin, so the landing starts with such an end.
+    for bpin in bterm.getBPins():
+        points = [(ap.getPoint(), ap.getLayer().getName()) for ap in bpin.getAccessPoints()]
+        for b in bpin.getBoxes():
+            layer = b.getTechLayer().getName()
+            if points:
+                (x, y), _ = points[0]
+            else:
+                x = (b.xMin() + b.xMax()) // 2
+                y = (b.yMin() + b.yMax()) // 2
+            if layer == "met3":
+                if y not in rows:
+                    return None, "met3 port pin off the met3 tracks"
+                return Landing(bterm.getName(), x, y, [], [], [], ("met3", x, y)), None
+            if layer == "met2":
+                inner = [row for row in rows if b.yMin() <= row <= b.yMax()]
+                centre = (b.yMin() + b.yMax()) // 2
+                for row in sorted(inner, key=lambda row: abs(row - y)):
+                    vias = [("M2M3_PR", x, row)]
+                    if row != y:
+                        wires = [("met2", x, y, x, row)]
+                        truncate = ("met2", x, y)
+                    else:
+                        # a short met2 piece inside the pin carries the unextended end
+                        wires = [("met2", x, row, x, centre)]
+                        truncate = ("met2", x, centre)
+                    shapes = stack_shapes(rules, vias, wires)
+                    if clear(rules, obstacles, shapes, owner):
+                        return Landing(bterm.getName(), x, row, vias, wires, shapes, truncate), None
+                return None, "no met3 track over the met2 port pin"
+            return None, f"port pin on {layer}"
+    return None, "port without pins"
+
+
+# MAZE ON MET3 AND MET4
+class Grid:
+    def __init__(self, rules, obstacles, columns, rows, vertical, owner, spacing):
+        self.rules = rules
+        self.obstacles = obstacles
+        self.columns = columns  # x of each column
+        self.rows = rows  # y of each row
+        self.vertical = vertical  # columns on a usable met4 track
+        self.owner = owner
+        self.spacing = spacing
+        self.cache = {}
+
+    def wire_box(self, layer, x0, y0, x1, y1):
+        half = self.rules.width[layer] // 2
+        return (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+
+    def free(self, key, layer, box):
+        if key in self.cache:
+            return self.cache[key]
+        result = clear_box(self.rules, self.obstacles, layer, box, self.owner, self.spacing[layer])
+        self.cache[key] = result
+        return result
+
+    def h_free(self, i, j):
+        x0, x1 = self.columns[i], self.columns[i + 1]
+        y = self.rows[j]
+        return self.free(("h", i, j), "met3", self.wire_box("met3", x0, y, x1, y))
+
+    def v_free(self, i, j):
+        if i not in self.vertical:
+            return False
+        x = self.columns[i]
+        return self.free(("v", i, j), "met4", self.wire_box("met4", x, self.rows[j], x, self.rows[j + 1]))
+
+    def via_free(self, i, j):
+        if i not in self.vertical:
+            return False
+        key = ("via", i, j)
+        if key in self.cache:
+            return self.cache[key]
+        result = True
+        for layer, box in self.rules.via_boxes("M3M4_PR", self.columns[i], self.rows[j]):
+            if not clear_box(self.rules, self.obstacles, layer, box, self.owner, self.spacing[layer]):
+                result = False
+                break
+        self.cache[key] = result
+        return result
+
+    def search(self, sources, targets):
+        """Cheapest path from any source state to any target state."""
+        dbu = self.rules.dbu
+        target_set = set(targets)
+        tx = [self.columns[t[0]] for t in targets]
+        ty = [self.rows[t[1]] for t in targets]
+        box = (min(tx), min(ty), max(tx), max(ty))
+
+        def estimate(i, j):
+            x = self.columns[i]
+            y = self.rows[j]
+            dx = max(box[0] - x, 0, x - box[2])
+            dy = max(box[1] - y, 0, y - box[3])
+            return dx + dy
+
+        best = {}
+        came = {}
+        heap = []
+        for state in sources:
+            best[state] = 0
+            heapq.heappush(heap, (estimate(state[0], state[1]), 0, state))
+        via_cost = int(VIA_COST * dbu)
+        while heap:
+            _, cost, state = heapq.heappop(heap)
+            if cost > best.get(state, math.inf):
+                continue
+            if state in target_set:
+                path = [state]
+                while path[-1] in came:
+                    path.append(came[path[-1]])
+                return path[::-1]
+            i, j, layer = state
+            moves = []
+            if layer == 3:
+                if i + 1 < len(self.columns) and self.h_free(i, j):
+                    moves.append(((i + 1, j, 3), self.columns[i + 1] - self.columns[i]))
+                if i > 0 and self.h_free(i - 1, j):
+                    moves.append(((i - 1, j, 3), self.columns[i] - self.columns[i - 1]))
+                if self.via_free(i, j):
+                    moves.append(((i, j, 4), via_cost))
+            else:
+                if j + 1 < len(self.rows) and self.v_free(i, j):
+                    moves.append(((i, j + 1, 4), self.rows[j + 1] - self.rows[j]))
+                if j > 0 and self.v_free(i, j - 1):
+                    moves.append(((i, j - 1, 4), self.rows[j] - self.rows[j - 1]))
+                if self.via_free(i, j):
+                    moves.append(((i, j, 3), via_cost))
+            for next_state, step in moves:
+                total = cost + step
+                if total < best.get(next_state, math.inf):
+                    best[next_state] = total
+                    came[next_state] = state
+                    heapq.heappush(heap, (total + estimate(next_state[0], next_state[1]), total, next_state))
+        return None
+
+
+def path_geometry(grid, path):
+    """Wires (layer, x0, y0, x1, y1) and via points of a grid path."""
+    wires = []
+    vias = []
+    for a, b in zip(path, path[1:]):
+        if a[2] != b[2]:
+            vias.append(("M3M4_PR", grid.columns[a[0]], grid.rows[a[1]]))
+            continue
+        layer = "met3" if a[2] == 3 else "met4"
+        wires.append((layer, grid.columns[a[0]], grid.rows[a[1]], grid.columns[b[0]], grid.rows[b[1]]))
+    merged = []
+    for wire in wires:
+        if merged:
+            last = merged[-1]
+            same_line = last[0] == wire[0] and ((last[2] == last[4] == wire[2] == wire[4]) or
+                                                (last[1] == last[3] == wire[1] == wire[3]))
+            if same_line and (last[3], last[4]) == (wire[1], wire[2]):
+                merged[-1] = (last[0], last[1], last[2], wire[3], wire[4])
+                continue
+        merged.append(wire)
+    return merged, vias
+
+
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= x0 and box[2] >= x1)
+        top = None
+        covered = 0
+        for y0, y1 in spans:
+            if top is None or y0 > top:
+                covered += y1 - y0
+                top = y1
+            elif y1 > top:
+                covered += y1 - top
+                top = y1
+        area += covered * (x1 - x0)
+    return area
+
+
+def touching(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def min_area_patches(rules, obstacles, owner, wires, vias, landings):
+    """Stubs that bring each met3 or met4 piece of a net up to the minimum area."""
+    stubs = []
+    points = list(vias)
+    for landing in landings:
+        points += landing.vias
+    for layer in TRUNK_LAYERS:
+        half = rules.width[layer] // 2
+        boxes = []
+        for wl, x0, y0, x1, y1 in wires:
+            if wl == layer:
+                boxes.append(((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half),
+                              None))
+        for name, x, y in points:
+            for vl, box in rules.via_boxes(name, x, y):
+                if vl == layer:
+                    boxes.append((box, (x, y)))
+        # pieces by touch
+        group = list(range(len(boxes)))
+
+        def find(k):
+            while group[k] != k:
+                group[k] = group[group[k]]
+                k = group[k]
+            return k
+        for a in range(len(boxes)):
+            for b in range(a + 1, len(boxes)):
+                if touching(boxes[a][0], boxes[b][0]):
+                    group[find(a)] = find(b)
+        pieces = defaultdict(list)
+        for k in range(len(boxes)):
+            pieces[find(k)].append(boxes[k])
+        need = rules.area[layer] * rules.dbu * rules.dbu
+        for members in pieces.values():
+            area = union_area([box for box, _ in members])
+            if area >= need:
+                continue
+            centres = [centre for _, centre in members if centre is not None]
+            if not centres:
+                continue
+            x, y = centres[0]
+            length = int(math.ceil(need / rules.width[layer])) + rules.um(0.05)
+            for sign in (1, -1):
+                if layer == "met3":
+                    stub = (layer, x, y, x + sign * length, y)
+                else:
+                    stub = (layer, x, y, x, y + sign * length)
+                box = (min(stub[1], stub[3]) - half, min(stub[2], stub[4]) - half,
+                       max(stub[1], stub[3]) + half, max(stub[2], stub[4]) + half)
+                if clear_box(rules, obstacles, layer, box, owner):
+                    stubs.append(stub)
+                    break
+    return stubs
+
+
+def land_net(rules, obstacles, net, rows3):
+    owner = net.getName()
+    landings = []
+    problems = []
+    for iterm in net.getITerms():
+        landing, problem = land_iterm(rules, obstacles, rows3, iterm, owner)
+        if landing is None:
+            problems.append(f"{iterm.getName()}: {problem}")
+        else:
+            landings.append(landing)
+            for layer, box in landing.shapes:
+                obstacles.add(layer, box, owner)
+    for bterm in net.getBTerms():
+        landing, problem = land_bterm(rules, obstacles, rows3, bterm, owner)
+        if landing is None:
+            problems.append(f"{bterm.getName()}: {problem}")
+        else:
+            landings.append(landing)
+            for layer, box in landing.shapes:
+                obstacles.add(layer, box, owner)
+    return landings, problems
+
+
+def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, spacing):
+    owner = net.getName()
+    if len(landings) < 2:
+        return None, ["fewer than two pins landed"]
+
+    # search window
+    margin = rules.um(WINDOW_MARGIN)
+    die = block.getDieArea()
+    x0 = max(die.xMin(), min(l.x for l in landings) - margin)
+    x1 = min(die.xMax(), max(l.x for l in landings) + margin)
+    y0 = max(die.yMin(), min(l.y for l in landings) - margin)
+    y1 = min(die.yMax(), max(l.y for l in landings) + margin)
+    metal4 = [x for x in tracks4 if x0 <= x <= x1]
+    columns = sorted(set(metal4) | {l.x for l in landings})
+    usable = {x for x in metal4 if x not in reserved}
+    vertical = {i for i, x in enumerate(columns) if x in usable}
+    rows = [y for y in rows3 if y0 <= y <= y1]
+    for l in landings:
+        if l.y not in rows:
+            return None, [f"{l.name}: landing off the met3 tracks"]
+    grid = Grid(rules, obstacles, columns, rows, vertical, owner, spacing)
+    column_of = {x: i for i, x in enumerate(columns)}
+    row_of = {y: j for j, y in enumerate(rows)}
+
+    # the driver first, then the nearest pin to the tree each time
+    def is_driver(landing):
+        for iterm in net.getITerms():
+            if iterm.getName() == landing.name:
+                return iterm.isOutputSignal()
+        return True
+    landings.sort(key=lambda l: 0 if is_driver(l) else 1)
+    tree = {(column_of[landings[0].x], row_of[landings[0].y], 3)}
+    tree_wires = []
+    tree_vias = []
+    for landing in landings[1:]:
+        target = (column_of[landing.x], row_of[landing.y], 3)
+        if target in tree:
+            continue
+        path = grid.search([target], list(tree))
+        if path is None:
+            return None, [f"{landing.name}: no met3/met4 path"]
+        wires, vias = path_geometry(grid, path)
+        tree_wires += wires
+        tree_vias += vias
+        tree.update(path)
+        # later pins of this net may join anywhere on the tree
+    stubs = min_area_patches(rules, obstacles, owner, tree_wires, tree_vias, landings)
+    return (landings, tree_wires + stubs, tree_vias), []
+
+
+# WIRE WRITING
+def split_at(wires, points):
+    """Wires cut where a port pin's point lies inside them."""
+    result = []
+    for wire in wires:
+        layer, x0, y0, x1, y1 = wire
+        cut = None
+        for pl, px, py in points:
+            if pl != layer or (px, py) in ((x0, y0), (x1, y1)):
+                continue
+            if (x0 == x1 == px and min(y0, y1) < py < max(y0, y1)) or \
+                    (y0 == y1 == py and min(x0, x1) < px < max(x0, x1)):
+                cut = (px, py)
+                break
+        if cut is None:
+            result.append(wire)
+        else:
+            result += split_at([(layer, x0, y0, cut[0], cut[1]), (layer, cut[0], cut[1], x1, y1)], points)
+    return result
+
+
+def write_wire(rules, net, landings, wires, vias, wire_type):
+    old = net.getWire()
+    if old is not None:
+        odb.dbWire.destroy(old)
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    bottom = {}
+    for via in rules.vias.values():
+        bottom[via.getName()] = via.getBottomLayer()
+    truncate = [landing.truncate for landing in landings if landing.truncate is not None]
+    all_wires = []
+    for landing in landings:
+        for name, x, y in landing.vias:
+            encoder.newPath(bottom[name], wire_type)
+            encoder.addPoint(x, y)
+            encoder.addTechVia(rules.vias[name])
+        all_wires += landing.wires
+    for name, x, y in vias:
+        encoder.newPath(bottom[name], wire_type)
+        encoder.addPoint(x, y)
+        encoder.addTechVia(rules.vias[name])
+    all_wires += wires
+    for layer, x0, y0, x1, y1 in split_at(all_wires, truncate):
+        if (x0, y0) == (x1, y1):
+            continue
+        if (layer, x1, y1) in truncate:
+            x0, y0, x1, y1 = x1, y1, x0, y0
+        encoder.newPath(rules.layers[layer], wire_type)
+        if (layer, x0, y0) in truncate:
+            encoder.addPoint(x0, y0, 0)
+        else:
+            encoder.addPoint(x0, y0)
+        encoder.addPoint(x1, y1)
+    encoder.end()
+    net.setWireType(wire_type)
+
+
+def add_shapes(rules, obstacles, owner, wires, vias):
+    for layer, x0, y0, x1, y1 in wires:
+        half = rules.width[layer] // 2
+        obstacles.add(layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half), owner)
+    for name, x, y in vias:
+        for layer, box in rules.via_boxes(name, x, y):
+            obstacles.add(layer, box, owner)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--nets", nargs="*", help="nets to pre-route; default the slot_clk trunk")
+    parser.add_argument("--wire-type", default="ROUTED", choices=["ROUTED", "FIXED"])
+    parser.add_argument("--lower-stack", default="full", choices=["full", "none"],
+                        help="none leaves the pins' stacks below met3 to the router")
+    parser.add_argument("--ndr-spacing", action="store_true", help="keep the nets' rule spacing to obstacles")
+    parser.add_argument("--reserved-offset", type=float, default=None)
+    parser.add_argument("--reserved-pitch", type=float, default=None)
+    parser.add_argument("--pin-access", action="store_true", help="run pin_access before reading access points")
+    args = parser.parse_args()
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    block = design.getBlock()
+    db_tech = design.getTech().getDB().getTech()
+    rules = Rules(db_tech, block)
+    if args.pin_access:
+        design.evalTclString("pin_access")
+
+    if args.nets:
+        nets = [block.findNet(name) for name in args.nets]
+        gates = []
+    else:
+        nets, gates = trunk_nets(block)
+    print(f"trunk_preroute: {len(nets)} nets, {len(gates)} root gates")
+
+    tracks4 = block.findTrackGrid(rules.layers["met4"]).getGridX()
+    rows3 = block.findTrackGrid(rules.layers["met3"]).getGridY()
+    reserved = set()
+    if args.reserved_offset is not None:
+        die = block.getDieArea()
+        x = die.xMin() + rules.um(args.reserved_offset)
+        while x <= die.xMax():
+            reserved.add(x)
+            x += rules.um(args.reserved_pitch)
+
+    regions = []
+    for net in nets:
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            regions.append(bloat((box.xMin(), box.yMin(), box.xMax(), box.yMax()), rules.um(3)))
+    names = {net.getName() for net in nets}
+    obstacles = collect_obstacles(block, rules, names, regions)
+
+    spacing = dict(rules.spacing)
+    if args.ndr_spacing:
+        for net in nets:
+            rule = net.getNonDefaultRule()
+            if rule is None:
+                continue
+            for layer in TRUNK_LAYERS:
+                layer_rule = rule.getLayerRule(rules.layers[layer])
+                if layer_rule is not None:
+                    spacing[layer] = max(spacing[layer], layer_rule.getSpacing())
+    print("spacing to obstacles:", {k: v / rules.dbu for k, v in spacing.items() if k in TRUNK_LAYERS})
+
+    # remove old wires first, so that no net sees another's old routing
+    for net in nets:
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+
+    # long nets first
+    def span(net):
+        boxes = [it.getBBox() for it in net.getITerms()]
+        return max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes) + \
+            max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)
+    failed = []
+    totals = defaultdict(int)
+    landed = {}
+    for net in nets:
+        landings, problems = land_net(rules, obstacles, net, rows3)
+        landed[net.getName()] = (landings, problems)
+    for net in sorted(nets, key=span, reverse=True):
+        landings, problems = landed[net.getName()]
+        result = None
+        if not problems:
+            result, problems = route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, spacing)
+        if result is None:
+            failed.append(net.getName())
+            print(f"  FAILED {net.getName()}: {'; '.join(problems)}")
+            continue
+        landings, wires, vias = result
+        if args.lower_stack == "none":
+            for landing in landings:
+                landing.vias = [v for v in landing.vias if v[0].startswith("M2M3")]
+                landing.wires = []
+                landing.shapes = stack_shapes(rules, landing.vias, [])
+        write_wire(rules, net, landings, wires, vias, args.wire_type)
+        add_shapes(rules, obstacles, net.getName(), wires, vias)
+        length = defaultdict(int)
+        for layer, x0, y0, x1, y1 in wires:
+            length[layer] += abs(x1 - x0) + abs(y1 - y0)
+        for landing in landings:
+            for layer, x0, y0, x1, y1 in landing.wires:
+                length[layer] += abs(x1 - x0) + abs(y1 - y0)
+        for layer, value in length.items():
+            totals[layer] += value
+        print(f"  {net.getName()}: {len(landings)} pins, " +
+              ", ".join(f"{layer} {value / rules.dbu:.2f}" for layer, value in sorted(length.items())) +
+              f", {len(vias)} met3-met4 vias")
+    print("pre-route by layer, um: " + ", ".join(f"{k} {v / rules.dbu:.1f}" for k, v in sorted(totals.items())))
+    print(f"trunk_preroute: {len(nets) - len(failed)} nets drawn, {len(failed)} failed")
+    design.writeDb(args.output)
+    if failed:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
