@@ -9,108 +9,98 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route13, routed](doc/images/ppmrx_routed.png)
+![Run route18, routed](doc/images/ppmrx_routed.png)
 
-Run route13, routed (`make layout-image`, signal wiring on met2 to met4):
+Run route18, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
 end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
-The block is **not signed off**. Run route13 is a clean build of commit
-a882a1a (RTL of commit 46c8ea4, frozen) from an empty build folder to GDS
-with three ECO rounds, judged by a whole `signoff run` (runs/route13.rst).
-Its verdict was SIGNOFF FAIL with 23 checks passed, but what failed was
-only four pending rows (routing, ir, drc, slack) under which nothing
-failed any more, and which have since left. What stays open:
+The block is **not signed off**. Run route18 is a clean build of commit
+3ccbcbb (RTL of commit 46c8ea4, frozen) from an empty build folder to GDS
+with three ECO rounds, judged by a whole `signoff run` (runs/route18.rst).
+It read SIGNOFF FAIL with 26 checks passed:
 
+* `electrical`: 3 pins over the 0.75 ns slew limit at ss in both modes
+  (worst 0.776 ns), at the far ends of two long clock branch nets driven by
+  inv_16 inverters, which the ECO cannot size up (pending).
+* `rebuilt` could not run, since the whole run ran before the views were
+  built. The views that route18 built are now committed in `views/`, and
+  `signoff run --only rebuilt` then passed all four.
 * `mutants`: 25 of 30 in the all-modules draw against 26 (pending). None of
   the five survivors changes a port at W = 2; two of them, put into the RTL
-  by hand, are caught at W = 3 by `scripts/bench_windows.sh`, which the
-  draw cannot run (runs/mutants.rst).
-* Clock trunk wire below met3: 469.2 um on met1 and met2, in short hops at
-  the root gates' and pad chains' pins (own `clock_report`, pending). Skew
-  and insertion delay are within their limits.
-* The hand-off abstract's check (`make handoff-check`) fails on 8 met5
-  supply pieces off the chip grid, at the top and bottom edges over the
-  SRAMs.
-* `rebuilt` was open in that run, since `views/` still held route7's
-  views; the views that route13 built are now committed.
+  by hand, are caught at W = 3 by `scripts/bench_windows.sh`, and the
+  sign-off bench may not set a parameter (runs/mutants.rst).
 
-Release 1.0 was attempted on route13: `signoff run signoff/ppmrx.toml
---release` at commit 0ad42e6 (a882a1a with route13's views committed), on
-route13's build, read SIGNOFF FAIL with 23 checks passed. `rebuilt` passed
-on every view, so the committed abstract and models equal the ones rebuilt
-from the final database. The release bars fail `mutants` (25 of 30, open
-otherwise). The other failures were of that commit's bookkeeping, since
-fixed: pending rows for routing, ir, drc, slack and rebuilt under which
-nothing failed, and `record` against the run table from before route13
-(cell area, wire length and excepted endpoints). So release 1.0 is **not**
-signed off; the hand-off views in `views/` are route13's, the best routed
-database, and are delivered as not signed off.
+The own check `clock_report` is open on its pending row: 375.7 um of trunk
+wire on met1 and met2, in short hops at the root gates' and pad chains'
+pins. Skew and insertion delay are within their limits. A trunk pre-routed
+on met3 and met4 before detailed routing (`flow/trunk_preroute.py`) read
+0.0 um on route18's global-routing database, with the router still at 0
+violations, but it is not yet a step of the flow (runs/trunk.rst).
 
-What changed since run route11 (runs/route12.rst, runs/eco15.rst):
+No release has been made. The hand-off views in `views/` are route18's,
+the best routed database, and are delivered as not signed off.
 
-* Supply pins of ECO cells and fill are tied again before fill
-  (`flow/supply.tcl`): grid and IR pass (route11: 1,510,996 pins open).
-* Each ECO round sizes up the drivers of every slew or capacitance miss on
-  its own extraction and buffers `test_mode` at its port: electrical
-  passes in both modes at every corner (route11: 28 pins at ss).
-* Each round pads early clock leaves to within 0.4 ns of the latest sink
-  (`flow/clock_balance.tcl`): skew at ss 0.409 ns (route11: 0.578 ns).
-* A register that still misses setup on a path from an SRAM gets clock
-  pads in front of its own clock pin (useful skew): the SRAM read-data
-  register u_channel_buffer/u_bank1/p1_rdata[29] went from -0.095 ns to
-  +0.083 ns at ss (an estimate, typical-only SRAM view).
-* New diodes are padded before legalisation: no cell stands inside a
-  flip-flop's padding (route11: 4 diodes).
-* After each round's routing, the router's checker runs on the whole
-  block, and nets with Min Area shapes are routed again: DRC and routing
-  are clean (route11: 52 met3 minimum-area errors, which the router's own
-  count had missed).
+What changed since run route13 (runs/route16.rst, runs/route18.rst):
+
+* The north and south edge channels each hold a whole met5 strap of VDD
+  and VSS, so the grid generator no longer joins the channels' met4 straps
+  with short met5 pieces. The abstract's supply pins are all on the chip
+  grid, and `make handoff-check` passes (route13: 8 pieces off the grid).
+* The extrinsic row is five rows higher, so that its read-port edge ends
+  5.52 um into a 6.9 um global-routing cell. At 2.80 um (route16) global
+  routing stopped with 64 overflows over the banks' pins.
+* `make test` runs the function checks and the flow through placement side
+  by side.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.083 ns at ss (SRAM read-data endpoint, estimate), +2.486 ns at tt, +3.537 ns at ff; `shift`: +6.468, +9.317 and +10.554 ns; TNS 0 everywhere | route13 |
-| Hold | ss and ff | +0.304 ns at ss, +0.117 ns at tt, +0.051 ns at ff, the same in both modes; TNS 0 | route13 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route13 |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.113 ns on `slot_clk` in `func` at ss against 0.5 ns | route13 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.409 ns and insertion 3.273 ns at ss, 0.202 and 1.255 ns at ff; sign-off's skew figure 0.393 ns | route13 |
-| Clock trunks | met3 and met4 only | 469.2 um of trunk wire on met1 and met2 (open) | route13 |
-| Utilisation | 45% at the start | 45.7% at first placement (placer), 48.1% at the end | route13 |
-| Static IR drop | 2% per rail | 0.53% (9.53 mV) on VDD, 0.52% on VSS, fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route13 |
-| Idle power | at most 15% of full load | 0.8% of the standard cells' 160.68 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 200.7 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 195.5 mW | route13 |
-| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 350 access shapes inside them | route13 |
-| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean | route13 |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.111 ns at ss (estimate, through the SRAMs' typical-only views), +2.598 ns at tt, +3.614 ns at ff; `shift`: +6.173, +9.160 and +10.429 ns; TNS 0 everywhere | route18 |
+| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.052 ns at ff, the same in both modes; TNS 0 | route18 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route18 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.270 ns (sign-off's worst); `clocks` passes | route18 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.400 ns and insertion 3.446 ns at ss, 0.215 and 1.316 ns at ff; sign-off's skew figure 0.381 ns | route18 |
+| Clock trunks | met3 and met4 only | 375.7 um of trunk wire on met1 and met2 (open); 0.0 um in the pre-route trial | route18 |
+| Slew, capacitance | the kit's and the SDC's limits | 3 pins over 0.75 ns at ss in both modes (open); capacitance and fanout pass | route18 |
+| Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route18 |
+| Static IR drop | 2% per rail | 0.55% (9.91 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route18 |
+| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.77 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.8 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.2 mW | route18 |
+| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 354 access shapes inside them | route18 |
+| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean | route18 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route13 |
-| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route13 |
+| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route18 |
+| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route18 |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | RTL 46c8ea4 |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | route13 |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | route18 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
 and 1,884 cycles for 4 iterations per codeword. The bench passes on
-route13's final netlist from three random starts and from all ones
+route18's final netlist from three random starts and from all ones
 (signoff `gatesim`, 24 items), and all eight scan chains of its final
 netlist shift (`scripts/scan_shift.sh`).
 
-Synthesis and placement of route13 repeat route11's byte for byte (same
-netlist and placed database), and the clock tree and global routing logs
-differ only in folder names and run times; detailed routing is the first
-stage whose result differs (runs/route13.rst).
+Synthesis repeats exactly (route18's netlist equals the CI run's of the
+same commit), and route18's global routing equals route17's to the micron.
+Detailed routing is the first stage whose result differs from run to run
+(runs/route13.rst).
 
 ### Open
 
+* Slew at ss on two long clock branch nets (3 pins, pending as
+  `ppmrx:electrical`). The ECO needs a repeater step for a clock net whose
+  driver is already the largest.
 * Mutants: 25 of 30 on the RTL of 46c8ea4 (pending).
-* Clock trunk wire below met3 (469.2 um, pending as `clock_report`).
-* 8 met5 supply pieces off the chip grid in the abstract check.
+* Clock trunk wire below met3 (375.7 um, pending as `clock_report`); the
+  pre-route step is to go into the flow after global routing.
 * The read-data registers of the channel buffer are placed up to 1.7 mm
-  from their SRAM (20 wire buffers on the worst path of route12); the ECO's
-  clock pad covers the miss, but the placement is not fixed.
+  from their SRAM (20 wire buffers on the worst path of route12). Setup
+  passes at ss, but the placement is not fixed.
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity; `make report` uses the netlist's own workload run.
 * A second link timeout while slots still stand in for framed flush steps
@@ -131,15 +121,18 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model tests and the bank-conflict proof, the bench with
-coverage and mutants under `signoff`, the flow through global placement
-(scan stitching included) in a build folder of its own (`build/ci`) with
-its checks, and `signoff run --early` on the placed database. A clean
-clone of commit a882a1a passed it with an empty HOME in 1,931 s on
-15 cores, at nice 5 beside a routing run at 8 threads (runs/runs.csv). Placement without
-the placer's timing-driven mode took 5 minutes instead of 51 on an
-earlier machine, but failed the floorplan rule's utilisation at first
-placement (41.3% against 45 +- 2%), so CI keeps the mode.
+It runs the model tests and the bank-conflict proof first, and then two
+jobs side by side, which share no file: the bench with coverage and mutants
+under `signoff`, and the flow through global placement (scan stitching
+included) in a build folder of its own (`build/ci`) with its checks and
+`signoff run --early` on the placed database. A clean clone of commit
+3ccbcbb passed it with an empty HOME in 1,483 s on 15 cores, at nice 5
+beside a synthesis and placement at 8 threads (runs/runs.csv). That misses
+the 20-minute aim. Global placement takes most of it (1,140 s of that
+run), and placement without the placer's
+timing-driven mode, 5 minutes instead of 51 on an earlier machine, failed
+the floorplan rule's utilisation at first placement (41.3% against
+45 +- 2%), so CI keeps the mode.
 
 `make signoff` builds everything from a clean checkout to GDS (with the
 repair after detailed routing, which `ECO=0` leaves out: per round,
