@@ -37,3 +37,4 @@ ci-3ccbcbb,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1483 
 route17,46c8ea4,clean build of 02db549 (cut off in detailed routing by a machine restart),,,,,0,,,,,global routing with the extrinsic row 5 rows up: no overflow (route16: 64); 7778025 um; nothing after it ran
 route18,46c8ea4,clean build of 3ccbcbb to GDS and whole sign-off run (SIGNOFF FAIL: electrical and rebuilt; open mutants),func ss_100C_1v60 (sign-off),0.111,0.000,0.052 (ff),0,0 (sign-off drc and routing),1375789,142513 (sign-off size),49.4 (end),ECO 3 rounds: slew-cap misses 21/3/15 and setup -0.081/+0.118/+0.118 at ss before each; electrical 3 pins at ss on two long clock branch nets (0.776 ns); rebuilt failed only because views were built after the whole run (passes after); global routing equal to route17 (7778025 um); IR 0.55%; power 197.2 mW; own clock check 0.400 ns skew / 3.446 ns insertion at ss; 375.7 um trunk off met3-met4; abstract check passes (supply pins on the chip grid)
 trunk-preroute,46c8ea4,route18 global-routing database with the trunk pre-routed as FIXED met3-met4 wire then detailed routing at 6 threads (trial),,,,,,0 (router),,,,trunk off met3-met4 353.1 -> 0.0 um; router 0 violations by pass 9; clock_report skew 0.644 ns at ss before ECO pads (route18 own route 0.647)
+ci-fe944d9,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1349 s at nice 5 with only short checks beside it; global placement 1037 s of it; mutants 277 s

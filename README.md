@@ -126,13 +126,12 @@ jobs side by side, which share no file: the bench with coverage and mutants
 under `signoff`, and the flow through global placement (scan stitching
 included) in a build folder of its own (`build/ci`) with its checks and
 `signoff run --early` on the placed database. A clean clone of commit
-3ccbcbb passed it with an empty HOME in 1,483 s on 15 cores, at nice 5
-beside a synthesis and placement at 8 threads (runs/runs.csv). That misses
-the 20-minute aim. Global placement takes most of it (1,140 s of that
-run), and placement without the placer's
-timing-driven mode, 5 minutes instead of 51 on an earlier machine, failed
-the floorplan rule's utilisation at first placement (41.3% against
-45 +- 2%), so CI keeps the mode.
+fe944d9 passed it with an empty HOME in 1,349 s on 15 cores, at nice 5
+with only short checks beside it (runs/runs.csv). That misses the
+20-minute aim. Global placement takes most of it (1,037 s of that run),
+and placement without the placer's timing-driven mode, 5 minutes instead
+of 51 on an earlier machine, failed the floorplan rule's utilisation at
+first placement (41.3% against 45 +- 2%), so CI keeps the mode.
 
 `make signoff` builds everything from a clean checkout to GDS (with the
 repair after detailed routing, which `ECO=0` leaves out: per round,
