@@ -520,12 +520,15 @@ grid's 2 um halo, where the met4 straps stop. With 24.1 and 24.48 um
 channels (run route13), the channel's met4 straps of one supply crossed no
 met5 strap of their own, and the grid generator joined them with met5
 pieces off the chip grid: 4 of VDD along the north edge and 4 of VSS along
-the south, each a supply pin of the abstract. ``flow/floorplan.py`` finds
+the south, each a supply pin of the abstract. On run route18 with the wider
+channels, every supply pin of the abstract lies on one of the 36 met5 straps
+of its supply. ``flow/floorplan.py`` finds
 the straps from the chip grid and moves the channel-buffer cluster down
 by 5 rows and the extrinsic row up by 5. Four rows would have put the
 extrinsic banks' top edge, where their read-port pins are, 2.80 um into a
 6.9 um global routing cell, and run route16 stopped in global routing on
-7 such cells with no vertical capacity left (GRT-0116). Top edges 0.08 to
+7 such cells with no vertical capacity left (GRT-0116). At 5.52 um, runs
+route17 and route18 routed globally without overflow. Top edges 0.08 to
 1.24 um and 5.52 to 5.72 um into a cell routed, so the script moves the row
 out of the band from 2.0 to 4.5 um and stops on any SRAM top edge inside it. The blockage also keeps the read registers out of
 the channels, so they sit at the channel's edge.
