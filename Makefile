@@ -47,7 +47,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl)
+	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/trunk_preroute.py)
 
 # ECO = 1 (the default) runs the repair after detailed routing (run eco8);
 # ECO = 0 passes the router's database on unrepaired. Each ECO round
@@ -106,8 +106,20 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 
 # ROUTING
+# The clock trunk (slot_clk to each subtree's first driver) is drawn as
+# fixed met3 and met4 wire after global routing, since the router took it
+# onto met1 and met2 at the root gates' pins whatever the layer range
+# (runs route11 to route13). The router keeps fixed wire exactly as drawn
+# (runs/trunk.rst). The step fails on a trunk net that it cannot draw.
 $(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_plain.odb
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit -python flow/trunk_preroute.py \
+		--odb $(RESULTS)/5_1_grt_plain.odb --output $(RESULTS)/5_1_grt.odb --wire-type FIXED \
+		--reserved-offset 0.46 --reserved-pitch 3.68 > $(LOGS)/5_1_trunk_preroute.log \
+		|| { tail -40 $(LOGS)/5_1_trunk_preroute.log; exit 1; }
+	grep -E "^trunk_preroute|^pre-route" $(LOGS)/5_1_trunk_preroute.log
+	test -s $(RESULTS)/5_1_grt.odb
 	touch $@
 
 # The router's result is kept as the ECO's input, so that a change to the

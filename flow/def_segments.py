@@ -26,7 +26,7 @@ def point_text(point):
     return f"( {x} {y} )" if ext is None else f"( {x} {y} {ext} )"
 
 
-def split_routing(text):
+def split_routing(text, wire_type):
     """The paths of one net's routing, as one segment or one via each."""
     out = []
     counts = [0, 0]
@@ -34,7 +34,7 @@ def split_routing(text):
     index = 0
     while index < len(tokens):
         word = tokens[index].group(0)
-        if word in ("+", "ROUTED", "NEW", ";"):
+        if word in ("+", "ROUTED", "FIXED", "NEW", ";"):
             index += 1
             continue
         layer = word
@@ -72,7 +72,7 @@ def split_routing(text):
         if previous is not None and not out:
             sys.exit("def_segments: a path with one point and no via")
     if out:
-        out[0] = "+ ROUTED" + out[0][3:]
+        out[0] = f"+ {wire_type}" + out[0][3:]
     return out, counts
 
 
@@ -102,11 +102,17 @@ def main():
                 continue
             text = "".join(statement)
             statement = []
-            at = text.find("+ ROUTED")
+            # The pre-routed clock trunk is FIXED (flow/trunk_preroute.py).
+            # A net with both kinds of wiring is not expected.
+            routed = text.find("+ ROUTED")
+            fixed = text.find("+ FIXED")
+            if routed >= 0 and fixed >= 0:
+                sys.exit("def_segments: a net with both ROUTED and FIXED wiring")
+            at = max(routed, fixed)
             if at < 0:
                 target.write(text)
                 continue
-            paths, counts = split_routing(text[at:])
+            paths, counts = split_routing(text[at:], "ROUTED" if routed >= 0 else "FIXED")
             totals[0] += 1
             totals[1] += counts[0]
             totals[2] += counts[1]

@@ -183,6 +183,83 @@ proc find_pin {name} {
   return $pin
 }
 
+# LONG CLOCK NETS
+# A clock net that misses slew behind the largest driver is one long wire
+# from a branch inverter to a single clock buffer, the pad that the tree
+# step put at the next branch (route18: clock_net_20, 1,640.7 um, 0.776 ns
+# at ss). That buffer is moved to the middle of the way, where it repeats
+# the wire. Diodes on the net are removed with the long wire that they
+# served, and the next round's antenna check sees the new wires. A net with
+# several loads gets a clkbuf_16 there instead.
+proc clock_free_point {x y} {
+  set margin [ord::microns_to_dbu 8]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $margin}]
+    set right [expr {[$box xMax] + $margin}]
+    set bottom [expr {[$box yMin] - $margin}]
+    set top [expr {[$box yMax] + $margin}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                    [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  list [expr {min(max($x, [$core xMin]), [$core xMax] - [ord::microns_to_dbu 20])}] \
+       [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 5])}]
+}
+
+proc split_clock_net {net} {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {($driver_x + $x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $y / [llength $loads]) / 2}]
+  lassign [clock_free_point $x $y] x y
+  set load [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [regexp {__clkbuf_} [[$load getMaster] getName]]} {
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    $load setLocation $x $y
+    $load setPlacementStatus PLACED
+    lappend ::eco_moved [$load getName]
+    puts "eco round $::round: [$load getName] moved to the middle of [$net getName], [llength $diodes] diodes removed"
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clock_repeater \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "eco round $::round: clkbuf_16 inserted in the middle of [$net getName]"
+  }
+  return 1
+}
+
 proc drive_up {report} {
   set stream [open $report]
   set pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [read $stream]]
@@ -205,6 +282,7 @@ proc drive_up {report} {
   }
   set sized 0
   set buffered 0
+  set split 0
   dict for {name net} $drivers {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -222,17 +300,21 @@ proc drive_up {report} {
     set master [larger_master [$inst getMaster]]
     if {$master eq ""} {
       puts "eco round $::round: no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+      if {[$net getSigType] eq "CLOCK" && [split_clock_net $net]} {
+        incr split
+      }
       continue
     }
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
     incr sized
   }
-  puts "eco round $::round: [dict size $drivers] nets with slew or capacitance misses, $sized drivers sized up, $buffered port buffers"
+  puts "eco round $::round: [dict size $drivers] nets with slew or capacitance misses, $sized drivers sized up, $buffered port buffers, $split clock nets split"
   if {[llength $unfound] > 0} {
     puts "eco round $::round: [llength $unfound] violating pins not found by name: [lrange $unfound 0 4]"
   }
 }
 
+set ::eco_moved {}
 drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
 
 # TIMING AND ELECTRICAL REPAIR
@@ -245,7 +327,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && $name ni $::eco_moved} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
