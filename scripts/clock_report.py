@@ -177,6 +177,39 @@ if {{{flat}}} {{
 """
 
 
+# TRUNK
+# The trunk runs from the port through buffers to the root gates, and on
+# from each gate's output to the first buffers of its subtree. The trunk
+# buffers of flow/post_cts.tcl (clock_trunk) carry it on to the first
+# branch. The routed report and the trunk pre-route take it from here.
+def root_gates(parent):
+    return sorted({inst.getName() for _, inst in parent.values()
+                   if is_gate(inst.getMaster()) and re.search(r"(^|[/.])u_gate_\w+[/.]", inst.getName())})
+
+
+def trunk_names(nets, parent, gates):
+    gate_inputs = set()
+    trunk = set()
+    for name, (source, inst) in parent.items():
+        if inst.getName() in gates:
+            gate_inputs.add(source)
+            trunk.add(name)
+    for name in list(gate_inputs):
+        while name in nets:
+            trunk.add(name)
+            if name not in parent:
+                break
+            name = parent[name][0]
+    grown = True
+    while grown:
+        grown = False
+        for name, (source, inst) in parent.items():
+            if source in trunk and name not in trunk and inst.getName().startswith("clock_trunk"):
+                trunk.add(name)
+                grown = True
+    return trunk
+
+
 def corner_timing(args, corner, routed, flat, drivers):
     libs = [os.path.join(args.lib_dir, f"sky130_fd_sc_hd__{corner}.lib")] + args.macro_libs
     for lib in libs:
@@ -259,8 +292,7 @@ def main():
 
     # TREE
     nets, parent, buffers, sinks = trace(block, CLOCK)
-    gates = sorted({inst.getName() for _, inst in parent.values()
-                    if is_gate(inst.getMaster()) and re.search(r"(^|[/.])u_gate_\w+[/.]", inst.getName())})
+    gates = root_gates(parent)
     print(f"clock_report: {args.odb}")
     print(f"{CLOCK}: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins, "
           f"{len(gates)} root gates")
@@ -277,31 +309,7 @@ def main():
                 if net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
     routed = not unrouted
 
-    # TRUNK
-    # The trunk runs from the port through buffers to the root gates, and on
-    # from each gate's output to the first buffers of its subtree.
-    gate_inputs = set()
-    trunk = set()
-    for name, (source, inst) in parent.items():
-        if inst.getName() in gates:
-            gate_inputs.add(source)
-            trunk.add(name)
-    for name in list(gate_inputs):
-        while name in nets:
-            trunk.add(name)
-            if name not in parent:
-                break
-            name = parent[name][0]
-
-    # The trunk buffers of flow/post_cts.tcl carry the trunk on from a gate
-    # to its subtree.
-    grown = True
-    while grown:
-        grown = False
-        for name, (source, inst) in parent.items():
-            if source in trunk and name not in trunk and inst.getName().startswith("clock_trunk"):
-                trunk.add(name)
-                grown = True
+    trunk = trunk_names(nets, parent, gates)
 
     # TIMING BY CORNER
     estimate = "" if routed else " (estimate from placement, clock nets not routed)"

@@ -18,7 +18,6 @@ CLOCKS = ["slot_clk", "reg_clk"]
 TRUNK_LAYERS = clock_report.TRUNK_LAYERS
 ACCESS_REACH = clock_report.ACCESS_REACH
 SIGNAL_PINS = padding_count.SIGNAL_PINS
-TRUNK_CELL = re.compile(r"(^|/)(slot_clk_entry|clock_pad)\d*$")  # the entry buffer and the delay pads
 PADDING_SITES = padding_count.PADDING_SITES
 
 misses = []
@@ -181,41 +180,28 @@ def clock_wire(block, tech):
         networks[clock] = (nets, parent, buffers, sinks)
 
     # Trunk
-    # It runs from the slot_clk pin through the entry buffer, the delay pads
-    # in front of each root gate and the gates themselves, and ends at the
-    # input of each subtree's first buffer.
+    # As scripts/clock_report.py defines it, which is also what the flow
+    # pre-routes: the slot_clk pin through the entry buffer, the delay pads
+    # and the root gates to each subtree's trunk buffers and their outputs,
+    # up to the first branch drivers.
     nets, parent, buffers, sinks = networks["slot_clk"]
     port_net = block.findBTerm("slot_clk").getNet()
     if not any("slot_clk_entry" in iterm.getInst().getName() for iterm in port_net.getITerms()):
         stop("the slot_clk pin drives no entry buffer")
-    gates = []
-    first_buffers = set()
-    trunk = []
-    queue = [port_net]
-    seen = {port_net.getName()}
-    while queue:
-        net = queue.pop(0)
-        trunk.append(net)
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            is_gate = clock_report.is_gate(inst.getMaster())
-            if is_gate and iterm.getMTerm().getName() != "CLK":
-                continue
-            if not (is_gate or TRUNK_CELL.search(inst.getName())):
-                if clock_report.is_buffer(inst.getMaster()):
-                    first_buffers.add(inst.getName())
-                continue
-            if is_gate:
-                gates.append(inst.getName())
-            for output in inst.getITerms():
-                if output.isOutputSignal() and output.getNet() is not None and output.getNet().getName() not in seen:
-                    seen.add(output.getNet().getName())
-                    queue.append(output.getNet())
-    root_gates = [name for name in gates if re.search(r"(^|/)u_gate_\w+/", name)]
+    root_gates = clock_report.root_gates(parent)
     if not root_gates:
         stop("no root gate u_gate_* found on the slot_clk trunk")
+    trunk = [nets[name] for name in sorted(clock_report.trunk_names(nets, parent, root_gates))]
+    trunk_set = {net.getName() for net in trunk}
+    first_buffers = set()
+    for net in trunk:
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or not clock_report.is_buffer(iterm.getInst().getMaster()):
+                continue
+            outputs = [item.getNet() for item in iterm.getInst().getITerms()
+                       if item.isOutputSignal() and item.getNet() is not None]
+            if not any(output.getName() in trunk_set for output in outputs):
+                first_buffers.add(iterm.getInst().getName())
     trunk_names = {net.getName() for net in trunk}
 
     # Wire by layer
@@ -254,7 +240,7 @@ def clock_wire(block, tech):
     print(f"slot_clk: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins; "
           f"reg_clk: {len(networks['reg_clk'][0])} nets, {len(networks['reg_clk'][3])} sink pins")
     print(f"trunk: {len(trunk)} nets from the pin through {len(root_gates)} root gates "
-          f"({', '.join(sorted(name.split('/')[0] for name in root_gates))}) to {len(first_buffers)} first buffers")
+          f"({', '.join(sorted(name.split('/')[0] for name in root_gates))}) to {len(first_buffers)} branch drivers")
     print("length is centre point to centre point of each routed segment; vias, end extensions and patches add none")
     names = list(groups)
     layers = sorted({layer for group in names for layer in lengths[group]},
