@@ -14,6 +14,21 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 source $::env(PADDING_TCL)
 set block [ord::get_db_block]
 
+# FIXED TRUNK
+# The clock trunk's paths are FIXED (flow/trunk_preroute.py), and so is the
+# type of its nets. The antenna repair rebuilds from guides the wire of any
+# net not typed ROUTED and stops on the trunk (ANT-0016 on clk_csr, run
+# eco19). The nets are typed ROUTED here; their paths stay FIXED, which is
+# what the router and the DEF writer read.
+set fixed_nets 0
+foreach net [$block getNets] {
+  if {[$net getWireType] eq "FIXED"} {
+    $net setWireType ROUTED
+    incr fixed_nets
+  }
+}
+puts "eco: $fixed_nets nets with FIXED wiring typed ROUTED"
+
 # DETAILED ROUTING
 # This router misreads some of the wires that the DEF reader stores,
 # pairing points on either side of a via (DRT-1010), and stops on a routed
