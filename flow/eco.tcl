@@ -411,6 +411,36 @@ dict for {name net} $rerouted {
 puts "eco round $round: [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# DIODE NAMES
+# The antenna repair names a diode ANTENNA_<n>, counting on from the first
+# free number, and stops when the next name is taken (a crash in run
+# eco19's routing session after a diode was removed above). Each gap is
+# filled with the highest-numbered diode.
+proc close_diode_gaps {block} {
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] match number]} {
+      dict set diodes $number $inst
+    }
+  }
+  set numbers [lsort -integer [dict keys $diodes]]
+  set renamed 0
+  set index 1
+  while {[llength $numbers] > 0 && $index < [lindex $numbers end]} {
+    if {![dict exists $diodes $index]} {
+      set last [lindex $numbers end]
+      set numbers [lrange $numbers 0 end-1]
+      [dict get $diodes $last] rename ANTENNA_$index
+      dict set diodes $index [dict get $diodes $last]
+      dict unset diodes $last
+      incr renamed
+    }
+    incr index
+  }
+  puts "eco round $::round: [dict size $diodes] diodes, $renamed renamed into gaps"
+}
+close_diode_gaps $block
+
 # RESULT
 # The detailed router misreads the wiring that it stored once the database
 # is read back in a new session (DRT-1010 on 83 nets of run route7, then a
