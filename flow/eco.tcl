@@ -205,7 +205,10 @@ proc find_pin {name} {
 # at ss). That buffer is moved to the middle of the way, where it repeats
 # the wire. Diodes on the net are removed with the long wire that they
 # served, and the next round's antenna check sees the new wires. A net with
-# several loads gets a clkbuf_16 there instead.
+# several loads gets a copy of its driver beside it, which takes the half
+# of the loads (diodes included) farther from it. A clkbuf_16 repeater
+# there instead made its sinks 0.28 ns later than any other (run eco19's
+# second attempt), and the clock balance then padded 744 leaves.
 proc clock_free_point {x y} {
   set margin [ord::microns_to_dbu 8]
   set block [ord::get_db_block]
@@ -268,11 +271,63 @@ proc split_clock_net {net} {
     lappend ::eco_moved [$load getName]
     puts "eco round $::round: [$load getName] moved to the middle of [$net getName], [llength $diodes] diodes removed"
   } else {
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clock_repeater \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "eco round $::round: clkbuf_16 inserted in the middle of [$net getName]"
+    clone_clock_driver $net $driver [concat $loads [lmap diode $diodes {$diode findITerm DIODE}]]
   }
   return 1
+}
+
+proc half_distance {half x y} {
+  set total 0
+  foreach point $half {
+    incr total [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+  }
+  expr {double($total) / max(1, [llength $half])}
+}
+
+proc clone_clock_driver {net driver loads} {
+  set block [ord::get_db_block]
+  lassign [$driver getLocation] driver_x driver_y
+  set points [lmap load $loads {
+    set box [$load getBBox]
+    list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set middle [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$middle - 1}]]
+  set second [lrange $sorted $middle end]
+  set far [expr {[half_distance $first $driver_x $driver_y] > [half_distance $second $driver_x $driver_y]
+                 ? $first : $second}]
+  set suffix 1
+  while {[$block findInst [$driver getName]_copy$suffix] ne "NULL" || [$block findNet [$net getName]_copy$suffix] ne "NULL"} {
+    incr suffix
+  }
+  set name [$driver getName]_copy$suffix
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  $copy setLocation $driver_x $driver_y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$net getName]_copy$suffix]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach point $far {
+    set load [lindex $point 0]
+    $load disconnect
+    $load connect $copy_net
+  }
+  # The driver's own wire still reaches the loads that it gave away.
+  lappend ::eco_moved [$driver getName]
+  puts "eco round $::round: $name drives [llength $far] of the [llength $loads] loads of [$net getName]"
 }
 
 proc drive_up {report} {
