@@ -14,19 +14,21 @@ source $::env(PADDING_TCL)
 set block [ord::get_db_block]
 
 # FIXED TRUNK
-# The clock trunk's paths are FIXED (flow/trunk_preroute.py), and so is the
-# type of its nets. The antenna repair rebuilds from guides the wire of any
-# net not typed ROUTED and stops on the trunk (ANT-0016 on clk_csr, run
-# eco19). The nets are typed ROUTED here; their paths stay FIXED, which is
-# what the router and the DEF writer read.
-set fixed_nets 0
+# The clock trunk's nets and paths are FIXED (flow/trunk_preroute.py). The
+# antenna repair rebuilds from guides the wire of any net not typed ROUTED
+# and stops on the trunk (ANT-0016 on clk_csr, run eco19), so the nets are
+# typed ROUTED while this session works. The router writes back the wiring
+# of every net not typed FIXED as ROUTED, and later routing then moved the
+# trunk onto met1 and met2 again (eco19: 294.2 um). So the type is set back
+# before the DEF is written, and flow/eco_route.tcl reads the list.
+set ::fixed_nets {}
 foreach net [$block getNets] {
   if {[$net getWireType] eq "FIXED"} {
     $net setWireType ROUTED
-    incr fixed_nets
+    lappend ::fixed_nets [$net getName]
   }
 }
-puts "eco: $fixed_nets nets with FIXED wiring typed ROUTED"
+puts "eco: [llength $::fixed_nets] nets with FIXED wiring typed ROUTED"
 
 proc report_state {label} {
   set report $::env(REPORTS_DIR)/eco_electrical_${label}_$::round.rpt
@@ -506,6 +508,19 @@ if {[llength $changed] == 0 && [dict size $rerouted] == 0} {
   puts "eco round $round: nothing to change"
   close [open $::env(RESULTS_DIR)/5_2_eco_clean w]
 } else {
+  # A trunk net whose wire the round removed is routed again as any net.
+  set kept {}
+  foreach name $::fixed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setWireType FIXED
+      lappend kept $name
+    }
+  }
+  set stream [open $::env(RESULTS_DIR)/5_2_eco_fixed_nets.txt w]
+  puts $stream [join $kept \n]
+  close $stream
+  puts "eco round $round: [llength $kept] of [llength $::fixed_nets] FIXED nets kept"
   write_def $::env(RESULTS_DIR)/5_2_eco.def
   write_guides $::env(RESULTS_DIR)/5_2_eco.guide
 }

@@ -15,19 +15,24 @@ source $::env(PADDING_TCL)
 set block [ord::get_db_block]
 
 # FIXED TRUNK
-# The clock trunk's paths are FIXED (flow/trunk_preroute.py), and so is the
-# type of its nets. The antenna repair rebuilds from guides the wire of any
-# net not typed ROUTED and stops on the trunk (ANT-0016 on clk_csr, run
-# eco19). The nets are typed ROUTED here; their paths stay FIXED, which is
-# what the router and the DEF writer read.
-set fixed_nets 0
-foreach net [$block getNets] {
-  if {[$net getWireType] eq "FIXED"} {
-    $net setWireType ROUTED
-    incr fixed_nets
+# The nets that flow/eco.tcl found FIXED (the clock trunk) are typed FIXED
+# whenever the router runs, since it writes back the wiring of every other
+# net as ROUTED, and ROUTED while the antenna repair runs, which stops on a
+# wired net not typed ROUTED (ANT-0016, run eco19).
+set stream [open $::env(RESULTS_DIR)/5_2_eco_fixed_nets.txt]
+set ::fixed_nets [regexp -all -inline {\S+} [read $stream]]
+close $stream
+proc type_fixed_nets {block type} {
+  foreach name $::fixed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: FIXED net $name not found"
+    }
+    $net setWireType $type
   }
 }
-puts "eco: $fixed_nets nets with FIXED wiring typed ROUTED"
+type_fixed_nets $block FIXED
+puts "eco: [llength $::fixed_nets] nets with FIXED wiring"
 
 # DETAILED ROUTING
 # This router misreads some of the wires that the DEF reader stores,
@@ -47,6 +52,12 @@ proc drop_wire {block name} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  # A net typed FIXED without a wire would be left open by the router.
+  set index [lsearch -exact $::fixed_nets $name]
+  if {$index >= 0} {
+    set ::fixed_nets [lreplace $::fixed_nets $index $index]
+    $net setWireType ROUTED
   }
 }
 
@@ -134,9 +145,11 @@ route $block $::env(REPORTS_DIR)/5_2_eco_drc_$::env(ECO_ROUND).rpt
 # Rerouted nets can break the antenna rule again, so diodes go in and the
 # router runs again, up to ECO_ANTENNA_ROUNDS times a round.
 for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
+  type_fixed_nets $block ROUTED
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$::env(ECO_ROUND)_$pass.log]
   puts "eco round $::env(ECO_ROUND) antenna pass $pass: $antenna_nets antenna nets"
   if {$antenna_nets == 0} {
+    type_fixed_nets $block FIXED
     break
   }
   set known [dict create]
@@ -144,6 +157,7 @@ for {set pass 1} {$pass <= $::env(ECO_ANTENNA_ROUNDS)} {incr pass} {
     dict set known [$inst getName] 1
   }
   repair_antennas -diode_only
+  type_fixed_nets $block FIXED
   pad_new_diodes $block $known
   pin_access
   route $block $::env(REPORTS_DIR)/5_2_eco_antenna_drc_$::env(ECO_ROUND)_$pass.rpt

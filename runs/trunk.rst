@@ -125,8 +125,13 @@ Not yet run on the trial: the ECO stage, antenna repair and any sign-off
 check. The trunk nets carry the tree's non-default rule (0.6 um spacing on
 met3 and met4), and the pre-route keeps only the default spacing to other
 shapes. An ECO that resizes a trunk cell would leave a FIXED wire that no
-longer meets its pin, which the ECO does not yet handle. The step goes into
-the flow after global routing, with the router's checker on the trunk
-written as ROUTED and an open-pin check, in the next full run. Until a full
-run with it is signed off, the trunk stays open in ``signoff/pending``
-(``clock_report``).
+longer meets its pin, which the ECO does not yet handle.
+
+The pre-route is now the flow's step after global routing (``make route``
+runs it on ``5_1_grt.odb`` with the arguments above and stops on a net
+that it cannot draw). The router's checker on the trunk written as ROUTED
+and an open-pin check are not steps of the flow; sign-off's drc, lvs and
+routing checks judge the final layout. Run eco19 (runs/eco19.rst) takes
+this trial's routed database through the ECO stage and sign-off. Until a
+full run with the step is signed off, the trunk stays open in
+``signoff/pending`` (``clock_report``).
