@@ -38,3 +38,8 @@ route17,46c8ea4,clean build of 02db549 (cut off in detailed routing by a machine
 route18,46c8ea4,clean build of 3ccbcbb to GDS and whole sign-off run (SIGNOFF FAIL: electrical and rebuilt; open mutants),func ss_100C_1v60 (sign-off),0.111,0.000,0.052 (ff),0,0 (sign-off drc and routing),1375789,142513 (sign-off size),49.4 (end),ECO 3 rounds: slew-cap misses 21/3/15 and setup -0.081/+0.118/+0.118 at ss before each; electrical 3 pins at ss on two long clock branch nets (0.776 ns); rebuilt failed only because views were built after the whole run (passes after); global routing equal to route17 (7778025 um); IR 0.55%; power 197.2 mW; own clock check 0.400 ns skew / 3.446 ns insertion at ss; 375.7 um trunk off met3-met4; abstract check passes (supply pins on the chip grid)
 trunk-preroute,46c8ea4,route18 global-routing database with the trunk pre-routed as FIXED met3-met4 wire then detailed routing at 6 threads (trial),,,,,,0 (router),,,,trunk off met3-met4 353.1 -> 0.0 um; router 0 violations by pass 9; clock_report skew 0.644 ns at ss before ECO pads (route18 own route 0.647)
 ci-fe944d9,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1349 s at nice 5 with only short checks beside it; global placement 1037 s of it; mutants 277 s
+eco19-a1,46c8ea4,ECO stage on route18's build with the pre-routed trunk trial's detailed routing (commit 277c9ff),,,,,,,,,,stopped in round 1 before any repair: ANT-0016 Cannot create wire for net clk_csr (trunk nets typed FIXED); fixed by 93fda94
+eco19-a2,46c8ea4,same input (commit 93fda94),,,,,,,,,,"stopped in round 1's routing session: signal 11 in the antenna repair, since a removed diode left a gap in the ANTENNA_<n> names; fixed by cda835e"
+eco19-a3,46c8ea4,same input (commit cda835e),func ss_100C_1v60 (ECO estimate),-0.122,-0.177,,,,,,,round 1 cleared all 31 slew-cap misses (0 before round 2) but its clkbuf_16 repeater on clock_net_136 made the latest sink 3.721 ns; round 2 padded 744 leaves and its routing stopped (signal 6 in GuideProcessor::genGuides); repeater replaced by a driver copy in c5b68e0
+ci-cda835e,46c8ea4,CI dry run (clean clone; empty HOME),,,,,,,,,,passed in 1622 s at nice 5 beside eco19's ECO rounds at 8 threads
+eco19,46c8ea4,"route18's build restarted from detailed routing with the pre-routed trunk; ECO, GDS and make signoff of c5b68e0 (SIGNOFF FAIL: electrical only for its stale pending row, rebuilt before views were committed; open mutants)",func ss_100C_1v60 (sign-off),0.106,0.000,0.055 (ff),0,0 (sign-off drc and routing),1375520,142513 (sign-off size),,"electrical 0 pins (route18 3); clock_report 0.395/3.402 ns at ss, 0.232/1.321 at ff; trunk off met3-met4 294.2 um (trunk typed ROUTED by the ECO); IR 0.55%; power 197.0 mW; idle 0.9% of 162.53 mW"

@@ -9,67 +9,60 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route18, routed](doc/images/ppmrx_routed.png)
+![Run eco19, routed](doc/images/ppmrx_routed.png)
 
-Run route18, routed (`make layout-image`, signal wiring on met2 to met4):
+Run eco19, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
 end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
-The block is **not signed off**. Run route18 is a clean build of commit
-3ccbcbb (RTL of commit 46c8ea4, frozen) from an empty build folder to GDS
-with three ECO rounds, judged by a whole `signoff run` (runs/route18.rst).
-It read SIGNOFF FAIL with 26 checks passed:
+The block is **not signed off**. Run eco19 (runs/eco19.rst) restarts run
+route18, a clean build of commit 3ccbcbb (RTL of commit 46c8ea4, frozen),
+from its detailed routing: the clock trunk is pre-routed as fixed met3 and
+met4 wire after global routing (`flow/trunk_preroute.py`, now a step of
+`make route`), and the ECO stage, GDS and `make signoff` run on commit
+c5b68e0. It is not a clean-checkout build. Its whole `signoff run` read
+SIGNOFF FAIL with 26 checks passed (failed: electrical, rebuilt; open:
+mutants):
 
-* `electrical`: 3 pins over the 0.75 ns slew limit at ss in both modes
-  (worst 0.776 ns), at the far ends of two long clock branch nets driven by
-  inv_16 inverters, which the ECO cannot size up (pending).
-* `rebuilt` could not run, since the whole run ran before the views were
-  built. The views that route18 built are now committed in `views/`, and
-  `signoff run --only rebuilt` then passed all four.
+* `electrical` passes on every pin at every corner. It is listed as failed
+  only because its pending row was still in place (removed since). The
+  ECO moves a lone clock pad to the middle of a long clock net whose
+  driver is already the largest, and gives a copy of the driver to the far
+  half of a net with several loads (route18: 3 pins over 0.75 ns at ss).
+* `rebuilt` ran before the views of eco19 were committed. They are now in
+  `views/`.
 * `mutants`: 25 of 30 in the all-modules draw against 26 (pending). None of
   the five survivors changes a port at W = 2; two of them, put into the RTL
   by hand, are caught at W = 3 by `scripts/bench_windows.sh`, and the
   sign-off bench may not set a parameter (runs/mutants.rst).
 
-The own check `clock_report` is open on its pending row: 375.7 um of trunk
-wire on met1 and met2, in short hops at the root gates' and pad chains'
-pins. Skew and insertion delay are within their limits. A trunk pre-routed
-on met3 and met4 before detailed routing (`flow/trunk_preroute.py`) read
-0.0 um on route18's global-routing database, with the router still at 0
-violations, but it is not yet a step of the flow (runs/trunk.rst).
+The own check `clock_report` is open on its pending row: 294.2 um of trunk
+wire on met1 and met2 (route18 375.7 um). The pre-route drew the trunk
+with none, but the ECO typed the trunk nets ROUTED for its antenna repair,
+and the router then wrote them back as ROUTED wire, which later rounds
+moved. Commit aaf057c keeps them FIXED while the router runs; it has not
+yet run in an ECO round. Skew and insertion delay are within their limits.
 
-No release has been made. The hand-off views in `views/` are route18's,
+No release has been made. The hand-off views in `views/` are eco19's,
 the best routed database, and are delivered as not signed off.
-
-What changed since run route13 (runs/route16.rst, runs/route18.rst):
-
-* The north and south edge channels each hold a whole met5 strap of VDD
-  and VSS, so the grid generator no longer joins the channels' met4 straps
-  with short met5 pieces. The abstract's supply pins are all on the chip
-  grid, and `make handoff-check` passes (route13: 8 pieces off the grid).
-* The extrinsic row is five rows higher, so that its read-port edge ends
-  5.52 um into a 6.9 um global-routing cell. At 2.80 um (route16) global
-  routing stopped with 64 overflows over the banks' pins.
-* `make test` runs the function checks and the flow through placement side
-  by side.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.111 ns at ss (estimate, through the SRAMs' typical-only views), +2.598 ns at tt, +3.614 ns at ff; `shift`: +6.173, +9.160 and +10.429 ns; TNS 0 everywhere | route18 |
-| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.052 ns at ff, the same in both modes; TNS 0 | route18 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route18 |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.270 ns (sign-off's worst); `clocks` passes | route18 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.400 ns and insertion 3.446 ns at ss, 0.215 and 1.316 ns at ff; sign-off's skew figure 0.381 ns | route18 |
-| Clock trunks | met3 and met4 only | 375.7 um of trunk wire on met1 and met2 (open); 0.0 um in the pre-route trial | route18 |
-| Slew, capacitance | the kit's and the SDC's limits | 3 pins over 0.75 ns at ss in both modes (open); capacitance and fanout pass | route18 |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.106 ns at ss (estimate, through the SRAMs' typical-only views), +2.569 ns at tt, +3.613 ns at ff; `shift`: +6.186, +9.166 and +10.438 ns; TNS 0 everywhere | eco19 |
+| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.055 ns at ff, the same in both modes; TNS 0 | eco19 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | eco19 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.237 ns (sign-off's worst); `clocks` passes | eco19 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.395 ns and insertion 3.402 ns at ss, 0.232 and 1.321 ns at ff; sign-off's `clocks` passes | eco19 |
+| Clock trunks | met3 and met4 only | 294.2 um of trunk wire on met1 and met2 (open); 0.0 um after the pre-route and detailed routing, before the ECO | eco19 |
+| Slew, capacitance | the kit's and the SDC's limits | every pin passes at every corner in both modes (`electrical`, 19 of 20 items; the 20th asks to remove its pending row) | eco19 |
 | Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route18 |
-| Static IR drop | 2% per rail | 0.55% (9.91 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route18 |
-| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.77 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.8 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.2 mW | route18 |
-| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 354 access shapes inside them | route18 |
-| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean | route18 |
+| Static IR drop | 2% per rail | 0.55% (9.90 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | eco19 |
+| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.53 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.5 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.0 mW | eco19 |
+| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 355 access shapes inside them | eco19 |
+| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | eco19 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
 | Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route18 |
