@@ -74,7 +74,7 @@ Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
 and 1,884 cycles for 4 iterations per codeword. The bench passes on
-route18's final netlist from three random starts and from all ones
+eco19's final netlist from three random starts and from all ones
 (signoff `gatesim`, 24 items), and all eight scan chains of its final
 netlist shift (`scripts/scan_shift.sh`).
 
@@ -85,12 +85,11 @@ Detailed routing is the first stage whose result differs from run to run
 
 ### Open
 
-* Slew at ss on two long clock branch nets (3 pins, pending as
-  `ppmrx:electrical`). The ECO needs a repeater step for a clock net whose
-  driver is already the largest.
+* No clean-checkout `make signoff` of the current flow yet: eco19 restarts
+  route18 from detailed routing.
 * Mutants: 25 of 30 on the RTL of 46c8ea4 (pending).
-* Clock trunk wire below met3 (375.7 um, pending as `clock_report`); the
-  pre-route step is to go into the flow after global routing.
+* Clock trunk wire below met3 (294.2 um, pending as `clock_report`); the
+  fix of commit aaf057c has not run in an ECO round.
 * The read-data registers of the channel buffer are placed up to 1.7 mm
   from their SRAM (20 wire buffers on the worst path of route12). Setup
   passes at ss, but the placement is not fixed.
