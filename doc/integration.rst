@@ -22,7 +22,7 @@ south             ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 Pins are on met2 (north and south) and met3 (east and west) and never on a
 reserved track. The outline follows the netlist (see the specification's
-floorplan section); the die of run route18 is 2,929.28 by 1,961.12 um.
+floorplan section); the die of run route20 is 2,929.28 by 1,961.12 um.
 
 Reserved tracks
 ---------------
@@ -34,7 +34,7 @@ SRAM outlines. Over an SRAM the macro's own met4 covers the track, so a
 track crosses the block end to end only where no macro lies under it: in the
 front-end slice and in the gaps of the extrinsic row. The list of those
 tracks is written by ``scripts/reserved_tracks.py`` from the routed database.
-In run route18, 173 of the 796 tracks are clear of every macro
+In run route20, 173 of the 796 tracks are clear of every macro
 (``scripts/reserved_tracks.py`` on its final database):
 
 ===========  =====================
@@ -48,7 +48,7 @@ Tracks       x (um)
 ===========  =====================
 
 The block has no met4 shape on a reserved track outside the SRAM outlines
-(route18). Inside the outlines the script lists 354 access shapes at the
+(route20). Inside the outlines the script lists 355 access shapes at the
 SRAMs' met4 edge pins, which the run-time LEF copies declare from 0.45 um
 inside the macro edge. A track whose span ends at a macro is therefore
 usable by the chip router up to that macro's outline.
@@ -69,14 +69,17 @@ Clocks and resets
 which drives the five root clock gates (``u_gate_front``,
 ``u_gate_tracker``, ``u_gate_decoder``, ``u_gate_output``, ``u_gate_csr``)
 placed side by side two rows under the pin, and the free registers. On run
-route18's final database, with sign-off's extraction rules, the insertion
-delay to the latest register or SRAM clock pin is 3.446 ns at ss and
-1.316 ns at ff, and the skew over all of them 0.400 ns and 0.215 ns
+route20's final database, with sign-off's extraction rules, the insertion
+delay to the latest register or SRAM clock pin is 3.418 ns at ss and
+1.329 ns at ff, and the skew over all of them 0.397 ns and 0.232 ns
 (``scripts/clock_report.py``). Sign-off's mean arrival at the ``slot_clk``
-port registers is 3.015 ns at ss, 1.688 ns at tt and 1.137 ns at ff; at
-the ``reg_clk`` port registers it is 1.014, 0.575 and 0.390 ns. The ECO
+port registers is 3.012 ns at ss, 1.685 ns at tt and 1.135 ns at ff; at
+the ``reg_clk`` port registers it is 1.016, 0.576 and 0.391 ns. The ECO
 can put clock pads in front of the clock pins of registers that read SRAM
-data late (none on route18); they stay within the latest sink's arrival. The chip's
+data late (none on route20); they stay within the latest sink's arrival.
+The trunk from the pin to each subtree's first buffer is pre-routed on
+met3 and met4; on route20, 38.2 um of one trunk net (``clock_net_92``)
+lies on met1 and met2 (open, runs/route20.rst). The chip's
 balancing should use these figures; the SRAM clock pins count in them, and
 their arrivals rest on the kit's typical-only SRAM view.
 
@@ -107,8 +110,8 @@ The grid follows the chip grid on met5: horizontal VDD and VSS straps,
 above the die origin. The chip feeds them at the west and east ends. The
 SRAMs are counted at 5 mW each, an estimate, since the kit gives them no
 power view. With the grid fed at the 72 strap ends of each rail, sign-off's
-static analysis of run route18 reads a worst drop of 0.55% (9.91 mV),
-against the 2% limit, at sign-off's workload power of 197.2 mW (an
+static analysis of run route20 reads a worst drop of 0.55% (9.90 mV),
+against the 2% limit, at sign-off's workload power of 197.0 mW (an
 estimate, through the SRAMs' share). The block adds no fill; the chip fills after routing over the
 reserved tracks.
 
@@ -118,7 +121,7 @@ Scan
 Eight chains, seven on ``slot_clk`` (``scan_in[6:0]``) and one on ``reg_clk``
 (``scan_in[7]``). In the RTL ``scan_out`` is tied low; the chains are
 inserted by the flow after global placement. Chains 0 to 6 hold 2,428 or
-2,429 flops, chain 7 holds 119 (run route18); on route18's
+2,429 flops, chain 7 holds 119 (run route20); on route20's
 final netlist all eight chains shift (``scripts/scan_shift.sh``). Shift with ``test_mode`` and
 ``scan_en`` high and both clocks at 40 ns. A chain's first bit appears at
 its ``scan_out`` after as many shift clocks as the chain has flops.
@@ -148,11 +151,14 @@ Liberty timing model in mode ``func``, each corner in a session of its own.
   met5 straps against the chip grid, full obstruction of met1 to met3, and
   the reserved tracks.
 
-``views/`` holds the views of run route18 (``make handoff`` from sign-off's
+``views/`` holds the views of run route20 (``make handoff`` from sign-off's
 parasitics-only run of that database: the abstract, 65,790 bytes, and the
 ss, tt and ff models, about 97 kB each), and sign-off's ``rebuilt`` check
-passed them against route18's build. ``make handoff-check`` passes on
-route18: pins, outline, obstructions, the reserved tracks (796 open, no
+passed them against route20's build. ``make handoff-check`` passes on
+route20: pins, outline, obstructions, the reserved tracks (796 open, no
 block met4 on them outside the SRAM outlines) and the supply pins, 36 met5
-straps of each supply, all on the chip grid. Route18 is not signed off (the
-README lists what is open), so no view is delivered as signed off.
+straps of each supply, all on the chip grid. Detailed routing differs from
+run to run, so the models of another build differ: route20's rebuilt
+models differ from eco19's in 157 to 248 entries by more than sign-off's
+1%. Route20 is not signed off (the README lists what is open), so no view
+is delivered as signed off.

@@ -605,7 +605,11 @@ CSR            CSR file; open while a request is in progress, for one cycle
 Only the reset synchronisers, the gate enables, the 21 slot input registers
 with the link-down timer, and the handshake synchronisers stay on the free
 clock. The trunk from the pin through the root gates to each subtree's first
-buffer is routed on met3 and met4 only, around the reserved tracks. Clock
+buffer is routed on met3 and met4 only, around the reserved tracks.
+``flow/trunk_preroute.py`` draws it as fixed met3 and met4 wire after global
+routing, and the ECO keeps those nets fixed while it routes. A trunk net
+whose pins the ECO changes is routed again by the router, which may leave
+met3 (run route20: 38.2 um on one net, open). Clock
 gates inferred for register enables also take ``scan_en`` on their test pin.
 Skew is held to 0.6 ns and insertion delay to 3.5 ns.
 
