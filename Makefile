@@ -163,10 +163,23 @@ $(STAMPS)/eco_rounds.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # flow/supply.tcl ties every cell's supply pins again after the ECO's DEF
 # sessions, and fails on any left open.
 $(STAMPS)/supply.hash: $(STAMPS)/eco.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl)
+	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl flow/trunk_preroute.py)
 
+# TRUNK AFTER THE ECO
+# A trunk net whose pins the ECO changed (a copy of a clock driver joins
+# it) loses its fixed wire, and the ECO's router draws it again below met3
+# (run route20: 38.2 um on clock_net_92). Each such net is drawn again as
+# fixed met3 and met4 wire on the routed database, with the other nets'
+# wiring as obstacles; a net that cannot be drawn fails the step.
 $(STAMPS)/eco.done: $(STAMPS)/supply.hash $(STAMPS)/eco_rounds.done
 	SUPPLY_INPUT=5_2_route_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply.tcl RUN_LOG_NAME_STEM=5_2_supply
+	test -s $(RESULTS)/5_2_route.odb
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_supply.odb
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit -python flow/trunk_preroute.py \
+		--odb $(RESULTS)/5_2_route_supply.odb --output $(RESULTS)/5_2_route.odb --wire-type FIXED \
+		--unfixed-only --routed --reserved-offset 0.46 --reserved-pitch 3.68 > $(LOGS)/5_2_trunk_redraw.log \
+		|| { tail -40 $(LOGS)/5_2_trunk_redraw.log; exit 1; }
+	grep -E "^trunk_preroute|^pre-route" $(LOGS)/5_2_trunk_redraw.log
 	test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

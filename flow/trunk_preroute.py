@@ -98,7 +98,7 @@ class Rules:
 
 
 # OBSTACLES
-def collect_obstacles(block, rules, trunk_names, pin_regions):
+def collect_obstacles(block, rules, trunk_names, pin_regions, routed_region=None):
     shapes = Shapes(rules.um(5.0))
     wanted = {"met1", "via", "met2", "via2", "met3", "via3", "met4"}
 
@@ -159,6 +159,38 @@ def collect_obstacles(block, rules, trunk_names, pin_regions):
                     if layer is not None and layer.getName() in wanted:
                         shapes.add(layer.getName(),
                                    transformed(transform, (b.xMin(), b.yMin(), b.xMax(), b.yMax())), owner)
+
+    # routed wiring of other nets near the nets drawn, when drawing on a
+    # routed database (the ECO); the wires of the nets drawn are destroyed
+    # before this is called
+    if routed_region is not None:
+        for net in block.getNets():
+            wire = net.getWire()
+            if wire is None or net.getName() in trunk_names:
+                continue
+            # a net's wire stays near the box of its pins
+            term = net.getTermBBox()
+            box = bloat((term.xMin(), term.yMin(), term.xMax(), term.yMax()), rules.um(WINDOW_MARGIN))
+            if not overlaps(box, routed_region):
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if shape.isVia():
+                        via = shape.getTechVia() or shape.getVia()
+                        x, y = shape.getViaXY()
+                        for b in via.getBoxes():
+                            layer = b.getTechLayer()
+                            if layer is not None and layer.getName() in wanted:
+                                shapes.add(layer.getName(), (b.xMin() + x, b.yMin() + y, b.xMax() + x, b.yMax() + y),
+                                           net.getName())
+                    elif shape.getTechLayer() is not None and shape.getTechLayer().getName() in wanted:
+                        shapes.add(shape.getTechLayer().getName(),
+                                   (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), net.getName())
 
     # block pins
     for bterm in block.getBTerms():
@@ -700,6 +732,10 @@ def main():
     parser.add_argument("--reserved-offset", type=float, default=None)
     parser.add_argument("--reserved-pitch", type=float, default=None)
     parser.add_argument("--pin-access", action="store_true", help="run pin_access before reading access points")
+    parser.add_argument("--unfixed-only", action="store_true",
+                        help="draw only the trunk nets whose wire is not typed FIXED")
+    parser.add_argument("--routed", action="store_true",
+                        help="the database is routed: other nets' wires near the nets drawn are obstacles")
     args = parser.parse_args()
 
     tech = Tech()
@@ -716,6 +752,11 @@ def main():
         gates = []
     else:
         nets, gates = trunk_nets(block)
+    if args.unfixed_only:
+        # on a routed database: only the trunk nets that lost their fixed
+        # wire, those whose pins the ECO changed
+        nets = [net for net in nets if net.getWireType() != "FIXED"]
+        print("trunk_preroute: trunk nets without fixed wire: " + (" ".join(net.getName() for net in nets) or "none"))
     print(f"trunk_preroute: {len(nets)} nets, {len(gates)} root gates")
 
     tracks4 = block.findTrackGrid(rules.layers["met4"]).getGridX()
@@ -734,7 +775,17 @@ def main():
             box = iterm.getBBox()
             regions.append(bloat((box.xMin(), box.yMin(), box.xMax(), box.yMax()), rules.um(3)))
     names = {net.getName() for net in nets}
-    obstacles = collect_obstacles(block, rules, names, regions)
+    routed_region = None
+    if args.routed and nets:
+        # the router's window around each net's pins, with room to spare
+        margin = rules.um(WINDOW_MARGIN * 2)
+        boxes = [it.getBBox() for net in nets for it in net.getITerms()]
+        routed_region = (min(b.xMin() for b in boxes) - margin, min(b.yMin() for b in boxes) - margin,
+                         max(b.xMax() for b in boxes) + margin, max(b.yMax() for b in boxes) + margin)
+        for net in nets:
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+    obstacles = collect_obstacles(block, rules, names, regions, routed_region)
 
     spacing = dict(rules.spacing)
     if args.ndr_spacing:
