@@ -79,7 +79,9 @@ can put clock pads in front of the clock pins of registers that read SRAM
 data late (none on route20); they stay within the latest sink's arrival.
 The trunk from the pin to each subtree's first buffer is pre-routed on
 met3 and met4; on route20, 38.2 um of one trunk net (``clock_net_92``)
-lies on met1 and met2 (open, runs/route20.rst). The chip's
+lay on met1 and met2, and run route20b, which draws that net again after
+the ECO, has none (skew 0.403 ns and insertion 3.424 ns at ss,
+runs/route20b.rst). The chip's
 balancing should use these figures; the SRAM clock pins count in them, and
 their arrivals rest on the kit's typical-only SRAM view.
 
@@ -151,14 +153,15 @@ Liberty timing model in mode ``func``, each corner in a session of its own.
   met5 straps against the chip grid, full obstruction of met1 to met3, and
   the reserved tracks.
 
-``views/`` holds the views of run route20 (``make handoff`` from sign-off's
-parasitics-only run of that database: the abstract, 65,790 bytes, and the
-ss, tt and ff models, about 97 kB each), and sign-off's ``rebuilt`` check
-passed them against route20's build. ``make handoff-check`` passes on
-route20: pins, outline, obstructions, the reserved tracks (796 open, no
+``views/`` holds the views of run route20b (``make handoff`` from
+sign-off's parasitics-only run of that database: the abstract, 65,790
+bytes, and the ss, tt and ff models, about 97 kB each), and sign-off's
+``rebuilt`` check passed them against route20b's build. They differ from
+route20's in 2 to 3 timing checks of ``scan_in[6]``. ``make
+handoff-check`` passes on route20 and route20b: pins, outline, obstructions, the reserved tracks (796 open, no
 block met4 on them outside the SRAM outlines) and the supply pins, 36 met5
 straps of each supply, all on the chip grid. Detailed routing differs from
 run to run, so the models of another build differ: route20's rebuilt
 models differ from eco19's in 157 to 248 entries by more than sign-off's
-1%. Route20 is not signed off (the README lists what is open), so no view
-is delivered as signed off.
+1%. Neither run is signed off (the README lists what is open), so no
+view is delivered as signed off.

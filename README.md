@@ -9,94 +9,112 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run eco19, routed](doc/images/ppmrx_routed.png)
+![Run route20, routed](doc/images/ppmrx_routed.png)
 
-Run eco19, routed (`make layout-image`, signal wiring on met2 to met4):
+Run route20, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
 end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
-The block is **not signed off**. Run eco19 (runs/eco19.rst) restarts run
-route18, a clean build of commit 3ccbcbb (RTL of commit 46c8ea4, frozen),
-from its detailed routing: the clock trunk is pre-routed as fixed met3 and
-met4 wire after global routing (`flow/trunk_preroute.py`, now a step of
-`make route`), and the ECO stage, GDS and `make signoff` run on commit
-c5b68e0. It is not a clean-checkout build. Its whole `signoff run` read
-SIGNOFF FAIL with 26 checks passed (failed: electrical, rebuilt; open:
-mutants):
+The block is **not signed off**, and no release has been made. Run
+route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
+commit 46c8ea4) by `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`,
+from an empty build folder to GDS in 3 h 55 min. Its sign-off steps then
+ran side by side. Its whole `signoff run` read:
 
-* `electrical` passes on every pin at every corner. It is listed as failed
-  only because its pending row was still in place (removed since). The
-  ECO moves a lone clock pad to the middle of a long clock net whose
-  driver is already the largest, and gives a copy of the driver to the far
-  half of a net with several loads (route18: 3 pins over 0.75 ns at ss).
-* `rebuilt` ran before the views of eco19 were committed. They are now in
-  `views/`.
+    SIGNOFF FAIL ppmrx (not signed off): 27 passed; failed: rebuilt;
+    open: mutants; not applicable: lock, frozen, levels, faults, record
+
+* `rebuilt` ran before `make handoff` had written the views, beside it.
+  With route20's views copied into `views/`, `signoff run --only rebuilt`
+  passed all four (`views/` now holds route20b's, below). The views of an earlier build do not pass: detailed
+  routing differs from run to run, and eco19's models differ from
+  route20's in 157 to 248 entries by more than 1%.
 * `mutants`: 25 of 30 in the all-modules draw against 26 (pending). None of
   the five survivors changes a port at W = 2; two of them, put into the RTL
   by hand, are caught at W = 3 by `scripts/bench_windows.sh`, and the
   sign-off bench may not set a parameter (runs/mutants.rst).
+* Every other check passes, `electrical`, `drc`, `routing`, `antenna`,
+  `lvs`, `slack` and `clocks` among them.
 
-The own check `clock_report` is open on its pending row: 294.2 um of trunk
-wire on met1 and met2 (route18 375.7 um). The pre-route drew the trunk
-with none, but the ECO typed the trunk nets ROUTED for its antenna repair,
-and the router then wrote them back as ROUTED wire, which later rounds
-moved. Commit aaf057c keeps them FIXED while the router runs; it has not
-yet run in an ECO round. Skew and insertion delay are within their limits.
+On route20 the own check `clock_report` read 38.2 um of trunk wire on
+met1 and met2, all on one net, `clock_net_92` (eco19: 294.2 um). The
+other 35 pre-routed trunk nets kept their met3 and met4 wire through the
+ECO; `clock_net_92` lost its wire when the ECO's copy of a clock driver
+joined it. Commit 29ed3f6 adds a step after the ECO that draws such a net
+again as fixed met3 and met4 wire. Run route20b (runs/route20b.rst)
+restarts route20 from that step: `clock_report` passes with 0.0 um off
+met3 and met4, skew 0.403 ns and insertion 3.424 ns at ss, and every own
+check passes. Its whole sign-off run read SIGNOFF FAIL with 28 passed
+(failed: rebuilt, for the same race as route20's; open: mutants), and
+`--only rebuilt` passes on its views, which are the ones in `views/`. No
+sign-off figure moved by more than 7 ps from route20's. Route20b is not a
+clean build; the next
+clean-checkout `make signoff` runs the step in place.
 
-No release has been made. The hand-off views in `views/` are eco19's,
-the best routed database, and are delivered as not signed off.
+`signoff run --release` on the same build, with route20's views in
+`views/`, read SIGNOFF FAIL: 29 passed; failed: mutants (a release allows
+no pending row). No release 1.0 is made.
+
+The hand-off views in `views/` are route20b's, the best routed database,
+and are delivered as not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.106 ns at ss (estimate, through the SRAMs' typical-only views), +2.569 ns at tt, +3.613 ns at ff; `shift`: +6.186, +9.166 and +10.438 ns; TNS 0 everywhere | eco19 |
-| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.055 ns at ff, the same in both modes; TNS 0 | eco19 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | eco19 |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.237 ns (sign-off's worst); `clocks` passes | eco19 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.395 ns and insertion 3.402 ns at ss, 0.232 and 1.321 ns at ff; sign-off's `clocks` passes | eco19 |
-| Clock trunks | met3 and met4 only | 294.2 um of trunk wire on met1 and met2 (open); 0.0 um after the pre-route and detailed routing, before the ECO | eco19 |
-| Slew, capacitance | the kit's and the SDC's limits | every pin passes at every corner in both modes (`electrical`, 19 of 20 items; the 20th asks to remove its pending row) | eco19 |
-| Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route18 |
-| Static IR drop | 2% per rail | 0.55% (9.90 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | eco19 |
-| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.53 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.5 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.0 mW | eco19 |
-| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 355 access shapes inside them | eco19 |
-| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | eco19 |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.142 ns at ss (estimate, through the SRAMs' typical-only views), +2.568 ns at tt, +3.604 ns at ff; `shift`: +6.121, +9.132 and +10.417 ns; TNS 0 everywhere | route20 |
+| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.056 ns at ff, the same in both modes; TNS 0 | route20 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route20 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.249 ns (sign-off's worst); `clocks` passes | route20 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.397 ns and insertion 3.418 ns at ss, 0.232 and 1.329 ns at ff; sign-off's skew 0.382 ns and latency 3.012 ns; `clocks` passes | route20 |
+| Clock trunks | met3 and met4 only | 0.0 um off met3 and met4 (`clock_report` passes; skew 0.403 ns, insertion 3.424 ns at ss) after the trunk step of 29ed3f6; 38.2 um on one net before it | route20b; route20 |
+| Slew, capacitance | the kit's and the SDC's limits | every pin passes at every corner in both modes (`electrical`, 19 of 19 items) | route20 |
+| Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route20 |
+| Static IR drop | 2% per rail | 0.55% (9.90 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route20 |
+| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.55 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.6 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.0 mW | route20 |
+| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 355 access shapes inside them | route20 |
+| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | route20 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route18 |
-| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route18 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | RTL 46c8ea4 |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | route18 |
+| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route20 |
+| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route20 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | route20 (RTL 46c8ea4) |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | route20 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
 and 1,884 cycles for 4 iterations per codeword. The bench passes on
-eco19's final netlist from three random starts and from all ones
+route20's final netlist from three random starts and from all ones
 (signoff `gatesim`, 24 items), and all eight scan chains of its final
 netlist shift (`scripts/scan_shift.sh`).
 
-Synthesis repeats exactly (route18's netlist equals the CI run's of the
-same commit), and route18's global routing equals route17's to the micron.
-Detailed routing is the first stage whose result differs from run to run
-(runs/route13.rst).
+Synthesis repeats exactly, and global routing too: route20 at 12 threads
+gives the same global routing as route17 and route18 at 8, to the micron
+(7,778,025 um), and its global placement converges at the same iteration
+(842). Detailed routing is the first stage whose result differs from run
+to run (runs/route13.rst); route20's sign-off slacks lie within 0.07 ns of
+eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 
 ### Open
 
-* No clean-checkout `make signoff` of the current flow yet: eco19 restarts
-  route18 from detailed routing.
 * Mutants: 25 of 30 on the RTL of 46c8ea4 (pending).
-* Clock trunk wire below met3 (294.2 um, pending as `clock_report`); the
-  fix of commit aaf057c has not run in an ECO round.
+* No clean-checkout `make signoff` of commit 29ed3f6 or later, which
+  draws the trunk again after the ECO (route20b restarts route20 there).
+* The committed views can pass `rebuilt` in a clean build only if detailed
+  routing repeats; it does not, so the views follow the build that made
+  them.
 * The read-data registers of the channel buffer are placed up to 1.7 mm
   from their SRAM (20 wire buffers on the worst path of route12). Setup
   passes at ss, but the placement is not fixed.
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
-  activity; `make report` uses the netlist's own workload run.
+  activity (1.1% on route20); `make report` uses the netlist's own
+  workload run (0.9%).
 * A second link timeout while slots still stand in for framed flush steps
   is not covered by any case.
+* CI takes about 30 minutes (1,817 s on the last landing of a2a8d78),
+  over the 20-minute aim.
 
 ## Tools
 
@@ -129,7 +147,8 @@ first placement (41.3% against 45 +- 2%), so CI keeps the mode.
 repair after detailed routing, which `ECO=0` leaves out: per round,
 extraction, antenna diodes, clock pads, driver sizing, timing repair with
 clock pads before late SRAM read-data registers, rerouting, and a check
-of the router's Min Area shapes), runs sign-off's
+of the router's Min Area shapes, then a fresh fixed met3 and met4 drawing
+of any clock trunk net that lost its fixed wire in the ECO), runs sign-off's
 extraction alone (`--only parasitics`, in `build/signoff/extract`), builds
 the hand-off views from it, runs `signoff run signoff/ppmrx.toml` in full
 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), which holds the
