@@ -142,3 +142,19 @@ more points of the plan.
     past the metal. Detailed routing
     stalled at about 340 violations.
 ==  ====================================  ========  ===============================  =========================
+
+Later bench cases
+-----------------
+
+==  ====================================  ========  ===============================  =========================
+#   Failing case                          Severity  Fix                              Covered by
+==  ====================================  ========  ===============================  =========================
+21  A second link timeout while slots     minor     A 17-bit line in the step        ``flush_twice`` (second
+    that came back still stand in for               control, set by each timeout     timeout with 9 framed
+    the first flush's framed steps                  and shifted on every step, ends  steps owed, and one
+    restarted the framed-step count, so             framing at each flush's 17th     after the framer is
+    framing ran on past the delivered               step, so the returned sync       done), in the ``gaps``
+    codeword and the returned slots'                finds framing stopped.           run
+    sync set ``EVENTS.RESYNC``. Frames
+    were right.
+==  ====================================  ========  ===============================  =========================

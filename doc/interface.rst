@@ -74,6 +74,12 @@ finished in the cycle before that slot:
   ``EVENTS.RESYNC`` is set,
 * the tracker starts again as after a reset.
 
+If the link goes down again within 17 steps of the first timeout (flush
+steps and slots taken since), the outcome is that of two flushes, each
+finished at once: the first delivers the codeword completed before it, the
+second drops the partial codeword of the slots taken in between, and no
+``EVENTS.RESYNC`` is set.
+
 We chose this outcome so that the frames delivered depend only on what
 arrived at the pins, not on how far the 35 flush steps had got when the link
 came back.

@@ -118,9 +118,20 @@ read zero once the framer is done, the sync delay is not cleared (an old
 sync can only reach the framer within the 17 framed steps), and framing
 starts at the first delayed ``slot_sync`` of the new slots. The reference
 model performs a flush as one event; the ``flush_return`` case brings the
-link back after 0, 16, 17 and 34 flush steps and compares the frames. A
-second timeout while slots are still standing in for framed flush steps is
-not covered by any case.
+link back after 0, 16, 17 and 34 flush steps and compares the frames.
+
+Each flush's 17 framed steps count from its own timeout, flush steps and
+returned slots alike. A second timeout while returned slots still stand in
+for the first flush's framed steps starts a flush of its own, and the first
+one's 17th step still ends framing there, as if the first flush had
+finished before the slots came back: the codeword completed before the
+first timeout is delivered, the sync of the returned slots finds framing
+stopped (no ``EVENTS.RESYNC``), and the second flush drops their partial
+codeword after its own 17th step. A 17-bit line in the step control, set by
+each timeout and shifted on every step, marks these ends. The
+``flush_twice`` case covers a second timeout with 9 framed steps still owed
+and one after the framer is done but before the 35th step; the RTL before
+the line set ``EVENTS.RESYNC`` in the first of them, with the same frames.
 
 A *step* is a taken slot or a flush step. The delay windows, the tracker's
 accumulators and the framer advance on steps only, so everything below is

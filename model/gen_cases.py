@@ -67,6 +67,15 @@ def moderate_scale(light):
 # delivered. Aperture 1 at +16 has no counts for the first 16 slots after a
 # return, where windows that kept their older entries would add stale ones,
 # and the faint codewords after the first two returns show any such count.
+# The flush_twice case lets the link go down a second time while slots that
+# came back during a flush still stand in for its steps. At codeword 2 the
+# link returns after 5 flush steps and goes down again after 3 slots, so
+# that 9 of the first flush's 17 framed steps are still owed: codeword 1 is
+# delivered, the sync of codeword 2 reaches the framer in the second flush's
+# framed steps with framing stopped, and no EVENTS.RESYNC may follow. At
+# codeword 4 the link returns after 10 flush steps and goes down again after
+# 10 slots, once the framer is done but before the 35th step. Codewords 2
+# and 4 keep only their first slots and are dropped.
 # The slot_reset case leaves OFFSETS and STEP_REFUSED unchecked because the
 # bench resets the slot domain in mid-traffic. Its apertures arrive aligned,
 # so that the offsets that the bench writes after the reset change no count.
@@ -111,6 +120,10 @@ CASES = [
          scale=moderate_scale(LOW), link_timeout=20, preset=(16, 1, -1), expect_offsets=(16, 1, -1),
          expect_sources=(0, 1, 2, 4),
          link_returns=((8400, 20, 0), (16800, 36, 0), (25200, 37, 0), (33600, 54, 6))),
+    Case("flush_twice", 115, 5, (16, 1, -1), (MODERATE, FAINT, MODERATE, FAINT, MODERATE),
+         scale=moderate_scale(LOW), link_timeout=20, preset=(16, 1, -1), expect_offsets=(16, 1, -1),
+         expect_sources=(0, 1, 3),
+         link_returns=((16800, 25, 0), (16803, 80, 0), (33600, 30, 0), (33610, 26, 0))),
     Case("ack_reset", 112, 1, (0, 1, -1), BRIGHT, preset=(0, 1, -1)),
 ]
 

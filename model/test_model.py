@@ -360,6 +360,13 @@ def test_flush_return_case_drops_only_the_short_codeword():
     assert len(result.codewords) == 4 and len(frames) == 4 * 158
 
 
+def test_flush_twice_case_drops_the_codewords_cut_by_a_second_timeout():
+    cycles, meta, frames = model.read_case("flush_twice")
+    result = model.run_case_meta(cycles, meta)
+    assert result.flushes == 5 and result.resyncs == 0
+    assert len(result.codewords) == 3 and len(frames) == 3 * 158
+
+
 def test_front_end_aligns_resync_case():
     cycles, meta, frames = model.read_case("resync")
     result = model.run_case_meta(cycles, meta)

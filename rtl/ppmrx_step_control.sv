@@ -34,6 +34,7 @@ module ppmrx_step_control (
     logic        framed_last;
     logic        draining;       // slots taken before the framer has had 17 flush steps
     logic [5:0]  flush_count;    // steps since the flush began
+    logic [16:0] drop_line;      // drop_line[n]: a flush's 17th step is n + 1 steps away
     logic [17:0] sync_line;    // sync_line[17] lines up with x_0[17]
 
     logic [14:0] interval_step;    // index of the next real step in its interval
@@ -91,6 +92,24 @@ module ppmrx_step_control (
             if ((flush_active | draining) & shift) begin
                 flush_count <= flush_count + 6'd1;
             end
+        end
+    end
+
+    // END OF THE FRAMED STEPS
+    // Each flush lets the framer finish on its first 17 steps, counted from
+    // its own timeout, flush steps and returned slots alike. A second timeout
+    // within those 17 steps starts a flush of its own, and the first one's
+    // 17th step still ends the codeword that completed before the first, as
+    // if the first flush had finished before the returned slots. No step is
+    // taken in the cycle of a timeout (ppmrx_slot_input), so a request never
+    // meets a shift.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_line <= '0;
+        end else if (flush_request) begin
+            drop_line <= drop_line | 17'h10000;
+        end else if (shift) begin
+            drop_line <= {1'b0, drop_line[16:1]};
         end
     end
 
@@ -227,7 +246,7 @@ module ppmrx_step_control (
             sum_a         <= slot_taken & (fill >= 6'd34);
             first_a       <= slot_taken & first;
             last_a        <= slot_taken & last;
-            drop_after_a  <= framed_last;
+            drop_after_a  <= shift & drop_line[0];
 
             valid_b       <= valid_a;
             accumulate_b  <= accumulate_a;

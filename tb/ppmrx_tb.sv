@@ -853,10 +853,11 @@ module ppmrx_tb;
     expect_reset_values({"before the case ", name});
   endtask
 
-  // The gaps run goes on with tracking from the first slot after a reset and
-  // with the link coming back while a flush is running.
+  // The gaps run goes on with tracking from the first slot after a reset,
+  // with the link coming back while a flush is running, and with a second
+  // link-down timeout while returned slots stand in for flush steps.
   task automatic run_gaps();
-    string followers [2] = '{"track_start", "flush_return"};
+    string followers [3] = '{"track_start", "flush_return", "flush_twice"};
     int errors_before = errors;
     run_plain_traffic();
     $display("case %s: %0d frames, %0d errors", case_name, frames_received, errors - errors_before);
