@@ -139,17 +139,17 @@ it. A clean-clone run of the test command on commit 46c8ea4 read::
 
 The control sample caught 18 of 20. The survivors:
 
-======  ====================================================  ============================
-Mutant  Change                                                Reading
-======  ====================================================  ============================
-1       ``accumulate_b`` stuck at 1 (step control)            no effect, below
+======  =====================================================  ============================
+Mutant  Change                                                 Reading
+======  =====================================================  ============================
+1       ``accumulate_b`` stuck at 1 (step control)             no effect, below
 2       outer boundary capture, as mutant 2 above              no effect at any W
 25      extrinsic bank 1 read address, as above                caught at W = 3 only
 26      window 1 never reads channel-buffer macro 0, as above  caught at W = 3 only
 30      ``front_busy`` stuck high, as above                    no effect at the ports
 107     extrinsic bank 0 ``index >= 1260`` stuck at 0          no effect at any W (control)
 109     outer alpha-correction enable, as above                no effect at any W
-======  ====================================================  ============================
+======  =====================================================  ============================
 
 Mutant 1 is new. The tracker's taps now read zero unless a step is summed
 (``sum_b``), and ``sum_b`` implies ``accumulate_b``, so an accumulation on
@@ -207,3 +207,46 @@ empty log. A run of ``--only mutants`` from a copy of the configuration
 with ``patience = 40`` in place of 4 gave the same limit, the same
 survivors and 25 of 30, so the setting does not reach the proof, and the
 configuration keeps 4.
+
+The proofs without the limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each proof's command file reads ``proofN.blif``, the folder's
+``proof.blif`` with the constant ``.names onN`` of mutant N set to 1, and
+runs ABC with::
+
+  read_blif proofN.blif; strash; miter proof.aig; scleanup; &get; &lcorr;
+  &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500
+
+The same files were made by hand from the ``mutants/proofs`` folder of a
+sign-off run, and the same ABC script was run with a longer CPU limit or
+none (signoff 1.6d):
+
+======  ==============================  ==================================
+Mutant  RTL of 46c8ea4 (release run      RTL of 697fbdf (``--only``
+        of route20)                      function run, draw unchanged)
+======  ==============================  ==================================
+1       not equivalent, frame 2 (67 s)   not equivalent, frame 2 (61.1 s)
+2       undecided at a 600 s limit       not run
+25      undecided (dprove ends, 149 s)   not run
+26      equivalent, 79.6 s of CPU        equivalent, 72.0 s of CPU
+30      not equivalent, frame 1 (71 s)   not equivalent, frame 1 (57.7 s)
+107     undecided (dprove ends, 144 s)   not run
+109     undecided at a 600 s limit       not run
+======  ==============================  ==================================
+
+Mutants 1 and 30 differ in the prover's model, which compares every
+register clock and every input of a cut-out cell, so they differ at the
+enables of the clock gates (``accumulate_b`` drives the tracker's busy
+term, ``front_busy`` the front-end and tracker gates). No port shows it,
+as above.
+
+Mutant 26 changes no output under any input, by sign-off's own proof
+script, given three to four times its 20 s. Sign-off would then set it
+aside and draw another mutant in its place, whose verdict is unknown: the
+all-modules figure would be 25 of 29 decided and one more to judge.
+signoff's help says that patience multiplies every tool's time-out, and
+the mutants help that a proof still undecided after about a minute leaves
+a survivor; the prover's limit is a fixed 20 s of CPU that patience does
+not change. ``signoff/pending`` therefore lists the mutant check as a
+``tool:`` row.
