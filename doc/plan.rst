@@ -492,7 +492,9 @@ route3 (die 2,978.50 by 1,993.76 um) was held before; with the smaller
 netlist of commit 328d884 it gave 42.1% at first placement, which the
 floorplan check fails against 45 +- 2%. The script
 still solves the outline for the netlist at hand and prints it, and stops
-when a region would be filled more than one point over 45%. The plan's first estimate, 2,250 by 1,500 um,
+when a region would be filled more than two points over 45%, the band of
+the placed check (one point until the flush fix of commit 697fbdf brought
+the front slice to 46.03%). The plan's first estimate, 2,250 by 1,500 um,
 rested on 0.45 mm2 of cells and no longer holds.
 
 * Front-end slice along the west edge, full height, 135.7 um wide, slot pins
