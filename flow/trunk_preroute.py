@@ -14,6 +14,7 @@ CLOCK_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "s
 TRUNK_LAYERS = ("met3", "met4")
 JOG_REACH = 1.1  # um of met2 allowed from the access point to the met3 track
 WINDOW_MARGIN = 20.0  # um around a net's pins searched by the router
+ATTEMPTS = 3  # drawings of the whole set, failed nets first in each new one
 VIA_COST = 4.0  # um of wire that one met3-met4 via is worth
 PORT_KEEP_OUT = 1.5  # um kept clear around another net's port pin
 
@@ -785,8 +786,6 @@ def main():
         for net in nets:
             if net.getWire() is not None:
                 odb.dbWire.destroy(net.getWire())
-    obstacles = collect_obstacles(block, rules, names, regions, routed_region)
-
     spacing = dict(rules.spacing)
     if args.ndr_spacing:
         for net in nets:
@@ -799,50 +798,69 @@ def main():
                     spacing[layer] = max(spacing[layer], layer_rule.getSpacing())
     print("spacing to obstacles:", {k: v / rules.dbu for k, v in spacing.items() if k in TRUNK_LAYERS})
 
-    # remove old wires first, so that no net sees another's old routing
-    for net in nets:
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-
     # long nets first
     def span(net):
         boxes = [it.getBBox() for it in net.getITerms()]
         return max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes) + \
             max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)
-    failed = []
-    totals = defaultdict(int)
-    landed = {}
-    for net in nets:
-        landings, problems = land_net(rules, obstacles, net, rows3)
-        landed[net.getName()] = (landings, problems)
-    for net in sorted(nets, key=span, reverse=True):
-        landings, problems = landed[net.getName()]
-        result = None
-        if not problems:
-            result, problems = route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, spacing)
-        if result is None:
-            failed.append(net.getName())
-            print(f"  FAILED {net.getName()}: {'; '.join(problems)}")
-            continue
-        landings, wires, vias = result
-        if args.lower_stack == "none":
-            for landing in landings:
-                landing.vias = [v for v in landing.vias if v[0].startswith("M2M3")]
-                landing.wires = []
-                landing.shapes = stack_shapes(rules, landing.vias, [])
-        write_wire(rules, net, landings, wires, vias, args.wire_type)
-        add_shapes(rules, obstacles, net.getName(), wires, vias)
-        length = defaultdict(int)
-        for layer, x0, y0, x1, y1 in wires:
-            length[layer] += abs(x1 - x0) + abs(y1 - y0)
-        for landing in landings:
-            for layer, x0, y0, x1, y1 in landing.wires:
+
+    def attempt(order):
+        """Lands and draws the nets in this order on a fresh set of obstacles."""
+        # remove old wires first, so that no net sees another's old routing
+        for net in nets:
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+        obstacles = collect_obstacles(block, rules, names, regions, routed_region)
+        failed = []
+        totals = defaultdict(int)
+        lines = []
+        landed = {}
+        for net in nets:
+            landings, problems = land_net(rules, obstacles, net, rows3)
+            landed[net.getName()] = (landings, problems)
+        for net in order:
+            landings, problems = landed[net.getName()]
+            result = None
+            if not problems:
+                result, problems = route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, spacing)
+            if result is None:
+                failed.append(net)
+                lines.append(f"  FAILED {net.getName()}: {'; '.join(problems)}")
+                continue
+            landings, wires, vias = result
+            if args.lower_stack == "none":
+                for landing in landings:
+                    landing.vias = [v for v in landing.vias if v[0].startswith("M2M3")]
+                    landing.wires = []
+                    landing.shapes = stack_shapes(rules, landing.vias, [])
+            write_wire(rules, net, landings, wires, vias, args.wire_type)
+            add_shapes(rules, obstacles, net.getName(), wires, vias)
+            length = defaultdict(int)
+            for layer, x0, y0, x1, y1 in wires:
                 length[layer] += abs(x1 - x0) + abs(y1 - y0)
-        for layer, value in length.items():
-            totals[layer] += value
-        print(f"  {net.getName()}: {len(landings)} pins, " +
-              ", ".join(f"{layer} {value / rules.dbu:.2f}" for layer, value in sorted(length.items())) +
-              f", {len(vias)} met3-met4 vias")
+            for landing in landings:
+                for layer, x0, y0, x1, y1 in landing.wires:
+                    length[layer] += abs(x1 - x0) + abs(y1 - y0)
+            for layer, value in length.items():
+                totals[layer] += value
+            lines.append(f"  {net.getName()}: {len(landings)} pins, " +
+                         ", ".join(f"{layer} {value / rules.dbu:.2f}" for layer, value in sorted(length.items())) +
+                         f", {len(vias)} met3-met4 vias")
+        return failed, totals, lines
+
+    # A net that finds no path among the wires of the nets drawn before it
+    # (run route21: two 2-pin nets between clock pads packed at the core's
+    # north edge, each drawn alone without trouble) is drawn first in the
+    # next attempt, ahead of the others, all drawn again from the start.
+    order = sorted(nets, key=span, reverse=True)
+    for round_number in range(1, ATTEMPTS + 1):
+        failed, totals, lines = attempt(order)
+        print(f"attempt {round_number}:")
+        print("\n".join(lines))
+        if not failed:
+            break
+        first = {net.getName() for net in failed}
+        order = failed + [net for net in order if net.getName() not in first]
     print("pre-route by layer, um: " + ", ".join(f"{k} {v / rules.dbu:.1f}" for k, v in sorted(totals.items())))
     print(f"trunk_preroute: {len(nets) - len(failed)} nets drawn, {len(failed)} failed")
     design.writeDb(args.output)
