@@ -99,7 +99,15 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 
 ### Open
 
-* Mutants: 25 of 30 on the RTL of 46c8ea4 (pending).
+* Mutants: 25 of 30 in the all-modules draw against 26, on the RTL of
+  697fbdf as of 46c8ea4 (the same draw and survivors). The pending row is
+  a `tool:` row: sign-off's own proof script, run without the prover's
+  fixed 20 s CPU limit, which patience does not scale, proves survivor 26
+  equivalent in 72.0 s, so sign-off would set it aside and draw another
+  mutant, whose verdict is unknown (runs/mutants.rst). The own check
+  standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
+  at which survivors 25 and 26, put into the RTL by hand, fail. No bench
+  run at W = 2 changes a port under the five survivors.
 * No clean-checkout `make signoff` of commit 29ed3f6 or later, which
   draws the trunk again after the ECO (route20b restarts route20 there).
 * The committed views can pass `rebuilt` in a clean build only if detailed
@@ -111,9 +119,7 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity (1.1% on route20); `make report` uses the netlist's own
   workload run (0.9%).
-* A second link timeout while slots still stand in for framed flush steps
-  is not covered by any case.
-* CI takes about 30 minutes (1,817 s on the last landing of a2a8d78),
+* CI takes about 25 minutes (1,526 s on the last landing of a8e9e05),
   over the 20-minute aim.
 
 ## Tools
