@@ -46,3 +46,5 @@ eco19,46c8ea4,"route18's build restarted from detailed routing with the pre-rout
 mutants-a2a8d78,46c8ea4,signoff run --only mutants (3 jobs) on commit a2a8d78,,,,,,,,,,"25 of 30 and 18 of 20, the same survivors (1, 2, 25, 26, 30; 107, 109); every survivor's proof log empty at the proof's 20 s CPU limit, as before (runs/mutants.rst)"
 route20,46c8ea4,"clean build of a2a8d78: make signoff SIGNOFF_FLAGS=--record NUM_CORES=12 to GDS in 3 h 55 min, then its sign-off steps side by side (SIGNOFF FAIL: rebuilt only for running before make handoff, passes after with route20's views; open mutants)",func ss_100C_1v60 (sign-off),0.142,0.000,0.056 (ff),0,0 (sign-off drc and routing),1375458,142513 (sign-off size),49.4,"global routing 7,778,025 um as route18; ECO 3 rounds 1 h 28 min; electrical 0 pins; clock_report 0.397/3.418 ns at ss, 0.232/1.329 at ff; trunk off met3-met4 38.2 um, all on clock_net_92 (35 of 36 trunk nets kept FIXED); IR 0.55%; power 197.0 mW; idle 0.9% of 162.55 mW; eco19's views fail rebuilt against route20's build (157 to 248 Liberty entries over 1%)"
 route20b,46c8ea4,"route20 restarted after its ECO and supply step with the trunk redraw of 29ed3f6 (clock_net_92 drawn again on met3 and met4), then fill, GDS and sign-off (SIGNOFF FAIL: rebuilt only for running before make handoff, passes after with route20b's views; open mutants)",func ss_100C_1v60 (sign-off),0.141,0.000,0.057 (ff),0,0 (sign-off drc and routing),1375458,142513 (sign-off size),49.4,"clock_report passes: trunk off met3-met4 0.0 um, skew 0.403/3.424 ns at ss, 0.234/1.330 at ff; every own check passes; route20's models differ from route20b's in 2 to 3 scan_in[6] entries"
+route21,697fbdf,clean clone of 697fbdf brought forward to 3579a44 (floorplan guard) and 95b2f63 (trunk retry): detailed routing to 0 violations; ECO round 1 routing aborted in the router's guide processing (no GDS),"func ss_100C_1v60 (ECO round 1 extraction, before repair)",-0.271,-0.589,-0.044 (ss),0,"0 (router, after detailed routing)",,146118,46.7 (placer),"global routing 7,757,428 um twice, same database checksum; trunk pre-route 35 nets in attempt 3; clock sinks 2.954 to 3.824 ns at ss in ECO round 1 (route20 2.799 to 3.443); 1,370 clock pads; runs/route21.rst"
+mutants-697fbdf,697fbdf,"signoff run --only lock,design,bench,coverage,mutants (3 jobs) on commit 697fbdf, 590 s",,,,,,,,,,"bench 16/16 with the flush_twice case, coverage passes; 25 of 30 and 18 of 20, the same draw and survivors as 46c8ea4; sign-off's proof script without its 20 s limit proves survivor 26 equivalent in 72.0 s (runs/mutants.rst)"

@@ -18,8 +18,21 @@ end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
-The block is **not signed off**, and no release has been made. Run
-route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
+The block is **not signed off**, and no release has been made.
+
+Commit 697fbdf changes the RTL: a second link timeout while returned
+slots still stand in for framed flush steps set `EVENTS.RESYNC`, which the
+new `flush_twice` case showed (doc/design_review.rst, row 21). The figures
+below are those of the RTL before it (commit 46c8ea4), from runs route20
+and route20b. The first build of the new RTL, run route21
+(runs/route21.rst), routed to 0 router violations, but the router aborted
+in the first ECO round's routing step, so it made no GDS, no sign-off run
+and no views. On the way it stopped at two of the flow's own checks, which
+commits 3579a44 (floorplan guard) and 95b2f63 (trunk pre-route retry)
+fix. Its first ECO round also read a latest clock sink of 3.82 ns at ss,
+over the 3.5 ns insertion limit.
+
+Run route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
 commit 46c8ea4) by `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`,
 from an empty build folder to GDS in 3 h 55 min. Its sign-off steps then
 ran side by side. Its whole `signoff run` read:
