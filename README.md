@@ -121,8 +121,14 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
   at which survivors 25 and 26, put into the RTL by hand, fail. No bench
   run at W = 2 changes a port under the five survivors.
-* No clean-checkout `make signoff` of commit 29ed3f6 or later, which
-  draws the trunk again after the ECO (route20b restarts route20 there).
+* No routed build of the current RTL (commit 697fbdf and later): run
+  route21 stopped when the router aborted in the first ECO round's
+  routing step (`GuideProcessor::genGuides`, repeatable on the same
+  files); the net whose guides it rejects is not found yet. Its first ECO
+  round also read the latest clock sink at 3.82 ns at ss, over the 3.5 ns
+  insertion limit (runs/route21.rst).
+* No clean-checkout `make signoff` has yet run the trunk redraw after the
+  ECO in place (route20b restarts route20 there).
 * The committed views can pass `rebuilt` in a clean build only if detailed
   routing repeats; it does not, so the views follow the build that made
   them.
