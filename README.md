@@ -138,8 +138,9 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity (1.1% on route20); `make report` uses the netlist's own
   workload run (0.9%).
-* CI takes about 25 minutes (1,526 s on the last landing of a8e9e05),
-  over the 20-minute aim.
+* CI takes about 25 minutes (1,526 s on the last landing of a8e9e05;
+  1,423 s for `.ci/run` on a clean clone of f4ec499 with an empty HOME on
+  this machine, placed utilisation 45.5%), over the 20-minute aim.
 
 ## Tools
 
