@@ -667,9 +667,13 @@ or shortened chain (``--break``).
 Size
 ----
 
-The requirements estimate about 38,000 cells. The synthesis of the full
-design at W = 2 gives 145,872 cells (1.10 mm2), counted by unit from the
-flow's synthesis report (run place6):
+The target is 38,000 standard cells beside the eight SRAM macros, and
+sign-off allows 1.5 times that (57,000 cells) at synthesis. The design
+misses it, and the size check stays open. The current RTL synthesises to
+146,118 cells (run route21). Run route20's synthesis held 146,094, of
+which sign-off counts 142,513 logic cells (buffers and ties aside). By
+unit, the flow's synthesis report of run place6 gives 145,872 cells
+(1.10 mm2):
 
 ========================  ===========  ===========
 Unit                      Estimate     Synthesised
@@ -683,7 +687,7 @@ Total                     38,000       145,872
 
 Control here holds the extrinsic memory with its crossbar and interleavers,
 the pass control, the channel buffer's pin registers, the output unit and the
-CSR port and file. The estimate was low for three reasons:
+CSR port and file. The estimate is low for three reasons:
 
 * Both recursions run one step per cycle in both directions, and every
   inner symbol needs six eight-input max* trees for its three extrinsic
@@ -695,18 +699,16 @@ CSR port and file. The estimate was low for three reasons:
 * Pipeline registers are enable flops. With scan each is a mux-scan flop
   with an enable multiplexer.
 
-We do not pad or cut the design to meet the estimate. W = 1 would roughly
+We do not pad or cut the design to meet the target. W = 1 would roughly
 halve the decoders but gives three iterations, which misses the throughput
 goal, so W stays at 2. Flattening the modules under 2,000 NAND2 areas with
 yosys's ABC pass gave 113,122 cells, but the placed worst setup slack fell
 from +0.50 ns to -9.2 ns (runs place3 and place4), so synthesis keeps every
 module.
 
-The planned size is therefore 146,000 cells, the full function at W = 2
-counted at the first synthesis. The limits plan twice that, 292,000 cells,
-and allow 1.5 times the plan at synthesis. The outline is fixed at RTL
-freeze with a die area of at most 5,750,000 um2 (route7: 2,929.28 by
-1,961.12 um, 5,744,670 um2), and closure works inside it.
+The outline is fixed at RTL freeze with a die area of at most 5,750,000 um2
+(route7: 2,929.28 by 1,961.12 um, 5,744,670 um2), and closure works inside
+it.
 
 Verification
 ------------

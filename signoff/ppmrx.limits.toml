@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 292000
+cells = 38000
 
 [limits]
 ir_drop_pct = 2.0

@@ -90,7 +90,7 @@ and are delivered as not signed off.
 | DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | route20 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 292,000 cells planned (twice the 146,000 of the full function at W = 2), 1.5 times that at synthesis | 142,513 logic cells at sign-off, 146,094 synthesised | route20 |
+| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 142,513 logic cells at sign-off, 146,094 synthesised, against sign-off's 57,000 at synthesis (pending) | route20 |
 | Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route20 |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | route20 (RTL 46c8ea4) |
 | Coverage | 90% lines and branches | 99.8%, 98.5% | route20 |
@@ -121,6 +121,10 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
   at which survivors 25 and 26, put into the RTL by hand, fail. No bench
   run at W = 2 changes a port under the five survivors.
+* Size: 146,094 synthesised cells in route20 (146,118 on the current RTL
+  in route21) against sign-off's bar of 57,000, 1.5 times the 38,000 of
+  the requirements. The cause and the trials are in the specification's
+  size section, and the miss stands in `signoff/pending`.
 * No routed build of the current RTL (commit 697fbdf and later): run
   route21 stopped when the router aborted in the first ECO round's
   routing step (`GuideProcessor::genGuides`, repeatable on the same
