@@ -47,21 +47,23 @@ backpressure: a slot is taken in every cycle in which it is offered.
 aperture 0, and is read only in cycles that carry a slot. It may be high at
 the start of every codeword or only once.
 
-Apertures 1 to 3 may arrive up to 16 slots before or after aperture 0. The
-tracker finds their offsets. Aperture 0 is the reference.
+Apertures 1 to 3 may arrive up to 16 slots before or after aperture 0.
+``OFFSETS`` must be written to within one slot of each aperture's offset. The
+tracker then follows it one slot at a time. Aperture 0 is the reference.
 
 Link down and flush
 -------------------
 
-When every ``apN_valid`` has been low for ``LINK_TIMEOUT`` cycles, the front
-end flushes. It performs 35 steps with every count zero and ``slot_sync`` low,
-which empty the delay windows. The framer takes the first 17 of them, which
-bring the last slot taken before the link went down to the prompt tap of
-aperture 0. A
-codeword whose slots all arrived before the link went down is therefore
-completed, decoded and delivered. A codeword that still lacks slots after
-those 17 steps is dropped without being counted, and the framer waits for
-``slot_sync``. ``EVENTS.FLUSHED`` is set.
+When the count of cycles with every ``apN_valid`` low reaches or passes
+``LINK_TIMEOUT``, the front end flushes. The timer flushes only once a slot
+has been taken since the last reset or flush. The front end performs 35 steps
+with every count zero and ``slot_sync`` low, which empty the delay windows.
+The framer takes the first 17 of them, which bring the last slot taken before
+the link went down to the prompt tap of aperture 0. A codeword whose slots all
+arrived before the link went down is therefore completed, decoded and
+delivered. A codeword that still lacks slots after those 17 steps is dropped
+without being counted, and the framer waits for ``slot_sync``.
+``EVENTS.FLUSHED`` is set.
 
 There is no backpressure, so a slot in any cycle after the timeout is taken,
 even while flush steps remain. The outcome is the same as if the flush had
@@ -126,7 +128,9 @@ A four-phase handshake on ``reg_clk``.
 
 An access takes about eight ``reg_clk`` cycles. Addresses are byte addresses
 of 32-bit registers. Reads of an address that is not listed return 0 and
-writes to it are ignored. Reserved bits read 0.
+writes to it are ignored. Reserved bits read 0. RW fields read back the value
+written, also where a value acts as another (``INTERVAL`` below 4,
+``LINK_TIMEOUT`` 0).
 
 Registers
 ---------
@@ -147,15 +151,17 @@ Address  Name              Access  Fields
 0x14     ``OFFSETS``       RW      5:0 aperture 0 (reads 0), 13:8 aperture 1,
                                    21:16 aperture 2, 29:24 aperture 3, each a
                                    signed offset
-0x18     ``STATUS``        RO      0 link up, 1 framing, 2 decoder busy,
+0x18     ``STATUS``        RO      0 link up (set by a taken slot, cleared by
+                                   reset and when the link-down timer
+                                   expires), 1 framing, 2 decoder busy,
                                    3 output busy, 4 codeword pending
 0x1C     ``EVENTS``        W1C     0 ``STEP_REFUSED``, 1 ``RESYNC``,
                                    2 ``DROPPED``, 3 ``FLUSHED``
 0x20     ``FRAMES``        RO      15:0 ``DELIVERED``, 31:16 ``DROPPED``
-0x24     ``ITERATIONS``    RO      3:0 iterations of the last decoded codeword,
-                                   7:4 fewest iterations of any decoded
-                                   codeword (reset 15), 31:16 longest iteration
-                                   in cycles
+0x24     ``ITERATIONS``    RO      3:0 iterations of the last decoded codeword
+                                   (reset 0), 7:4 fewest iterations of any
+                                   decoded codeword (reset 15), 31:16 longest
+                                   iteration in cycles (reset 0)
 =======  ================  ======  ============================================
 
 ``OFFSETS`` writes set apertures 1 to 3. A field outside -16 .. +16 is not
@@ -176,11 +182,19 @@ decoding                              limit before its next iteration. An
 ``SCALE`` written while decoding      Sampled when a codeword starts, so
                                       the codeword in progress keeps the old
                                       scale.
-``TRACK`` written mid-interval        Used from the next interval.
+``TRACK`` written mid-interval        Used from the next interval. The
+                                      interval length is read at the first
+                                      step of each interval.
 ``OFFSETS`` written while slots flow  Taken at the next step. Step numbering
                                       and the tracker's sums restart there.
-``CONTROL.TRACK_EN`` cleared          No aperture steps from the next
-                                      interval end. Offsets hold.
+                                      A read returns the written value at
+                                      once, and a field out of range sets
+                                      ``EVENTS.STEP_REFUSED`` when the write
+                                      is performed.
+``CONTROL.TRACK_EN`` cleared          With ``TRACK_EN`` low no step is
+                                      decided. A step decided before
+                                      ``TRACK_EN`` was cleared still
+                                      applies.
 ``LINK_TIMEOUT`` written              Compared with the running count from
                                       the next cycle.
 ``EVENTS`` write in the cycle of an   The event wins and the bit stays set.
@@ -235,5 +249,6 @@ A slot reset takes effect after the ``reg_clk`` side has granted it, which is
 two to three ``reg_clk`` cycles after ``slot_rst_n`` falls, or at once when
 ``reg_rst_n`` is low too. ``slot_rst_n`` must be held low for at least four
 ``reg_clk`` cycles. Both clocks run during resets. Release is synchronised to
-each domain's clock, so the first slot is taken two ``slot_clk`` cycles after
-``slot_rst_n`` rises.
+each domain's clock, so the first slot taken is the one sampled at the third
+rising edge of ``slot_clk`` after ``slot_rst_n`` rises (the fourth if the rise
+falls in an edge's setup window). Earlier slots are ignored.

@@ -73,7 +73,7 @@ description. In short:
   synchronisers (four-phase handshake). The held words cross as qualified
   data.
 * A slot reset is first passed to the ``reg_clk`` side, which withdraws
-  ``csr_ack`` on a ``reg_clk`` edge and then grants the reset. The slot
+  ``csr_ack`` and grants the reset on the same ``reg_clk`` edge. The slot
   domain enters reset only with that grant, or at once when ``reg_rst_n`` is
   low too. This keeps ``csr_ack`` from falling asynchronously while the
   register master samples it, and keeps an acknowledge that is already in the
@@ -97,17 +97,18 @@ valid is high is a *taken* slot. An aperture whose valid is low contributes a
 count of zero. With every valid low the link is down.
 
 A link-down timer on the free clock counts cycles since the last taken slot.
-When it reaches ``LINK_TIMEOUT`` the front end flushes: it performs 35 flush
-steps, each a step with every count zero and ``slot_sync`` low, which empty
-the delay windows. The framer takes the first 17, which bring the last slot
-taken before the link went down to aperture 0's prompt tap, so the codeword
-that ended just before the link went down is framed, decoded and delivered.
-After the 17th flush step the framer drops a partial codeword and waits for
-``slot_sync``. The tracker does not accumulate during flush steps. The
-front-end clock gate stays open from the last taken slot until the flush
+When it reaches or passes ``LINK_TIMEOUT`` the front end flushes: it performs
+35 flush steps, each a step with every count zero and ``slot_sync`` low,
+which empty the delay windows. The framer takes the first 17, which bring the
+last slot taken before the link went down to aperture 0's prompt tap, so the
+codeword that ended just before the link went down is framed, decoded and
+delivered. After the 17th flush step the framer drops a partial codeword and
+waits for ``slot_sync``. The tracker does not accumulate during flush steps.
+The front-end clock gate stays open from the last taken slot until the flush
 has finished and the framer has written its last word.
 
-The timer flushes only once the link has been up since the last flush.
+The timer flushes only once a slot has been taken since the last reset or
+flush.
 There is no backpressure, so a slot that arrives while flush steps remain is
 taken, and the outcome is that of a flush finished in the cycle before it
 (interface description, Link down and flush). If the framer has had fewer
@@ -191,7 +192,8 @@ because two equal pairs would otherwise swap places without end.
 A step that would take any offset outside -16 .. +16 is refused, leaves
 every offset unchanged and sets ``EVENTS.STEP_REFUSED`` at the step where it
 would have applied. New offsets take effect from step (j+1)N + 8. With
-``CONTROL.TRACK_EN`` low no aperture steps. A flush or an ``OFFSETS`` write
+``CONTROL.TRACK_EN`` low no step is decided. A step decided before
+``TRACK_EN`` was cleared still applies. A flush or an ``OFFSETS`` write
 clears the sums, the step number and any pending step.
 
 A fill counter holds the number of slots taken since the last reset or flush (up to
@@ -276,8 +278,8 @@ Metrics
 * LLR convention: an LLR is the metric of bit value 1 over bit value 0. A
   branch metric adds the LLR of every bit that is 1 on the branch.
 * max*(x, y) = max(x, y) + f(d) with d = abs(x - y), f(0) = 3, f(1..3) = 2,
-  f(4..7) = 1 and f(d) = 0 for d >= 8. The unit is a quarter nat, and f
-  rounds 4 ln(1 + exp(-d/4)).
+  f(4..7) = 1 and f(d) = 0 for d >= 8. The unit is a quarter nat. The table
+  approximates 4 ln(1 + exp(-d/4)) and is exact as given (f(8) = 0).
 * A four-input max* is max*(max*(e0, e1), max*(e2, e3)); an eight-input one
   is max*(max*4(e0 .. e3), max*4(e4 .. e7)), with the inputs in the order
   given below.
@@ -376,8 +378,9 @@ An iteration is an inner pass followed by an outer pass.
 The decoder runs iterations while fewer than ``CONTROL.ITER_LIMIT`` have run
 (a limit of 0 counts as 1) and while the next one can finish before the
 framer completes the other pair. It checks this before each iteration by
-comparing the framer's remaining slots with the iteration budget (1,400
-cycles at W = 2). ``SCALE`` is sampled when the decoder starts a codeword.
+comparing the framer's remaining slots with the iteration budget (2,650
+cycles at W = 1, 1,400 at W = 2 and 1,900 at W = 3). ``SCALE`` is sampled
+when the decoder starts a codeword.
 
 Extrinsic memory
 ----------------
