@@ -519,34 +519,53 @@ class FrontEnd:
             self._clear_sums()
         self.track_step += 1
 
+    # A candidate needs a margin above P / 8 and at least three times the
+    # square root of T + P, the sums of its two taps, so that the sums of a
+    # fade or of a short interval do not step it. A candidate whose step
+    # would leave -16 .. +16 is refused and set aside.
     def _decide(self):
-        best = None
+        if not self.track_enable:
+            return
+        leans = [0] * APERTURES
+        candidates = []
         for n in range(APERTURES):
             p = self.sum_prompt[n]
             e = self.sum_early[n]
             late = self.sum_late[n]
+            leans[n] = (late > e) - (e > late)
             if late > p and late >= e:
                 direction, margin = 1, late - p
             elif e > p:
                 direction, margin = -1, e - p
             else:
                 continue
-            if margin > p // 8 and (best is None or margin > best[2]):
-                best = (n, direction, margin)
-        if best is None or not self.track_enable:
-            return
-        n, direction, margin = best
-        proposed = list(self.offsets[1:])
-        if n == 0:
-            proposed = [o - direction for o in proposed]
-        else:
-            proposed[n - 1] += direction
-        refused = any(abs(o) > OFFSET_LIMIT for o in proposed)
-        self.tracker_steps.append((self.step_count, n, direction, margin, refused))
+            if margin > p // 8 and margin * margin >= 9 * (margin + 2 * p):
+                candidates.append((n, direction, margin))
+        best = None
+        refused = False
+        for n, direction, margin in candidates:
+            proposed = list(self.offsets[1:])
+            if n == 0:
+                members = [m for m in range(1, APERTURES) if leans[m] == -direction]
+                if not members:
+                    continue
+                for m in members:
+                    proposed[m - 1] -= direction
+            else:
+                proposed[n - 1] += direction
+            if any(abs(o) > OFFSET_LIMIT for o in proposed):
+                refused = True
+                self.tracker_steps.append((self.step_count, n, direction, margin, True))
+                continue
+            if best is None or margin > best[2]:
+                best = (n, direction, margin, tuple(proposed))
         if refused:
             self.step_refused = True
+        if best is None:
             return
-        self.pending = (self.track_step + 1 + 8, tuple(proposed))
+        n, direction, margin, proposed = best
+        self.tracker_steps.append((self.step_count, n, direction, margin, False))
+        self.pending = (self.track_step + 1 + 8, proposed)
 
     # SYMBOL FRAMER
     def _frame(self, count, sync):

@@ -65,9 +65,11 @@ module ppmrx_decoder_control #(
   assign more_iterations = (iterations_next < limit) && deadline_met;
 
   // The output unit raises output_busy a cycle after output_start, so no
-  // codeword starts while the pulse is out.
-  assign start_codeword = (state == IDLE) && codeword_pending && !output_start && deadline_met
-                       && !(output_busy && (output_pair == pending_pair));
+  // codeword starts while the pulse is out. In a cycle with codeword_ready
+  // the framer has already turned to the pending pair and reloaded its slot
+  // count, so the pending codeword is dropped there, never started.
+  assign start_codeword = (state == IDLE) && codeword_pending && !codeword_ready && !output_start
+                       && deadline_met && !(output_busy && (output_pair == pending_pair));
 
   always_comb begin
     pass_start = 1'b0;

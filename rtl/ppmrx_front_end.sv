@@ -53,8 +53,9 @@ module ppmrx_front_end (
     logic                  drop_after_c;
 
     logic                  move_valid;
-    logic [1:0]            move_aperture;
+    logic [3:1]            move_apertures;
     logic                  move_up;
+    logic                  move_refused;
     logic                  tracker_busy;
 
     // STEP CONTROL
@@ -68,8 +69,9 @@ module ppmrx_front_end (
         .offsets_write      (offsets_write),
         .offsets_value      (offsets_value),
         .move_valid         (move_valid),
-        .move_aperture      (move_aperture),
+        .move_apertures     (move_apertures),
         .move_up            (move_up),
+        .move_refused       (move_refused),
         .shift              (shift),
         .restart            (restart),
         .flush_active       (flush_active),
@@ -138,20 +140,22 @@ module ppmrx_front_end (
     assign track_late   = sum_b ? late : '0;
 
     ppmrx_tracker u_tracker (
-        .clk           (clk_tracker),
-        .rst_n         (rst_n),
-        .restart       (restart),
-        .track_enable  (track_enable),
-        .accumulate    (accumulate_b),
-        .first         (first_b),
-        .last          (last_b),
-        .early         (track_early),
-        .prompt        (track_prompt),
-        .late          (track_late),
-        .move_valid    (move_valid),
-        .move_aperture (move_aperture),
-        .move_up       (move_up),
-        .busy          (tracker_busy)
+        .clk            (clk_tracker),
+        .rst_n          (rst_n),
+        .restart        (restart),
+        .track_enable   (track_enable),
+        .accumulate     (accumulate_b),
+        .first          (first_b),
+        .last           (last_b),
+        .early          (track_early),
+        .prompt         (track_prompt),
+        .late           (track_late),
+        .offsets        (offsets),
+        .move_valid     (move_valid),
+        .move_apertures (move_apertures),
+        .move_up        (move_up),
+        .move_refused   (move_refused),
+        .busy           (tracker_busy)
     );
 
     // FRAMER

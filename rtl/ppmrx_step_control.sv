@@ -9,8 +9,9 @@ module ppmrx_step_control (
     input  logic                   offsets_write,
     input  logic [3:1][5:0]        offsets_value,
     input  logic                   move_valid,
-    input  logic [1:0]             move_aperture,
+    input  logic [3:1]             move_apertures,
     input  logic                   move_up,
+    input  logic                   move_refused,
     output logic                   shift,
     output logic                   restart,
     output logic                   flush_active,
@@ -46,11 +47,9 @@ module ppmrx_step_control (
     logic        last;
 
     logic        pending_valid;
-    logic [1:0]  pending_aperture;
+    logic [3:1]  pending_apertures;
     logic        pending_up;
     logic        apply;
-    logic signed [6:0] moved [1:3];
-    logic        move_in_range;
     logic [3:1]  field_in_range;
 
     logic        accumulate_a;
@@ -159,36 +158,23 @@ module ppmrx_step_control (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_valid    <= 1'b0;
-            pending_aperture <= '0;
-            pending_up       <= 1'b0;
+            pending_valid     <= 1'b0;
+            pending_apertures <= '0;
+            pending_up        <= 1'b0;
         end else if (restart) begin
             pending_valid <= 1'b0;
         end else if (move_valid) begin
-            pending_valid    <= 1'b1;
-            pending_aperture <= move_aperture;
-            pending_up       <= move_up;
+            pending_valid     <= 1'b1;
+            pending_apertures <= move_apertures;
+            pending_up        <= move_up;
         end else if (apply) begin
             pending_valid <= 1'b0;
         end
     end
 
     // OFFSETS
-    always_comb begin
-        move_in_range = 1'b1;
-        for (int n = 1; n < 4; n++) begin
-            moved[n] = 7'(signed'(offsets[n]));
-            if (pending_aperture == 2'd0) begin
-                moved[n] = pending_up ? moved[n] - 7'sd1 : moved[n] + 7'sd1;
-            end else if (pending_aperture == 2'(n)) begin
-                moved[n] = pending_up ? moved[n] + 7'sd1 : moved[n] - 7'sd1;
-            end
-            if (moved[n] > 7'sd16 || moved[n] < -7'sd16) begin
-                move_in_range = 1'b0;
-            end
-        end
-    end
-
+    // The tracker refuses a move that would leave -16 .. +16, so an applied
+    // move needs no range check.
     always_comb begin
         for (int n = 1; n < 4; n++) begin
             field_in_range[n] = (signed'(offsets_value[n]) <= 6'sd16) && (signed'(offsets_value[n]) >= -6'sd16);
@@ -209,12 +195,14 @@ module ppmrx_step_control (
                 end
                 event_step_refused <= ~&field_in_range;
             end else if (apply) begin
-                if (move_in_range) begin
-                    for (int n = 1; n < 4; n++) begin
-                        offsets[n] <= 6'(moved[n]);
+                for (int n = 1; n < 4; n++) begin
+                    if (pending_apertures[n]) begin
+                        offsets[n] <= pending_up ? offsets[n] + 6'd1 : offsets[n] - 6'd1;
                     end
                 end
-                event_step_refused <= ~move_in_range;
+            end
+            if (move_refused) begin
+                event_step_refused <= 1'b1;
             end
         end
     end

@@ -10,9 +10,11 @@ module ppmrx_tracker (
     input  logic [3:0][3:0] early,
     input  logic [3:0][3:0] prompt,
     input  logic [3:0][3:0] late,
+    input  logic [3:1][5:0] offsets,
     output logic            move_valid,
-    output logic [1:0]      move_aperture,
+    output logic [3:1]      move_apertures,
     output logic            move_up,
+    output logic            move_refused,
     output logic            busy
 );
 
@@ -46,6 +48,23 @@ module ppmrx_tracker (
     logic [3:0]              direction_up;
     logic [3:0]              candidate;
     logic [3:0][24:0]        margin;
+    logic [3:0]              lean_up;              // L above E
+    logic [3:0]              lean_down;            // E above L
+    logic [3:0]              prompt_small;         // P below 2048
+    logic [3:0][10:0]        prompt_low;
+
+    logic [3:0][15:0]        margin_square;
+    logic [3:0][16:0]        noise_bound;
+    logic [3:0]              evidence;
+    logic [3:1]              members;
+    logic [3:1]              at_top;
+    logic [3:1]              at_bottom;
+    logic [3:0]              refused;
+    logic [3:0]              allowed;
+
+    logic                    choice_valid;
+    logic [3:0]              eligible;
+    logic                    refused_any;
     logic [3:0][3:0]         ahead;                // a chosen over b
     logic [3:0]              wins;
 
@@ -137,6 +156,8 @@ module ppmrx_tracker (
         assign candidate_next[n] = (up[n] || down[n]) && (margin_next[n] > {3'd0, prompt_sum[n][24:3]});
     end
 
+    // The sums of the next interval start in the cycle after total_ready, so
+    // the decision keeps its own copy until the next interval ends.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_valid <= 1'b0;
@@ -144,13 +165,64 @@ module ppmrx_tracker (
             candidate      <= '0;
         end else begin
             decision_valid <= total_ready & ~restart;
-            direction_up   <= up;
-            candidate      <= candidate_next;
+            if (total_ready) begin
+                direction_up <= up;
+                candidate    <= candidate_next;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        margin <= margin_next;
+        if (total_ready) begin
+            for (int n = 0; n < 4; n++) begin
+                margin[n]       <= margin_next[n];
+                lean_up[n]      <= late_sum[n] > early_sum[n];
+                lean_down[n]    <= early_sum[n] > late_sum[n];
+                prompt_small[n] <= prompt_sum[n] < 25'd2048;
+                prompt_low[n]   <= prompt_sum[n][10:0];
+            end
+        end
+    end
+
+    // EVIDENCE
+    // The margin must reach three times the square root of T + P, which is
+    // margin + 2P. With margin above P / 8 this holds for every margin of 256
+    // and more, so an 8-bit square serves.
+    for (genvar n = 0; n < 4; n++) begin : g_evidence
+        assign margin_square[n] = margin[n][7:0] * margin[n][7:0];
+        assign noise_bound[n]   = 17'd9 * ({9'd0, margin[n][7:0]} + {5'd0, prompt_low[n], 1'b0});
+        assign evidence[n]      = (|margin[n][24:8])
+                               || (prompt_small[n] && ({1'b0, margin_square[n]} >= noise_bound[n]));
+    end
+
+    // RANGE AND GROUP
+    // Aperture 0 steps by moving the apertures that lean the other way, so
+    // that an aligned aperture stays put. A candidate whose move would leave
+    // -16 .. +16 is refused and set aside.
+    assign members = direction_up[0] ? lean_down[3:1] : lean_up[3:1];
+
+    for (genvar n = 1; n < 4; n++) begin : g_limit
+        assign at_top[n]    = (offsets[n] == 6'sd16);
+        assign at_bottom[n] = (offsets[n] == -6'sd16);
+    end
+
+    assign refused[0] = direction_up[0] ? |(members & at_bottom) : |(members & at_top);
+    for (genvar n = 1; n < 4; n++) begin : g_refused
+        assign refused[n] = direction_up[n] ? at_top[n] : at_bottom[n];
+    end
+
+    assign allowed = candidate & evidence & {3'b111, |members};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            choice_valid <= 1'b0;
+            eligible     <= '0;
+            refused_any  <= 1'b0;
+        end else begin
+            choice_valid <= decision_valid & ~restart;
+            eligible     <= allowed & ~refused;
+            refused_any  <= |(allowed & refused);
+        end
     end
 
     // CHOICE OF ONE APERTURE
@@ -165,32 +237,34 @@ module ppmrx_tracker (
                 assign ahead[a][b] = 1'b1;
             end
         end
-        assign wins[a] = candidate[a] && (&(ahead[a] | ~candidate));
+        assign wins[a] = eligible[a] && (&(ahead[a] | ~eligible));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            move_valid    <= 1'b0;
-            move_aperture <= '0;
-            move_up       <= 1'b0;
+            move_valid     <= 1'b0;
+            move_refused   <= 1'b0;
+            move_apertures <= '0;
+            move_up        <= 1'b0;
         end else begin
-            move_valid <= decision_valid & track_enable & (|wins) & ~restart;
+            move_valid   <= choice_valid & track_enable & (|wins) & ~restart;
+            move_refused <= choice_valid & track_enable & refused_any & ~restart;
             if (wins[0]) begin
-                move_aperture <= 2'd0;
-                move_up       <= direction_up[0];
+                move_apertures <= members;
+                move_up        <= !direction_up[0];
             end else if (wins[1]) begin
-                move_aperture <= 2'd1;
-                move_up       <= direction_up[1];
+                move_apertures <= 3'b001;
+                move_up        <= direction_up[1];
             end else if (wins[2]) begin
-                move_aperture <= 2'd2;
-                move_up       <= direction_up[2];
+                move_apertures <= 3'b010;
+                move_up        <= direction_up[2];
             end else begin
-                move_aperture <= 2'd3;
-                move_up       <= direction_up[3];
+                move_apertures <= 3'b100;
+                move_up        <= direction_up[3];
             end
         end
     end
 
-    assign busy = valid_t0 | valid_t1 | total_ready | decision_valid | move_valid;
+    assign busy = valid_t0 | valid_t1 | total_ready | decision_valid | choice_valid | move_valid | move_refused;
 
 endmodule
