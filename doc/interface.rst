@@ -101,6 +101,16 @@ Without this rule the far taps read zero in the first interval. With
 apertures 1 and 2 preset at +15 for a true +16, aperture 0 would then step up
 at step 31 (``INTERVAL`` 5) and move both to +14.
 
+Tracker decisions
+-----------------
+
+The tracker steps an aperture only when the interval's sums show a margin
+well above their counting noise (specification, Correlation tracker), so
+the offsets hold through a fade. At low light a longer ``INTERVAL`` gives
+each decision more photons. A step that would take an offset outside
+-16 .. +16 is refused and sets ``EVENTS.STEP_REFUSED`` a few cycles after
+the interval's last step. Another aperture can still step in that interval.
+
 Decoded data
 ------------
 

@@ -173,25 +173,37 @@ aperture,
 Each aperture is correlated with the other three only, since its own counts
 would favour the prompt tap at every light level.
 
-At the end of the interval each aperture gets a direction and a margin:
+At the end of the interval each aperture gets a direction, a margin and a
+lean:
 
-* if L_n > P_n and L_n >= E_n: direction +1, margin L_n - P_n
-* else if E_n > P_n: direction -1, margin E_n - P_n
+* if L_n > P_n and L_n >= E_n: direction +1, margin L_n - P_n, T_n = L_n
+* else if E_n > P_n: direction -1, margin E_n - P_n, T_n = E_n
 * else no direction
+* the lean is +1 if L_n > E_n, -1 if E_n > L_n, else 0
 
-An aperture is a candidate when it has a direction and its margin exceeds
-P_n / 8 (rounded down). Of the candidates, the one with the largest margin
-steps (the lowest index on a tie). At most one aperture steps per interval,
-because two equal pairs would otherwise swap places without end.
+An aperture is a candidate when it has a direction, its margin exceeds
+P_n / 8 (rounded down) and the square of its margin is at least
+9 (T_n + P_n). The second bound asks for about three standard deviations of
+counting noise, so that the few photons of a fade or of a short interval
+step no aperture. With zero background the dim_track case still converges
+at ``INTERVAL`` 8.
 
-* Apertures 1 to 3 step by setting o_n to o_n + direction.
-* Aperture 0 steps by moving apertures 1 to 3 together by minus its
-  direction, which keeps aperture 0 at zero offset and the combined stream
-  on ``slot_sync``.
+A candidate's move is:
 
-A step that would take any offset outside -16 .. +16 is refused, leaves
-every offset unchanged and sets ``EVENTS.STEP_REFUSED`` at the step where it
-would have applied. New offsets take effect from step (j+1)N + 8. With
+* for aperture n of 1 to 3, o_n to o_n + direction;
+* for aperture 0, o_m to o_m - direction for each aperture m of 1 to 3
+  whose lean is minus aperture 0's direction. These are the apertures that
+  lie on the side that aperture 0 sees, so an aligned aperture is not
+  moved. Aperture 0 is no candidate when no aperture leans that way.
+
+A candidate whose move would take any offset outside -16 .. +16 is refused
+and set aside, and the decision sets ``EVENTS.STEP_REFUSED``. Of the other
+candidates, the one with the largest margin steps (the lowest index on a
+tie). At most one aperture steps per interval, because two equal pairs
+would otherwise swap places without end. Aperture 0 keeps zero offset, so
+the combined stream stays on ``slot_sync``.
+
+New offsets take effect from step (j+1)N + 8. With
 ``CONTROL.TRACK_EN`` low no step is decided. A step decided before
 ``TRACK_EN`` was cleared still applies. A flush or an ``OFFSETS`` write
 clears the sums, the step number and any pending step.
