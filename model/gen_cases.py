@@ -23,6 +23,7 @@ LOW = (0.46, 0.05)
 FAINT = (0.42, 0.05)
 DIM = (0.4, 0.0)
 LIMIT = (0.5, 0.05)
+STRONG = (1.4, 0.03)
 
 
 @dataclass
@@ -50,6 +51,11 @@ class Case:
     expect_sources: tuple = None    # transmitted codeword of each frame
     probe_cycle: int = 0    # cycle at which the bench reads OFFSETS, 0 for none
     check_end: bool = True
+    unsynced: tuple = ()    # codewords sent without slot_sync
+    fade: tuple = None    # (codeword it follows, slots, mean count) with no pulses
+    aperture_signal: tuple = None    # signal of each aperture as a share of the light level's
+    decoder_drops: tuple = ()    # framed codewords that the decoder drops
+    ready_release: int = 0    # cycle after the first slot at which dec_ready rises, 0 for no hold
 
 
 def moderate_scale(light):
@@ -90,6 +96,25 @@ def moderate_scale(light):
 # which reads its early tap at the far end of the delay window.
 # The csr case puts aperture 1 at +1, so that the bench's preset one slot low
 # has it at 0 when aperture 0 steps down and moves it back up.
+# The drop_pending case holds dec_ready low from the first byte of codeword 0
+# until 900 slots before the end of codeword 3. Codeword 2 then waits in pair
+# A with too few slots left to start, and has to be dropped in the cycle in
+# which codeword 3 completes, where the framer turns to pair A and starts to
+# overwrite it with codeword 4. The drop_flush case holds the output until
+# 900 slots before the end of codeword 4, so codeword 2 is dropped while the
+# decoder holds codeword 1, and codeword 3 is still pending when the flush
+# completes codeword 4. Both cases send the same slots, and every codeword
+# decodes in one iteration.
+# The fade case has 16 tracker intervals of background alone between two
+# codewords, and the offsets must hold through them: the bench reads OFFSETS
+# after the fade and at the end. The codeword after the fade has no
+# slot_sync, so the framer takes the fade into its codeword and resyncs at
+# the last codeword, which must decode.
+# The track_mixed case presets apertures 1 and 2 one slot low and aperture 3
+# one slot high. Aperture 0 sees apertures 1 and 2 and moves only them, and
+# aperture 3 steps by itself. In the track_refused case aperture 3 sits at
+# +16 with a tenth of the others' signal. The first step of aperture 0 would
+# move it too and is refused, and apertures 1 and 2 still reach 0.
 MIXED = (LOW, FAINT)
 CASES = [
     Case("workload", 101, 4, (-1, 2, -3), MODERATE, scale=moderate_scale(MODERATE),
@@ -125,6 +150,16 @@ CASES = [
          expect_sources=(0, 1, 3),
          link_returns=((16800, 25, 0), (16803, 80, 0), (33600, 30, 0), (33610, 26, 0))),
     Case("ack_reset", 112, 1, (0, 1, -1), BRIGHT, preset=(0, 1, -1)),
+    Case("drop_pending", 117, 5, (0, 1, -1), BRIGHT, preset=(0, 1, -1), unsynced=(1, 2, 3, 4),
+         decoder_drops=(2,), expect_sources=(0, 1, 3, 4), ready_release=4 * SLOTS_PER_CODEWORD - 900),
+    Case("drop_flush", 117, 5, (0, 1, -1), BRIGHT, preset=(0, 1, -1), unsynced=(1, 2, 3, 4),
+         decoder_drops=(2, 3), expect_sources=(0, 1, 4), ready_release=5 * SLOTS_PER_CODEWORD - 900),
+    Case("fade", 121, 3, (-1, -2, 2), STRONG, interval=6, preset=(-1, -2, 2), fade=(0, 16 * 64, 0.05),
+         unsynced=(1,), expect_offsets=(-1, -2, 2), probe_cycle=SLOTS_PER_CODEWORD + 16 * 64 + 20),
+    Case("track_mixed", 130, 3, (0, 0, 0), STRONG, interval=10, preset=(-1, -1, 1),
+         expect_offsets=(0, 0, 0)),
+    Case("track_refused", 148, 3, (0, 0, 16), STRONG, interval=8, preset=(-1, -1, 16),
+         aperture_signal=(1, 1, 1, 0.1), expect_offsets=(0, 0, 16), expect_refused=1),
 ]
 
 
@@ -135,39 +170,54 @@ def codeword_light(case, index):
     return case.light
 
 
+def codeword_base(case, index):
+    base = index * SLOTS_PER_CODEWORD
+    if case.fade and index > case.fade[0]:
+        base += case.fade[1]
+    return base
+
+
+def stream_length(case):
+    return case.codewords * SLOTS_PER_CODEWORD + (case.fade[1] if case.fade else 0)
+
+
 def make_stream(case, rng):
     info = [rng.integers(0, 2, model.INFO_BITS).tolist() for _ in range(case.codewords)]
     positions = [model.encode(bits) for bits in info]
-    length = case.codewords * SLOTS_PER_CODEWORD
+    length = stream_length(case)
     pulse = np.zeros(length, dtype=bool)
     signal = np.zeros(length)
     background = np.zeros(length)
     for c, symbols in enumerate(positions):
-        base = c * SLOTS_PER_CODEWORD
+        base = codeword_base(case, c)
         pulse[base + model.SLOTS_PER_SYMBOL * np.arange(model.SYMBOLS) + np.array(symbols)] = True
         codeword_signal, codeword_background = codeword_light(case, c)
         signal[base:base + SLOTS_PER_CODEWORD] = codeword_signal
         background[base:base + SLOTS_PER_CODEWORD] = codeword_background
+    if case.fade:
+        start = codeword_base(case, case.fade[0]) + SLOTS_PER_CODEWORD
+        background[start:start + case.fade[1]] = case.fade[2]
 
     # Slot sigma of the transmitted stream sits at index sigma + margin.
     margin = model.OFFSET_LIMIT + 2 + case.preamble
     background = np.pad(background, margin, mode="edge")
     counts = []
-    for _ in range(model.APERTURES):
+    for n in range(model.APERTURES):
+        aperture_signal = signal if case.aperture_signal is None else signal * case.aperture_signal[n]
         light = rng.poisson(background)
-        light[margin:margin + length] += np.where(pulse, rng.poisson(signal), 0)
+        light[margin:margin + length] += np.where(pulse, rng.poisson(aperture_signal), 0)
         counts.append(np.minimum(light, 15))
     return info, positions, counts, margin
 
 
 def make_cycles(case, counts, margin):
-    sync_slots = {c * SLOTS_PER_CODEWORD for c in range(case.codewords)}
-    sync_slots |= {c * SLOTS_PER_CODEWORD + slot for c, slot in case.extra_sync}
+    sync_slots = {codeword_base(case, c) for c in range(case.codewords) if c not in case.unsynced}
+    sync_slots |= {codeword_base(case, c) + slot for c, slot in case.extra_sync}
     returns = {slot: idle for slot, idle, _ in case.link_returns}
     lost = {slot - n for slot, _, count in case.link_returns for n in range(1, count + 1)}
     cycles = [0] * case.lead_idle
     since_gap = 0
-    for slot in range(-case.preamble, case.codewords * SLOTS_PER_CODEWORD):
+    for slot in range(-case.preamble, stream_length(case)):
         if slot in lost:
             continue
         if slot in returns:
@@ -206,7 +256,9 @@ def build(case):
 
     frames = []
     table = []
-    for words in ends.codewords:
+    for index, words in enumerate(ends.codewords):
+        if index in case.decoder_drops:
+            continue
         decoded = model.decode(words, case.scale, case.iterations)
         frames.append(decoded.frame)
         source, symbol_errors = best_match(words, positions)
@@ -243,6 +295,10 @@ def build(case):
         case.track_enable,
         int(ends.step_refused) if case.check_end else UNCHECKED,
     ] + probe
+    # words 13 and 14 follow an empty probe
+    drop_mask = sum(1 << index for index in case.decoder_drops)
+    if drop_mask or case.ready_release:
+        meta += [0] * (13 - len(meta)) + [drop_mask, case.ready_release]
     return cycles, frames, meta, ends, table
 
 

@@ -330,6 +330,100 @@ def test_gap_below_timeout_has_no_effect():
     assert broken.codewords == [] and broken.flushes == 2
 
 
+# TRACKER DECISIONS
+def decide(offsets, prompt, early, late):
+    unit = model.FrontEnd(offsets=offsets)
+    unit.sum_prompt = list(prompt)
+    unit.sum_early = list(early)
+    unit.sum_late = list(late)
+    unit._decide()
+    return unit
+
+
+def tracker_stream(seed, true_offsets, codewords, interval, fade=None):
+    case = gen_cases.Case("stream", seed, codewords, true_offsets, gen_cases.STRONG, interval=interval,
+                          preset=true_offsets, fade=fade, unsynced=tuple(range(1, codewords)))
+    _, _, counts, margin = gen_cases.make_stream(case, np.random.default_rng(seed))
+    return gen_cases.make_cycles(case, counts, margin)
+
+
+def test_few_photons_step_no_aperture():
+    # sums of one interval in a fade
+    unit = decide((0, 0, 0), (1, 0, 0, 1), (0, 3, 0, 0), (1, 0, 0, 2))
+    assert unit.pending is None and unit.tracker_steps == []
+    unit = decide((0, 0, 0), (1, 0, 0, 1), (0, 30, 0, 0), (1, 0, 0, 2))
+    assert unit.pending[1] == (-1, 0, 0)
+
+
+def test_aperture_zero_moves_only_apertures_leaning_against_it():
+    unit = decide((-1, -1, 1), (100, 1000, 1000, 1000), (400, 50, 50, 150), (100, 150, 150, 50))
+    assert unit.pending[1] == (0, 0, 1)
+    assert [entry[1:] for entry in unit.tracker_steps] == [(0, -1, 300, False)]
+
+    # with no aperture leaning that way aperture 0 is no candidate
+    unit = decide((-1, -1, 1), (100, 1000, 1000, 1000), (400, 150, 100, 150), (100, 50, 100, 50))
+    assert unit.pending is None and not unit.step_refused
+
+
+def test_refused_candidate_is_set_aside():
+    unit = decide((-1, -1, 16), (100, 1000, 10, 1000), (400, 50, 0, 50), (100, 150, 110, 150))
+    assert unit.step_refused
+    assert [entry[1:] for entry in unit.tracker_steps] == [(0, -1, 300, True), (2, 1, 100, False)]
+    assert unit.pending[1] == (-1, 0, 16)
+
+
+@pytest.mark.parametrize("seed", [1, 2])
+@pytest.mark.parametrize("intervals", [8, 16, 24])
+def test_offsets_hold_through_fade(seed, intervals):
+    true_offsets = (-1, -2, 2)
+    cycles = tracker_stream(seed, true_offsets, 2, 6, fade=(0, 64 * intervals, 0.05))
+    result = model.front_end(cycles, offsets=true_offsets, interval=6, log=True)
+    assert all(entry[7] == true_offsets for entry in result.step_log)
+    assert len(result.codewords) == 2
+
+
+def test_strong_aligned_signal_seldom_steps():
+    true_offsets = (-1, -2, 2)
+    steps = []
+    for seed in (1, 2, 3):
+        result = model.front_end(tracker_stream(seed, true_offsets, 2, 4), offsets=true_offsets, interval=4)
+        steps.append(sum(1 for entry in result.tracker_steps if not entry[4]))
+        assert result.offsets == true_offsets
+    assert max(steps) <= 8
+
+
+def test_fade_case_holds_offsets_and_decodes_after_fade():
+    cycles, meta, frames = model.read_case("fade")
+    result = model.run_case_meta(cycles, meta)
+    assert result.offsets_history == [(0, (-1, -2, 2))]
+    assert meta[12] == meta[8] == model.offsets_word((-1, -2, 2))
+    case = next(c for c in gen_cases.CASES if c.name == "fade")
+    info, _, _, _ = gen_cases.make_stream(case, np.random.default_rng(case.seed))
+    assert frames[-158:] == model.pack_frame(info[2])
+
+
+def test_track_mixed_case_converges():
+    cycles, meta, _ = model.read_case("track_mixed")
+    result = model.run_case_meta(cycles, meta)
+    assert [offsets for _, offsets in result.offsets_history] == [(-1, -1, 1), (0, 0, 1), (0, 0, 0)]
+    assert not result.step_refused
+
+
+def test_track_refused_case_converges():
+    cycles, meta, _ = model.read_case("track_refused")
+    result = model.run_case_meta(cycles, meta)
+    assert result.offsets == (0, 0, 16)
+    assert all(offsets[2] == 16 for _, offsets in result.offsets_history)
+    assert result.step_refused and result.tracker_steps[0][1] == 0 and result.tracker_steps[0][4]
+
+
+def test_dim_track_case_converges():
+    cycles, meta, _ = model.read_case("dim_track")
+    result = model.run_case_meta(cycles, meta)
+    assert result.offsets == (0, -1, -1)
+    assert model.offsets_word(result.offsets) == meta[8]
+
+
 # FLUSH
 def test_flush_frames_only_slots_taken_before_it():
     rng = np.random.default_rng(13)

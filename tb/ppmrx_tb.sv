@@ -66,6 +66,8 @@ module ppmrx_tb;
   localparam int META_REFUSED = 10;
   localparam int META_PROBE_CYCLE = 11;
   localparam int META_PROBE_OFFSETS = 12;
+  localparam int META_DROPS = 13;           // one bit for each framed codeword that the decoder drops
+  localparam int META_READY_RELEASE = 14;   // cycle after the first slot at which a held dec_ready rises
   localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
 
   // DESIGN PORTS
@@ -155,6 +157,8 @@ module ppmrx_tb;
   int          slot_total = 0;
   int          frame_total = 0;
   int          iteration_limit = 1;
+  int          case_drops = 0;
+  int          frame_codeword [MAX_FRAMES];   // framed codeword that each expected frame comes from
 
   // REPORTING
   function automatic void fail(string message);
@@ -660,9 +664,17 @@ module ppmrx_tb;
       $readmemh(frames_file != "" ? frames_file : {base, ".frames"}, frame_bytes, 0, frame_total * FRAME_BYTES - 1);
     iteration_limit = (meta[META_LIMIT][3:0] == 0) ? 1 : int'(meta[META_LIMIT][3:0]);
     run_framer_model(int'(meta[META_TIMEOUT][15:0]));
-    if (codeword_total != frame_total)
-      fail($sformatf("case %s: the framer steps give %0d codewords, the case %0d frames",
-                     case_name, codeword_total, frame_total));
+
+    // frames of the codewords that are not dropped
+    case_drops = 0;
+    for (int c = 0; c < codeword_total && c < MAX_CODEWORDS; c++)
+      if (meta[META_DROPS][c])
+        case_drops++;
+      else if (c - case_drops < MAX_FRAMES)
+        frame_codeword[c - case_drops] = c;
+    if (codeword_total - case_drops != frame_total)
+      fail($sformatf("case %s: the framer steps give %0d codewords with %0d dropped, the case %0d frames",
+                     case_name, codeword_total, case_drops, frame_total));
     frame_deadline = slot_cycle + slot_total + int'(meta[META_TIMEOUT][15:0]) + iteration_limit * 3000 + 30000;
     watchdog_cycles = frame_deadline + 30000;
   endtask
@@ -759,11 +771,11 @@ module ppmrx_tb;
             $sformatf("ITERATIONS longest iteration %0d cycles, below the floor of %0d", iterations[31:16], ITERATION_FLOOR));
       for (int k = 0; k < frame_total && k < codeword_total; k++)
         if (frame_arrived[k]) begin
-          $display("frame %0d: first byte %0d cycles after its codeword, %0d iterations or more", k,
-                   frame_first_cycle[k] - (play_start_cycle + codeword_end[k]), fewest);
-          check(frame_first_cycle[k] - (play_start_cycle + codeword_end[k]) >= fewest * ITERATION_FLOOR,
+          longint latency = frame_first_cycle[k] - (play_start_cycle + codeword_end[frame_codeword[k]]);
+          $display("frame %0d: first byte %0d cycles after its codeword, %0d iterations or more", k, latency, fewest);
+          check(latency >= fewest * ITERATION_FLOOR,
                 $sformatf("frame %0d started %0d cycles after its codeword was complete, %0d iterations take %0d or more",
-                          k, frame_first_cycle[k] - (play_start_cycle + codeword_end[k]), fewest, fewest * ITERATION_FLOOR));
+                          k, latency, fewest, fewest * ITERATION_FLOOR));
         end
       if (codeword_total > 0 && codeword_in_flush[codeword_total - 1])
         check(last == iteration_limit,
@@ -790,13 +802,13 @@ module ppmrx_tb;
   endtask
 
   task automatic probe_status_on_frame(input int frame, input int at_byte, input logic [31:0] expected,
-                                       input logic [31:0] mask);
+                                       input logic [31:0] mask, input logic [31:0] frames_mask);
     bit reached;
     wait_for_byte(frame, at_byte, reached);
     if (!reached)
       return;
     csr_expect_mask(ADDR_STATUS, expected, mask, $sformatf("STATUS during frame %0d", frame));
-    csr_expect(ADDR_FRAMES, frame, $sformatf("FRAMES during frame %0d", frame));
+    csr_expect_mask(ADDR_FRAMES, frame, frames_mask, $sformatf("FRAMES during frame %0d", frame));
   endtask
 
   // Used in runs whose codewords all have time for ITER_LIMIT iterations.
@@ -807,6 +819,18 @@ module ppmrx_tb;
             $sformatf("ITERATIONS[7:0] %h %s, expected %h", iterations[7:0], when, expected));
   endtask
 
+  // Holds dec_ready low from the first byte offered until the given cycle after the first slot.
+  task automatic hold_output(input longint rise_cycle);
+    do begin
+      @(posedge slot_clk);
+      #1;
+    end while (!dec_valid);
+    dec_ready = 1'b0;
+    wait (slot_cycle >= play_start_cycle + rise_cycle);
+    #1;
+    dec_ready = 1'b1;
+  endtask
+
   task automatic run_plain_traffic();
     logic [31:0] iterations;
     load_case();
@@ -814,6 +838,8 @@ module ppmrx_tb;
     csr_expect(ADDR_STATUS, 32'h0, "STATUS before the first slot");
     fork
       play_slots();
+      if (meta[META_READY_RELEASE] != 0)
+        hold_output(longint'(meta[META_READY_RELEASE]));
       begin
         if (meta[META_PROBE_CYCLE] != 0) begin
           wait (play_index >= int'(meta[META_PROBE_CYCLE]) || traffic_done);
@@ -824,15 +850,16 @@ module ppmrx_tb;
         if (!traffic_done)
           csr_expect_mask(ADDR_STATUS, STATUS_FRAMING | STATUS_DECODING, STATUS_FRAMING | STATUS_DECODING | STATUS_OUTPUT,
                           "STATUS while the first codeword is decoded");
+        // FRAMES.DROPPED can count a drop by now, so only DELIVERED is compared here
         if (frame_total > 1) begin
-          probe_status_on_frame(1, 20, STATUS_OUTPUT, STATUS_OUTPUT);
+          probe_status_on_frame(1, 20, STATUS_OUTPUT, STATUS_OUTPUT, (case_drops > 0) ? 32'h0000_FFFF : 32'hFFFF_FFFF);
           csr_read(ADDR_ITERATIONS, iterations);
           check_full_iterations(iterations, "during frame 1");
         end
       end
     join
     wait_idle();
-    end_checks(frames_received, 0, 1'b1);
+    end_checks(frames_received, case_drops, 1'b1);
     check_full_iterations(iterations_end, "at the end");
     check(next_frame == frame_total, $sformatf("%0d frames received, expected %0d", next_frame, frame_total));
   endtask
@@ -851,6 +878,14 @@ module ppmrx_tb;
     traffic_done = 1'b0;
     iterations_end = ITERATIONS_RESET;
     expect_reset_values({"before the case ", name});
+  endtask
+
+  task automatic run_follower(input string name);
+    int errors_before;
+    start_next_case(name);
+    errors_before = errors;
+    run_plain_traffic();
+    $display("case %s: %0d frames, %0d errors", case_name, frames_received, errors - errors_before);
   endtask
 
   // The gaps run goes on with tracking from the first slot after a reset,
@@ -887,7 +922,7 @@ module ppmrx_tb;
         csr_expect(ADDR_STATUS, STATUS_LINK | STATUS_FRAMING | STATUS_DECODING, "STATUS while the first codeword is decoded");
       end
       probe_status_on_frame(1, 20, STATUS_LINK | STATUS_FRAMING | STATUS_OUTPUT,
-                            STATUS_LINK | STATUS_FRAMING | STATUS_OUTPUT);
+                            STATUS_LINK | STATUS_FRAMING | STATUS_OUTPUT, 32'hFFFF_FFFF);
     join
     wait_idle();
 
@@ -1009,6 +1044,25 @@ module ppmrx_tb;
     check(frames_received + frames_skipped == frame_total,
           $sformatf("%0d frames received and %0d skipped of %0d", frames_received, frames_skipped, frame_total));
     $display("stall: %0d frames received, %0d dropped", frames_received, frame_total - frames_received);
+  endtask
+
+  // The stall run goes on with the output held until a pending codeword has
+  // to be dropped when the framer completes the other pair, by a slot and by
+  // a flush step.
+  task automatic run_stalls();
+    run_stall();
+    run_follower("drop_pending");
+    run_follower("drop_flush");
+  endtask
+
+  // The dim_track run goes on with a fade of the signal, apertures one slot
+  // off in both directions, and an aperture at +16 that a step of aperture 0
+  // would move out of range.
+  task automatic run_tracking();
+    run_plain_traffic();
+    run_follower("fade");
+    run_follower("track_mixed");
+    run_follower("track_refused");
   endtask
 
   task automatic run_slot_reset();
@@ -1434,11 +1488,12 @@ module ppmrx_tb;
     case_name = test_name;
     case (test_name)
       "workload": run_workload();
-      "align", "resync", "dim_track": run_plain_traffic();
+      "align", "resync": run_plain_traffic();
+      "dim_track": run_tracking();
       "gaps": run_gaps();
       "limit": run_limit();
       "backpressure": run_backpressure();
-      "stall": run_stall();
+      "stall": run_stalls();
       "slot_reset": run_slot_reset();
       "reg_reset": run_reg_reset();
       "csr": run_csr();
