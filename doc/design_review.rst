@@ -157,4 +157,21 @@ Later bench cases
     codeword and the returned slots'                finds framing stopped.           run
     sync set ``EVENTS.RESYNC``. Frames
     were right.
+22  A pending codeword was started in     serious   The decoder starts no pending    ``drop_pending`` and
+    the cycle in which the framer                   codeword in a cycle with         ``drop_flush``, in the
+    completed the other pair, while the             ``codeword_ready``, so the old   ``stall`` run
+    framer refilled it, so a frame that             one is dropped and counted.
+    matched no codeword was sent and no
+    drop was counted.
+23  The tracker stepped on the few        serious   A candidate's squared margin     ``fade`` in the
+    photons of a fade, and offsets                  must reach 9 (T + P), about      ``dim_track`` run; model
+    walked off by several slots.                    three standard deviations of     tests at INTERVAL 4 and 6
+                                                    counting noise.
+24  Aperture 0's group step moved an      serious   Aperture 0 moves only the        ``track_mixed`` and
+    aligned aperture two slots off, and             apertures that lean the other    ``track_refused`` in the
+    a refused winner kept every other               way. A refused candidate is      ``dim_track`` run
+    candidate from stepping.                        set aside and the next steps.
+25  ``reg_clk``'s trunk, skew and         eased     The trunk pre-route and          ``clock_report`` on the
+    insertion delay were not checked.               ``clock_report`` walk both       final database
+                                                    functional clocks.
 ==  ====================================  ========  ===============================  =========================
