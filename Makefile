@@ -47,7 +47,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/trunk_preroute.py)
+	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/trunk_preroute.py scripts/clock_report.py)
 
 # ECO = 1 (the default) runs the repair after detailed routing (run eco8);
 # ECO = 0 passes the router's database on unrepaired. Each ECO round
@@ -106,11 +106,13 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 
 # ROUTING
-# The clock trunk (slot_clk to each subtree's first driver) is drawn as
-# fixed met3 and met4 wire after global routing, since the router took it
-# onto met1 and met2 at the root gates' pins whatever the layer range
-# (runs route11 to route13). The router keeps fixed wire exactly as drawn
-# (runs/trunk.rst). The step fails on a trunk net that it cannot draw.
+# The clock trunks (slot_clk to each subtree's first driver, reg_clk to
+# the first split of its tree) are drawn as fixed met3 and met4 wire after
+# global routing, since the router took slot_clk's onto met1 and met2 at
+# the root gates' pins whatever the layer range (runs route11 to route13).
+# The router keeps fixed wire exactly as drawn (runs/trunk.rst). The step
+# fails on a trunk net that it cannot draw, and on a clock whose trunk it
+# cannot find.
 $(STAMPS)/grt.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_plain.odb
@@ -163,7 +165,7 @@ $(STAMPS)/eco_rounds.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # flow/supply.tcl ties every cell's supply pins again after the ECO's DEF
 # sessions, and fails on any left open.
 $(STAMPS)/supply.hash: $(STAMPS)/eco.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl flow/trunk_preroute.py)
+	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl flow/trunk_preroute.py scripts/clock_report.py)
 
 # TRUNK AFTER THE ECO
 # A trunk net whose pins the ECO changed (a copy of a clock driver joins

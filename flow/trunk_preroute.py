@@ -208,32 +208,11 @@ def collect_obstacles(block, rules, trunk_names, pin_regions, routed_region=None
 
 
 # TRUNK NETS
-def trunk_nets(block):
-    """The trunk of slot_clk, walked as scripts/clock_report.py walks it."""
+def trunk_nets(block, clock):
+    """The trunk of one clock, walked as scripts/clock_report.py walks it."""
     sys.path.insert(0, CLOCK_REPORT)
     import clock_report
-    nets, parent, _, _ = clock_report.trace(block, clock_report.CLOCK)
-    gates = sorted({inst.getName() for _, inst in parent.values()
-                    if clock_report.is_gate(inst.getMaster()) and re.search(r"(^|[/.])u_gate_\w+[/.]", inst.getName())})
-    gate_inputs = set()
-    trunk = set()
-    for name, (source, inst) in parent.items():
-        if inst.getName() in gates:
-            gate_inputs.add(source)
-            trunk.add(name)
-    for name in list(gate_inputs):
-        while name in nets:
-            trunk.add(name)
-            if name not in parent:
-                break
-            name = parent[name][0]
-    grown = True
-    while grown:
-        grown = False
-        for name, (source, inst) in parent.items():
-            if source in trunk and name not in trunk and inst.getName().startswith("clock_trunk"):
-                trunk.add(name)
-                grown = True
+    nets, _, _, _, gates, trunk = clock_report.clock_trunk(block, clock)
     return [nets[name] for name in sorted(trunk)], gates
 
 
@@ -359,7 +338,13 @@ def land_bterm(rules, obstacles, rows, bterm, owner):
             if layer == "met2":
                 inner = [row for row in rows if b.yMin() <= row <= b.yMax()]
                 centre = (b.yMin() + b.yMax()) // 2
-                for row in sorted(inner, key=lambda row: abs(row - y)):
+                # Rows beside the pin are tried after those over it, since a
+                # trunk drawn earlier may hold the met3 track over a
+                # neighbouring port pin (reg_clk's pin under slot_clk's wire).
+                reach = rules.um(JOG_REACH)
+                beside = [row for row in rows if row not in inner and b.yMin() - reach <= row <= b.yMax() + reach]
+                for row in sorted(inner, key=lambda row: abs(row - y)) + \
+                        sorted(beside, key=lambda row: min(abs(row - b.yMin()), abs(row - b.yMax()))):
                     vias = [("M2M3_PR", x, row)]
                     if row != y:
                         wires = [("met2", x, y, x, row)]
@@ -371,7 +356,7 @@ def land_bterm(rules, obstacles, rows, bterm, owner):
                     shapes = stack_shapes(rules, vias, wires)
                     if clear(rules, obstacles, shapes, owner):
                         return Landing(bterm.getName(), x, row, vias, wires, shapes, truncate), None
-                return None, "no met3 track over the met2 port pin"
+                return None, "no met3 track over or beside the met2 port pin"
             return None, f"port pin on {layer}"
     return None, "port without pins"
 
@@ -725,7 +710,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--nets", nargs="*", help="nets to pre-route; default the slot_clk trunk")
+    parser.add_argument("--nets", nargs="*", help="nets to pre-route; default the trunks of slot_clk and reg_clk")
     parser.add_argument("--wire-type", default="ROUTED", choices=["ROUTED", "FIXED"])
     parser.add_argument("--lower-stack", default="full", choices=["full", "none"],
                         help="none leaves the pins' stacks below met3 to the router")
@@ -748,17 +733,28 @@ def main():
     if args.pin_access:
         design.evalTclString("pin_access")
 
+    # Each clock's trunk is drawn as a set of its own, slot_clk's first, so
+    # that its drawing does not depend on reg_clk's. A later set sees the
+    # wires of the sets before it as obstacles.
     if args.nets:
-        nets = [block.findNet(name) for name in args.nets]
-        gates = []
+        groups = [("listed", [block.findNet(name) for name in args.nets], [])]
     else:
-        nets, gates = trunk_nets(block)
+        sys.path.insert(0, CLOCK_REPORT)
+        import clock_report
+        groups = []
+        for clock in clock_report.CLOCKS:
+            nets, gates = trunk_nets(block, clock)
+            groups.append((clock, nets, gates))
+    missing = [clock for clock, nets, _ in groups if not nets]
     if args.unfixed_only:
         # on a routed database: only the trunk nets that lost their fixed
         # wire, those whose pins the ECO changed
-        nets = [net for net in nets if net.getWireType() != "FIXED"]
-        print("trunk_preroute: trunk nets without fixed wire: " + (" ".join(net.getName() for net in nets) or "none"))
-    print(f"trunk_preroute: {len(nets)} nets, {len(gates)} root gates")
+        groups = [(clock, [net for net in nets if net.getWireType() != "FIXED"], gates)
+                  for clock, nets, gates in groups]
+        print("trunk_preroute: trunk nets without fixed wire: "
+              + (" ".join(net.getName() for _, nets, _ in groups for net in nets) or "none"))
+    for clock, nets, gates in groups:
+        print(f"trunk_preroute: {clock}: {len(nets)} nets, {len(gates)} root gates")
 
     tracks4 = block.findTrackGrid(rules.layers["met4"]).getGridX()
     rows3 = block.findTrackGrid(rules.layers["met3"]).getGridY()
@@ -770,6 +766,25 @@ def main():
             reserved.add(x)
             x += rules.um(args.reserved_pitch)
 
+    drawn = []
+    all_failed = []
+    for clock, nets, _ in groups:
+        if not nets:
+            continue
+        failed, shapes = draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved)
+        all_failed += failed
+        drawn += shapes
+    for clock in missing:
+        print(f"trunk_preroute: FAILED no trunk found on {clock}")
+    total = sum(len(nets) for _, nets, _ in groups)
+    print(f"trunk_preroute: {total - len(all_failed)} nets drawn, {len(all_failed)} failed")
+    design.writeDb(args.output)
+    if all_failed or missing:
+        sys.exit(1)
+
+
+def draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved):
+    """Draws one set of nets; the failed nets and the shapes drawn."""
     regions = []
     for net in nets:
         for iterm in net.getITerms():
@@ -777,7 +792,7 @@ def main():
             regions.append(bloat((box.xMin(), box.yMin(), box.xMax(), box.yMax()), rules.um(3)))
     names = {net.getName() for net in nets}
     routed_region = None
-    if args.routed and nets:
+    if args.routed:
         # the router's window around each net's pins, with room to spare
         margin = rules.um(WINDOW_MARGIN * 2)
         boxes = [it.getBBox() for net in nets for it in net.getITerms()]
@@ -811,10 +826,13 @@ def main():
             if net.getWire() is not None:
                 odb.dbWire.destroy(net.getWire())
         obstacles = collect_obstacles(block, rules, names, regions, routed_region)
+        for owner, layer, box in drawn:
+            obstacles.add(layer, box, owner)
         failed = []
         totals = defaultdict(int)
         lines = []
         landed = {}
+        shapes = []
         for net in nets:
             landings, problems = land_net(rules, obstacles, net, rows3)
             landed[net.getName()] = (landings, problems)
@@ -835,6 +853,9 @@ def main():
                     landing.shapes = stack_shapes(rules, landing.vias, [])
             write_wire(rules, net, landings, wires, vias, args.wire_type)
             add_shapes(rules, obstacles, net.getName(), wires, vias)
+            for landing in landings:
+                shapes += [(net.getName(), layer, box) for layer, box in landing.shapes]
+            shapes += [(net.getName(), layer, box) for layer, box in stack_shapes(rules, vias, wires)]
             length = defaultdict(int)
             for layer, x0, y0, x1, y1 in wires:
                 length[layer] += abs(x1 - x0) + abs(y1 - y0)
@@ -846,7 +867,7 @@ def main():
             lines.append(f"  {net.getName()}: {len(landings)} pins, " +
                          ", ".join(f"{layer} {value / rules.dbu:.2f}" for layer, value in sorted(length.items())) +
                          f", {len(vias)} met3-met4 vias")
-        return failed, totals, lines
+        return failed, totals, lines, shapes
 
     # A net that finds no path among the wires of the nets drawn before it
     # (run route21: two 2-pin nets between clock pads packed at the core's
@@ -854,18 +875,17 @@ def main():
     # next attempt, ahead of the others, all drawn again from the start.
     order = sorted(nets, key=span, reverse=True)
     for round_number in range(1, ATTEMPTS + 1):
-        failed, totals, lines = attempt(order)
-        print(f"attempt {round_number}:")
+        failed, totals, lines, shapes = attempt(order)
+        print(f"attempt {round_number}, {clock}:")
         print("\n".join(lines))
         if not failed:
             break
         first = {net.getName() for net in failed}
         order = failed + [net for net in order if net.getName() not in first]
-    print("pre-route by layer, um: " + ", ".join(f"{k} {v / rules.dbu:.1f}" for k, v in sorted(totals.items())))
-    print(f"trunk_preroute: {len(nets) - len(failed)} nets drawn, {len(failed)} failed")
-    design.writeDb(args.output)
-    if failed:
-        sys.exit(1)
+    print(f"pre-route by layer, um, {clock}: "
+          + ", ".join(f"{k} {v / rules.dbu:.1f}" for k, v in sorted(totals.items())))
+    print(f"trunk_preroute: {clock}: {len(nets) - len(failed)} nets drawn, {len(failed)} failed")
+    return failed, shapes
 
 
 if __name__ == "__main__":

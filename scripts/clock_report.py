@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import subprocess
 import sys
 import tempfile
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import odb
 from openroad import Design, Tech
 
 CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
-CLOCK = "slot_clk"
+CLOCKS = ["slot_clk", "reg_clk"]
+GATED_CLOCKS = {"slot_clk"}  # clocks whose trunk must pass root gates
 SKEW_LIMIT = 0.6
 INSERTION_LIMIT = 3.5
 TRUNK_LAYERS = {"met3", "met4"}
@@ -142,15 +144,24 @@ read_sdc {{{sdc}}}
 set_propagated_clock [all_clocks]
 report_parasitic_annotation -report_unannotated
 
-set sinks [all_registers -clock {clock} -clock_pins]
-foreach pin [get_pins -quiet {{{macro_pins}}}] {{
-  if {{[lsearch -exact $sinks $pin] < 0}} {{
-    lappend sinks $pin
+set macro_pins [get_pins -quiet {{{macro_pins}}}]
+foreach clock {{{clocks}}} {{
+  set sinks [all_registers -clock $clock -clock_pins]
+  set macros 0
+  foreach pin $macro_pins {{
+    set names [lmap found [get_property $pin clocks] {{get_name $found}}]
+    if {{[lsearch -exact $names $clock] < 0}} {{
+      continue
+    }}
+    incr macros
+    if {{[lsearch -exact $sinks $pin] < 0}} {{
+      lappend sinks $pin
+    }}
   }}
-}}
-puts "SINKS [llength $sinks]"
-foreach pin $sinks {{
-  puts "ARRIVAL [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+  puts "SINKS $clock [llength $sinks] $macros"
+  foreach pin $sinks {{
+    puts "ARRIVAL $clock [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+  }}
 }}
 puts "TIMING DONE"
 """
@@ -181,7 +192,10 @@ if {{{flat}}} {{
 # The trunk runs from the port through buffers to the root gates, and on
 # from each gate's output to the first buffers of its subtree. The trunk
 # buffers of flow/post_cts.tcl (clock_trunk) carry it on to the first
-# branch. The routed report and the trunk pre-route take it from here.
+# branch. A clock without root gates (reg_clk, whose tree is the builder's)
+# has its trunk from the port along single buffers to the first net that
+# splits, whose loads are the first buffers of the branches. The routed
+# report and the trunk pre-route take it from here.
 def root_gates(parent):
     return sorted({inst.getName() for _, inst in parent.values()
                    if is_gate(inst.getMaster()) and re.search(r"(^|[/.])u_gate_\w+[/.]", inst.getName())})
@@ -210,6 +224,35 @@ def trunk_names(nets, parent, gates):
     return trunk
 
 
+def branch_trunk(root, parent, sinks):
+    below = defaultdict(list)
+    for name, (source, inst) in parent.items():
+        below[source].append((name, inst.getName()))
+    # Antenna diodes that the global router's repair hangs on a net do not end the trunk.
+    loads = Counter(iterm.getNet().getName() for iterm in sinks
+                    if iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL")
+    trunk = set()
+    name = root
+    while name not in trunk:
+        trunk.add(name)
+        cells = {inst for _, inst in below[name]}
+        if loads[name] or len(cells) != 1 or len(below[name]) != 1:
+            break
+        name = below[name][0][0]
+    return trunk
+
+
+def clock_trunk(block, clock):
+    """Network, root gates and trunk net names of one clock."""
+    nets, parent, buffers, sinks = trace(block, clock)
+    gates = root_gates(parent)
+    if gates:
+        trunk = trunk_names(nets, parent, gates)
+    else:
+        trunk = branch_trunk(block.findBTerm(clock).getNet().getName(), parent, sinks)
+    return nets, parent, buffers, sinks, gates, trunk
+
+
 def corner_timing(args, corner, routed, flat, drivers):
     libs = [os.path.join(args.lib_dir, f"sky130_fd_sc_hd__{corner}.lib")] + args.macro_libs
     for lib in libs:
@@ -225,7 +268,8 @@ def corner_timing(args, corner, routed, flat, drivers):
         else:
             parasitics = f"source {{{args.set_rc}}}\nestimate_parasitics -placement"
         script = TIMING_TCL.format(libs=" ".join(libs), odb=os.path.abspath(args.odb), sdc=os.path.abspath(args.sdc),
-                                   parasitics=parasitics, clock=CLOCK, macro_pins=" ".join(args.macro_clock_pins))
+                                   parasitics=parasitics, clocks=" ".join(CLOCKS),
+                                   macro_pins=" ".join(args.macro_clock_pins))
         path = os.path.join(folder, "timing.tcl")
         with open(path, "w") as handle:
             handle.write(script)
@@ -248,20 +292,30 @@ def corner_timing(args, corner, routed, flat, drivers):
         stop(f"{corner}: {len(missing)} clock drivers without parasitics (first {missing[:3]}), "
              f"{annotation.group(3)} drivers partially annotated")
     print(f"  {corner}: {len(listed)} unannotated drivers, none in the clock network")
-    arrivals = {}
-    expected = None
+    arrivals = {clock: {} for clock in CLOCKS}
+    expected = {}
+    macros = {}
     for line in result.stdout.splitlines():
+        words = line.split()
         if line.startswith("SINKS "):
-            expected = int(line.split()[1])
+            if len(words) != 4 or words[1] not in arrivals or not words[2].isdigit() or not words[3].isdigit():
+                stop(f"{corner}: unread line: {line}")
+            expected[words[1]] = int(words[2])
+            macros[words[1]] = int(words[3])
         elif line.startswith("ARRIVAL "):
-            words = line.split()
+            if len(words) != 5 or words[1] not in arrivals:
+                stop(f"{corner}: unread line: {line}")
             try:
-                arrivals[words[1]] = (float(words[2]), float(words[3]))
-            except (IndexError, ValueError):
-                stop(f"{corner}: no clock arrival at {' '.join(words[1:2])}: {line}")
-    if expected is None or expected != len(arrivals):
-        stop(f"{corner}: {len(arrivals)} arrivals read for {expected} sinks")
-    return arrivals
+                values = (float(words[3]), float(words[4]))
+            except ValueError:
+                values = (math.inf, math.inf)
+            if not all(math.isfinite(value) for value in values):
+                stop(f"{corner}: no clock arrival at {words[2]}: {line}")
+            arrivals[words[1]][words[2]] = values
+    for clock in CLOCKS:
+        if clock not in expected or expected[clock] != len(arrivals[clock]):
+            stop(f"{corner}: {len(arrivals[clock])} {clock} arrivals read for {expected.get(clock)} sinks")
+    return arrivals, macros
 
 
 def main():
@@ -290,96 +344,120 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    # TREE
-    nets, parent, buffers, sinks = trace(block, CLOCK)
-    gates = root_gates(parent)
+    # TREES
     print(f"clock_report: {args.odb}")
-    print(f"{CLOCK}: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins, "
-          f"{len(gates)} root gates")
-    if not gates:
-        stop(f"no root gate u_gate_* found below {CLOCK}")
-    if not buffers:
-        stop(f"{CLOCK} has no clock tree yet: its {len(sinks)} sinks hang on {len(nets)} nets with no buffer. "
-             "Run this on a database after clock tree synthesis.")
+    networks = {}
+    for clock in CLOCKS:
+        nets, parent, buffers, sinks, gates, trunk = clock_trunk(block, clock)
+        print(f"{clock}: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins, "
+              f"{len(gates)} root gates, {len(trunk)} trunk nets")
+        if clock in GATED_CLOCKS and not gates:
+            stop(f"no root gate u_gate_* found below {clock}")
+        if not buffers:
+            stop(f"{clock} has no clock tree yet: its {len(sinks)} sinks hang on {len(nets)} nets with no buffer. "
+                 "Run this on a database after clock tree synthesis.")
+        networks[clock] = (nets, gates, trunk, sinks)
 
-    reg_nets, _, reg_buffers, _ = trace(block, "reg_clk")
-    clock_nets = dict(nets)
-    clock_nets.update(reg_nets)
+    clock_nets = {}
+    for nets, _, _, _ in networks.values():
+        clock_nets.update(nets)
     unrouted = [name for name, net in clock_nets.items()
                 if net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
     routed = not unrouted
 
-    trunk = trunk_names(nets, parent, gates)
-
     # TIMING BY CORNER
     estimate = "" if routed else " (estimate from placement, clock nets not routed)"
-    print(f"{'corner':14s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
+    print(f"{'corner':14s} {'clock':9s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
     flat = len(list(block.getModInsts())) == 0
     drivers = set()
-    for network in (nets, reg_nets):
-        for net in network.values():
+    for nets, _, _, _ in networks.values():
+        for net in nets.values():
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     drivers.add(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
             for bterm in net.getBTerms():
                 if bterm.getIoType() == "INPUT":
                     drivers.add(bterm.getName())
+    figures = defaultdict(dict)
     for corner in CORNERS:
-        arrivals = corner_timing(args, corner, routed, flat, drivers)
-        late = {pin: values[0] for pin, values in arrivals.items()}
-        early = {pin: values[1] for pin, values in arrivals.items()}
-        latest = max(late, key=late.get)
-        earliest = min(late, key=late.get)
-        insertion = late[latest]
-        skew = late[latest] - late[earliest]
-        ocv_skew = insertion - min(early.values())
-        print(f"{corner:14s} {len(arrivals):6d} {insertion:13.3f} {skew:8.3f} {ocv_skew:17.3f}{estimate}")
-        print(f"  latest {latest} {late[latest]:.3f}, earliest {earliest} {late[earliest]:.3f}")
-        if insertion > INSERTION_LIMIT:
-            fail(f"{corner}: insertion delay {insertion:.3f} ns is over {INSERTION_LIMIT} ns")
-        if skew > SKEW_LIMIT:
-            fail(f"{corner}: skew {skew:.3f} ns is over {SKEW_LIMIT} ns")
+        arrivals, macros = corner_timing(args, corner, routed, flat, drivers)
+        for clock in CLOCKS:
+            # SRAM clock pins on the network that the timer does not time as this clock's
+            on_network = sum(1 for iterm in networks[clock][3] if iterm.getInst().getMaster().isBlock())
+            if macros[clock] != on_network:
+                fail(f"{corner}: {clock} reaches {on_network} SRAM clock pins, {macros[clock]} are timed")
+            if not arrivals[clock]:
+                fail(f"{corner}: no register or SRAM clock pin found on {clock}")
+                continue
+            late = {pin: values[0] for pin, values in arrivals[clock].items()}
+            early = {pin: values[1] for pin, values in arrivals[clock].items()}
+            latest = max(late, key=late.get)
+            earliest = min(late, key=late.get)
+            insertion = late[latest]
+            skew = late[latest] - late[earliest]
+            ocv_skew = insertion - min(early.values())
+            figures[clock][corner] = (insertion, skew)
+            print(f"{corner:14s} {clock:9s} {len(late):6d} {insertion:13.3f} {skew:8.3f} {ocv_skew:17.3f}{estimate}")
+            print(f"  latest {latest} {late[latest]:.3f}, earliest {earliest} {late[earliest]:.3f}; "
+                  f"{macros[clock]} SRAM clock pins among the sinks")
+            if insertion > INSERTION_LIMIT:
+                fail(f"{corner}: {clock} insertion delay {insertion:.3f} ns is over {INSERTION_LIMIT} ns")
+            if skew > SKEW_LIMIT:
+                fail(f"{corner}: {clock} skew {skew:.3f} ns is over {SKEW_LIMIT} ns")
 
     # WIRE BY LAYER
-    by_layer = {CLOCK: defaultdict(int), "reg_clk": defaultdict(int)}
-    for clock, network in ((CLOCK, nets), ("reg_clk", reg_nets)):
-        for net in network.values():
+    by_layer = {clock: defaultdict(int) for clock in CLOCKS}
+    for clock in CLOCKS:
+        for net in networks[clock][0].values():
             for layer, length, _ in segments(net):
                 by_layer[clock][layer] += length
-    layers = sorted(set(by_layer[CLOCK]) | set(by_layer["reg_clk"]))
-    print(f"clock wire by layer, um:\n  {'layer':6s} {CLOCK:>10s} {'reg_clk':>10s}")
+    layers = sorted(set().union(*by_layer.values()))
+    print("clock wire by layer, um:\n  " + f"{'layer':6s}" + "".join(f" {clock:>10s}" for clock in CLOCKS))
     for layer in layers + ["total"]:
-        values = [sum(by_layer[clock].values()) if layer == "total" else by_layer[clock][layer]
-                  for clock in (CLOCK, "reg_clk")]
-        print(f"  {layer:6s} {values[0] / dbu:10.1f} {values[1] / dbu:10.1f}")
+        values = [sum(by_layer[clock].values()) if layer == "total" else by_layer[clock][layer] for clock in CLOCKS]
+        print(f"  {layer:6s}" + "".join(f" {value / dbu:10.1f}" for value in values))
 
-    trunk_layers = defaultdict(int)
-    access = 0
-    off_layer = []
-    for name in sorted(trunk):
-        net = nets[name]
-        boxes = pin_boxes(net)
-        for layer, length, box in segments(net):
-            trunk_layers[layer] += length
-            if layer in TRUNK_LAYERS:
-                continue
-            if within(box, boxes, round(ACCESS_REACH * dbu)):
-                access += length
-            else:
-                off_layer.append((name, layer, length, box))
-    print(f"trunk: {len(trunk)} nets through {len(gates)} root gates")
-    for layer in sorted(trunk_layers):
-        print(f"  {layer:6s} {trunk_layers[layer] / dbu:10.1f} um")
-    print(f"  pin access below met3 within {ACCESS_REACH} um of a pin: {access / dbu:.1f} um")
-    off_length = sum(item[2] for item in off_layer)
-    print(f"trunk wire off met3 and met4: {off_length / dbu:.1f} um")
-    for name, layer, length, box in off_layer[:LISTED]:
-        print(f"  OFF {name} {layer} {length / dbu:.2f} um at ({box[0] / dbu:.2f} {box[1] / dbu:.2f})")
-
+    # TRUNK LAYERS
+    off_by_clock = {}
+    for clock in CLOCKS:
+        nets, gates, trunk, _ = networks[clock]
+        trunk_layers = defaultdict(int)
+        access = 0
+        off_layer = []
+        for name in sorted(trunk):
+            net = nets[name]
+            boxes = pin_boxes(net)
+            for layer, length, box in segments(net):
+                trunk_layers[layer] += length
+                if layer in TRUNK_LAYERS:
+                    continue
+                if within(box, boxes, round(ACCESS_REACH * dbu)):
+                    access += length
+                else:
+                    off_layer.append((name, layer, length, box))
+        print(f"{clock} trunk: {len(trunk)} nets through {len(gates)} root gates: {' '.join(sorted(trunk))}")
+        for layer in sorted(trunk_layers):
+            print(f"  {layer:6s} {trunk_layers[layer] / dbu:10.1f} um")
+        print(f"  pin access below met3 within {ACCESS_REACH} um of a pin: {access / dbu:.1f} um")
+        off_length = sum(item[2] for item in off_layer)
+        print(f"{clock} trunk wire off met3 and met4: {off_length / dbu:.1f} um")
+        for name, layer, length, box in off_layer[:LISTED]:
+            print(f"  OFF {name} {layer} {length / dbu:.2f} um at ({box[0] / dbu:.2f} {box[1] / dbu:.2f})")
+        off_by_clock[clock] = off_length
+        if not trunk:
+            fail(f"no trunk found on {clock}")
+        elif off_layer:
+            fail(f"{off_length / dbu:.1f} um of {clock} trunk wire is off met3 and met4")
     if unrouted:
         fail(f"{len(unrouted)} clock nets are not routed (first {unrouted[0]}), so wire by layer cannot be judged")
-    if off_layer:
-        fail(f"{off_length / dbu:.1f} um of trunk wire is off met3 and met4")
+
+    # SUMMARY
+    for clock in CLOCKS:
+        timing = "; ".join(f"{corner.split('_')[0]}: skew {figures[clock][corner][1]:.3f} ns, "
+                           f"insertion {figures[clock][corner][0]:.3f} ns"
+                           for corner in CORNERS if corner in figures[clock]) or "no timing"
+        wire = "not routed" if unrouted else f"{off_by_clock[clock] / dbu:.1f} um off met3 and met4"
+        print(f"summary {clock}: {timing}{estimate}; trunk {len(networks[clock][2])} nets, {wire}")
     if failures:
         print(f"clock_report: FAIL, {len(failures)} items")
         sys.exit(1)
