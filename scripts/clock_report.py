@@ -444,9 +444,12 @@ def main():
         for name, layer, length, box in off_layer[:LISTED]:
             print(f"  OFF {name} {layer} {length / dbu:.2f} um at ({box[0] / dbu:.2f} {box[1] / dbu:.2f})")
         off_by_clock[clock] = off_length
+        bare = sorted(name for name in trunk if name in unrouted)
         if not trunk:
             fail(f"no trunk found on {clock}")
-        elif off_layer:
+        if bare:
+            fail(f"{len(bare)} {clock} trunk nets are not routed: {' '.join(bare)}")
+        if off_layer:
             fail(f"{off_length / dbu:.1f} um of {clock} trunk wire is off met3 and met4")
     if unrouted:
         fail(f"{len(unrouted)} clock nets are not routed (first {unrouted[0]}), so wire by layer cannot be judged")
