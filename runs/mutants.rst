@@ -250,3 +250,35 @@ the mutants help that a proof still undecided after about a minute leaves
 a survivor; the prover's limit is a fixed 20 s of CPU that patience does
 not change. ``signoff/pending`` therefore lists the mutant check as a
 ``tool:`` row.
+
+Draw on the RTL of commit d891368
+---------------------------------
+
+The tracker's evidence bound, aperture 0's group rule and the pending
+codeword drop changed the step control, the tracker, the front end and the
+decoder control. ``signoff run --only lock,design,bench,coverage,mutants``
+(4 jobs, 13 min) on the working tree of commit 82ffe8a, with the five new
+cases in the bench, read:
+
+=============================  ===========  ===========
+Figure                         All modules  Control
+=============================  ===========  ===========
+Caught                         25 of 30     18 of 20
+Proved equivalent              9            none
+Set aside by rule              none         107
+Survivors                      1, 2, 25,    97, 109
+                               26, 30
+=============================  ===========  ===========
+
+The all-modules survivors are the same five as before, so the ``tool:``
+row stands. Control survivor 97 inverts the first six terms of the
+tracker's ``busy`` output. ``busy`` keeps the front end's ``front_busy``
+level, and with it the tracker's clock gate, open while a decision is in
+flight. Inverted, the gate stays open whenever the tracker is idle, and
+while a decision is in flight it is held open only by the steps and the
+other front-end stages, which close a few cycles after the last slot. A
+decision whose interval ends on the last slot before the link goes down
+then stalls until the flush restarts the tracker, so a refused candidate
+there would set no ``EVENTS.STEP_REFUSED``. No case ends an interval
+there, so the survivor stands as a listed weakness of the bench. The bench
+passed 16 of 16 and coverage read 99.8% of lines and 98.5% of branches.
