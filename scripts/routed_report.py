@@ -14,7 +14,7 @@ import clock_report  # noqa: E402
 import padding_count  # noqa: E402
 import reserved_tracks  # noqa: E402
 
-CLOCKS = ["slot_clk", "reg_clk"]
+CLOCKS = clock_report.CLOCKS
 TRUNK_LAYERS = clock_report.TRUNK_LAYERS
 ACCESS_REACH = clock_report.ACCESS_REACH
 SIGNAL_PINS = padding_count.SIGNAL_PINS
@@ -174,109 +174,126 @@ def clock_wire(block, tech):
     dbu = block.getDbUnitsPerMicron()
     networks = {}
     for clock in CLOCKS:
-        nets, parent, buffers, sinks = clock_report.trace(block, clock)
+        nets, parent, buffers, sinks, gates, trunk = clock_report.clock_trunk(block, clock)
         if not buffers:
             stop(f"{clock} has no clock tree")
-        networks[clock] = (nets, parent, buffers, sinks)
+        if clock in clock_report.GATED_CLOCKS and not gates:
+            stop(f"no root gate u_gate_* found on the {clock} trunk")
+        if not trunk:
+            stop(f"no trunk found on {clock}")
+        networks[clock] = (nets, buffers, sinks, gates, [nets[name] for name in sorted(trunk)])
 
     # Trunk
     # As scripts/clock_report.py defines it, which is also what the flow
     # pre-routes: the slot_clk pin through the entry buffer, the delay pads
     # and the root gates to each subtree's trunk buffers and their outputs,
-    # up to the first branch drivers.
-    nets, parent, buffers, sinks = networks["slot_clk"]
+    # up to the first branch drivers; the reg_clk pin along single buffers
+    # to the net where its tree first splits.
     port_net = block.findBTerm("slot_clk").getNet()
     if not any("slot_clk_entry" in iterm.getInst().getName() for iterm in port_net.getITerms()):
         stop("the slot_clk pin drives no entry buffer")
-    root_gates = clock_report.root_gates(parent)
-    if not root_gates:
-        stop("no root gate u_gate_* found on the slot_clk trunk")
-    trunk = [nets[name] for name in sorted(clock_report.trunk_names(nets, parent, root_gates))]
-    trunk_set = {net.getName() for net in trunk}
-    first_buffers = set()
-    for net in trunk:
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal() or not clock_report.is_buffer(iterm.getInst().getMaster()):
-                continue
-            outputs = [item.getNet() for item in iterm.getInst().getITerms()
-                       if item.isOutputSignal() and item.getNet() is not None]
-            if not any(output.getName() in trunk_set for output in outputs):
-                first_buffers.add(iterm.getInst().getName())
-    trunk_names = {net.getName() for net in trunk}
+    first_buffers = {}
+    for clock in CLOCKS:
+        trunk = networks[clock][4]
+        trunk_set = {net.getName() for net in trunk}
+        first_buffers[clock] = set()
+        for net in trunk:
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal() or not clock_report.is_buffer(iterm.getInst().getMaster()):
+                    continue
+                outputs = [item.getNet() for item in iterm.getInst().getITerms()
+                           if item.isOutputSignal() and item.getNet() is not None]
+                if not any(output.getName() in trunk_set for output in outputs):
+                    first_buffers[clock].add(iterm.getInst().getName())
 
     # Wire by layer
-    groups = {"slot_clk trunk": trunk,
-              "slot_clk rest": [net for name, net in nets.items() if name not in trunk_names],
-              "reg_clk": list(networks["reg_clk"][0].values())}
+    groups = {}
+    trunk_groups = {}
+    for clock in CLOCKS:
+        nets, trunk = networks[clock][0], networks[clock][4]
+        trunk_set = {net.getName() for net in trunk}
+        groups[f"{clock} trunk"] = trunk
+        groups[f"{clock} rest"] = [net for name, net in nets.items() if name not in trunk_set]
+        trunk_groups[f"{clock} trunk"] = clock
     lengths = {group: Counter() for group in groups}
     vias = {group: Counter() for group in groups}
     patches = {group: Counter() for group in groups}
-    access = Counter()
-    off_layer = []
+    access = {clock: Counter() for clock in CLOCKS}
+    off_layer = {clock: [] for clock in CLOCKS}
     unrouted = []
     for group, members in groups.items():
+        clock = trunk_groups.get(group)
         for net in members:
             if net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1:
                 unrouted.append(net.getName())
             segments, net_vias, net_patches = decode(net, tech)
             vias[group].update(net_vias)
             patches[group].update(net_patches)
-            boxes = clock_report.pin_boxes(net) if group == "slot_clk trunk" else []
+            boxes = clock_report.pin_boxes(net) if clock else []
             for layer, length, start, end, width in segments:
                 lengths[group][layer] += length
-                if group != "slot_clk trunk" or layer in TRUNK_LAYERS:
+                if clock is None or layer in TRUNK_LAYERS:
                     continue
                 half = width // 2
                 box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                        max(start[0], end[0]) + half, max(start[1], end[1]) + half)
                 if clock_report.within(box, boxes, round(ACCESS_REACH * dbu)):
-                    access[layer] += length
+                    access[clock][layer] += length
                 else:
-                    off_layer.append((net.getName(), layer, length, start, end))
+                    off_layer[clock].append((net.getName(), layer, length, start, end))
     if unrouted:
         stop(f"{len(unrouted)} clock nets are not routed, first {unrouted[0]}")
 
     print("CLOCK WIRE BY LAYER")
-    print(f"slot_clk: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins; "
-          f"reg_clk: {len(networks['reg_clk'][0])} nets, {len(networks['reg_clk'][3])} sink pins")
-    print(f"trunk: {len(trunk)} nets from the pin through {len(root_gates)} root gates "
-          f"({', '.join(sorted(name.split('/')[0] for name in root_gates))}) to {len(first_buffers)} branch drivers")
+    for clock in CLOCKS:
+        nets, buffers, sinks, gates, trunk = networks[clock]
+        print(f"{clock}: {len(nets)} nets, {len(buffers)} buffers and inverters, {len(sinks)} sink pins; "
+              f"trunk {len(trunk)} nets from the pin"
+              + (f" through {len(gates)} root gates ({', '.join(sorted(name.split('/')[0] for name in gates))})"
+                 if gates else "")
+              + f" to {len(first_buffers[clock])} branch drivers")
     print("length is centre point to centre point of each routed segment; vias, end extensions and patches add none")
     names = list(groups)
-    layers = sorted({layer for group in names for layer in lengths[group]},
-                    key=lambda name: [layer.getName() for layer in tech.getLayers()].index(name))
+    layer_order = [layer.getName() for layer in tech.getLayers()]
+    layers = sorted({layer for group in names for layer in lengths[group]}, key=layer_order.index)
     print(f"{'layer':10s}" + "".join(f"{name:>16s}" for name in names) + "   um")
     for layer in layers + ["total"]:
         values = [sum(lengths[group].values()) if layer == "total" else lengths[group][layer] for group in names]
         print(f"{layer:10s}" + "".join(f"{value / dbu:16.1f}" for value in values))
-    cuts = sorted({cut for group in names for cut in vias[group]},
-                  key=lambda name: [layer.getName() for layer in tech.getLayers()].index(name.split("-")[0]))
+    cuts = sorted({cut for group in names for cut in vias[group]}, key=lambda name: layer_order.index(name.split("-")[0]))
     print(f"{'vias':10s}" + "".join(f"{name:>16s}" for name in names))
     for cut in cuts:
         print(f"{cut:10s}" + "".join(f"{vias[group][cut]:16d}" for group in names))
     print(f"{'patches':10s}" + "".join(f"{sum(patches[group].values()):16d}" for group in names))
 
-    print("slot_clk trunk by net, um")
-    for net in trunk:
-        segments = decode(net, tech)[0]
-        by_layer = Counter()
-        for layer, length, *_ in segments:
-            by_layer[layer] += length
-        driver = next((iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()), "pin")
-        loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
-        print(f"  {net.getName():28s} from {driver:34s} {loads:2d} loads  "
-              + " ".join(f"{layer} {by_layer[layer] / dbu:.1f}" for layer in layers if by_layer[layer]))
-    access_total = sum(access.values())
-    off_total = sum(item[2] for item in off_layer)
-    print(f"trunk wire below met3 within {ACCESS_REACH} um of a pin (pin access): "
-          + (", ".join(f"{layer} {value / dbu:.1f}" for layer, value in sorted(access.items())) or "none")
-          + f", {access_total / dbu:.1f} um")
-    print(f"trunk wire off met3 and met4 beyond pin access: {off_total / dbu:.1f} um in {len(off_layer)} segments")
-    longest = sorted(off_layer, key=lambda item: -item[2])
-    for name, layer, length, start, end in longest[:10]:
-        print(f"  OFF {name} {layer} {length / dbu:.2f} um from ({start[0] / dbu:.2f} {start[1] / dbu:.2f}) "
-              f"to ({end[0] / dbu:.2f} {end[1] / dbu:.2f})")
-    verdict("clock_trunk_layers", off_total > 0, f"{off_total / dbu:.1f} um of trunk wire off met3 and met4, limit 0")
+    figures = []
+    for clock in CLOCKS:
+        print(f"{clock} trunk by net, um")
+        for net in networks[clock][4]:
+            segments = decode(net, tech)[0]
+            by_layer = Counter()
+            for layer, length, *_ in segments:
+                by_layer[layer] += length
+            driver = next((iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()), "pin")
+            loads = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+            print(f"  {net.getName():28s} from {driver:34s} {loads:2d} loads  "
+                  + " ".join(f"{layer} {by_layer[layer] / dbu:.1f}" for layer in layers if by_layer[layer]))
+        access_total = sum(access[clock].values())
+        off_total = sum(item[2] for item in off_layer[clock])
+        print(f"{clock} trunk wire below met3 within {ACCESS_REACH} um of a pin (pin access): "
+              + (", ".join(f"{layer} {value / dbu:.1f}" for layer, value in sorted(access[clock].items())) or "none")
+              + f", {access_total / dbu:.1f} um")
+        print(f"{clock} trunk wire off met3 and met4 beyond pin access: {off_total / dbu:.1f} um "
+              f"in {len(off_layer[clock])} segments")
+        longest = sorted(off_layer[clock], key=lambda item: -item[2])
+        for name, layer, length, start, end in longest[:10]:
+            print(f"  OFF {name} {layer} {length / dbu:.2f} um from ({start[0] / dbu:.2f} {start[1] / dbu:.2f}) "
+                  f"to ({end[0] / dbu:.2f} {end[1] / dbu:.2f})")
+        figures.append((clock, off_total))
+    off_all = sum(value for _, value in figures)
+    verdict("clock_trunk_layers", off_all > 0,
+            ", ".join(f"{clock} {value / dbu:.1f} um" for clock, value in figures)
+            + " of trunk wire off met3 and met4, limit 0")
     print()
 
 
