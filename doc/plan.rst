@@ -685,8 +685,8 @@ Size
 The target is 38,000 standard cells beside the eight SRAM macros, and
 sign-off allows 1.5 times that (57,000 cells) at synthesis. The design
 misses it, and the size check stays open. The current RTL synthesises to
-146,118 cells (run route21). Run route20's synthesis held 146,094, of
-which sign-off counts 142,513 logic cells (buffers and ties aside). By
+148,378 cells (run route22), of which sign-off counts 144,790 logic cells
+(buffers and ties aside). By
 unit, the flow's synthesis report of run place6 gives 145,872 cells
 (1.10 mm2):
 
