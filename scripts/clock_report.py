@@ -365,46 +365,6 @@ def main():
                 if net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
     routed = not unrouted
 
-    # TIMING BY CORNER
-    estimate = "" if routed else " (estimate from placement, clock nets not routed)"
-    print(f"{'corner':14s} {'clock':9s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
-    flat = len(list(block.getModInsts())) == 0
-    drivers = set()
-    for nets, _, _, _ in networks.values():
-        for net in nets.values():
-            for iterm in net.getITerms():
-                if iterm.isOutputSignal():
-                    drivers.add(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
-            for bterm in net.getBTerms():
-                if bterm.getIoType() == "INPUT":
-                    drivers.add(bterm.getName())
-    figures = defaultdict(dict)
-    for corner in CORNERS:
-        arrivals, macros = corner_timing(args, corner, routed, flat, drivers)
-        for clock in CLOCKS:
-            # SRAM clock pins on the network that the timer does not time as this clock's
-            on_network = sum(1 for iterm in networks[clock][3] if iterm.getInst().getMaster().isBlock())
-            if macros[clock] != on_network:
-                fail(f"{corner}: {clock} reaches {on_network} SRAM clock pins, {macros[clock]} are timed")
-            if not arrivals[clock]:
-                fail(f"{corner}: no register or SRAM clock pin found on {clock}")
-                continue
-            late = {pin: values[0] for pin, values in arrivals[clock].items()}
-            early = {pin: values[1] for pin, values in arrivals[clock].items()}
-            latest = max(late, key=late.get)
-            earliest = min(late, key=late.get)
-            insertion = late[latest]
-            skew = late[latest] - late[earliest]
-            ocv_skew = insertion - min(early.values())
-            figures[clock][corner] = (insertion, skew)
-            print(f"{corner:14s} {clock:9s} {len(late):6d} {insertion:13.3f} {skew:8.3f} {ocv_skew:17.3f}{estimate}")
-            print(f"  latest {latest} {late[latest]:.3f}, earliest {earliest} {late[earliest]:.3f}; "
-                  f"{macros[clock]} SRAM clock pins among the sinks")
-            if insertion > INSERTION_LIMIT:
-                fail(f"{corner}: {clock} insertion delay {insertion:.3f} ns is over {INSERTION_LIMIT} ns")
-            if skew > SKEW_LIMIT:
-                fail(f"{corner}: {clock} skew {skew:.3f} ns is over {SKEW_LIMIT} ns")
-
     # WIRE BY LAYER
     by_layer = {clock: defaultdict(int) for clock in CLOCKS}
     for clock in CLOCKS:
@@ -453,6 +413,46 @@ def main():
             fail(f"{off_length / dbu:.1f} um of {clock} trunk wire is off met3 and met4")
     if unrouted:
         fail(f"{len(unrouted)} clock nets are not routed (first {unrouted[0]}), so wire by layer cannot be judged")
+
+    # TIMING BY CORNER
+    estimate = "" if routed else " (estimate from placement, clock nets not routed)"
+    print(f"{'corner':14s} {'clock':9s} {'sinks':>6s} {'insertion ns':>13s} {'skew ns':>8s} {'skew with OCV ns':>17s}")
+    flat = len(list(block.getModInsts())) == 0
+    drivers = set()
+    for nets, _, _, _ in networks.values():
+        for net in nets.values():
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    drivers.add(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+            for bterm in net.getBTerms():
+                if bterm.getIoType() == "INPUT":
+                    drivers.add(bterm.getName())
+    figures = defaultdict(dict)
+    for corner in CORNERS:
+        arrivals, macros = corner_timing(args, corner, routed, flat, drivers)
+        for clock in CLOCKS:
+            # SRAM clock pins on the network that the timer does not time as this clock's
+            on_network = sum(1 for iterm in networks[clock][3] if iterm.getInst().getMaster().isBlock())
+            if macros[clock] != on_network:
+                fail(f"{corner}: {clock} reaches {on_network} SRAM clock pins, {macros[clock]} are timed")
+            if not arrivals[clock]:
+                fail(f"{corner}: no register or SRAM clock pin found on {clock}")
+                continue
+            late = {pin: values[0] for pin, values in arrivals[clock].items()}
+            early = {pin: values[1] for pin, values in arrivals[clock].items()}
+            latest = max(late, key=late.get)
+            earliest = min(late, key=late.get)
+            insertion = late[latest]
+            skew = late[latest] - late[earliest]
+            ocv_skew = insertion - min(early.values())
+            figures[clock][corner] = (insertion, skew)
+            print(f"{corner:14s} {clock:9s} {len(late):6d} {insertion:13.3f} {skew:8.3f} {ocv_skew:17.3f}{estimate}")
+            print(f"  latest {latest} {late[latest]:.3f}, earliest {earliest} {late[earliest]:.3f}; "
+                  f"{macros[clock]} SRAM clock pins among the sinks")
+            if insertion > INSERTION_LIMIT:
+                fail(f"{corner}: {clock} insertion delay {insertion:.3f} ns is over {INSERTION_LIMIT} ns")
+            if skew > SKEW_LIMIT:
+                fail(f"{corner}: {clock} skew {skew:.3f} ns is over {SKEW_LIMIT} ns")
 
     # SUMMARY
     for clock in CLOCKS:
