@@ -48,3 +48,5 @@ route20,46c8ea4,"clean build of a2a8d78: make signoff SIGNOFF_FLAGS=--record NUM
 route20b,46c8ea4,"route20 restarted after its ECO and supply step with the trunk redraw of 29ed3f6 (clock_net_92 drawn again on met3 and met4), then fill, GDS and sign-off (SIGNOFF FAIL: rebuilt only for running before make handoff, passes after with route20b's views; open mutants)",func ss_100C_1v60 (sign-off),0.141,0.000,0.057 (ff),0,0 (sign-off drc and routing),1375458,142513 (sign-off size),49.4,"clock_report passes: trunk off met3-met4 0.0 um, skew 0.403/3.424 ns at ss, 0.234/1.330 at ff; every own check passes; route20's models differ from route20b's in 2 to 3 scan_in[6] entries"
 route21,697fbdf,clean clone of 697fbdf brought forward to 3579a44 (floorplan guard) and 95b2f63 (trunk retry): detailed routing to 0 violations; ECO round 1 routing aborted in the router's guide processing (no GDS),"func ss_100C_1v60 (ECO round 1 extraction, before repair)",-0.271,-0.589,-0.044 (ss),0,"0 (router, after detailed routing)",,146118,46.7 (placer),"global routing 7,757,428 um twice, same database checksum; trunk pre-route 35 nets in attempt 3; clock sinks 2.954 to 3.824 ns at ss in ECO round 1 (route20 2.799 to 3.443); 1,370 clock pads; runs/route21.rst"
 mutants-697fbdf,697fbdf,"signoff run --only lock,design,bench,coverage,mutants (3 jobs) on commit 697fbdf, 590 s",,,,,,,,,,"bench 16/16 with the flush_twice case, coverage passes; 25 of 30 and 18 of 20, the same draw and survivors as 46c8ea4; sign-off's proof script without its 20 s limit proves survivor 26 equivalent in 72.0 s (runs/mutants.rst)"
+route22,d891368,"clean clone of d891368 brought forward to 1c7e470 (front slice 155.48 um) and 2ad8560 (reg_clk trunk, run by hand on the global-routing database): detailed routing to 0 violations; ECO round 1 under way when recorded (no GDS)","slot_clk clock, router database (clock_report)",,,,0,"0 (router, after detailed routing)",,"148378 (144,790 logic, sign-off size)","47.1 (placer), 45.8 (check_floorplan)","global routing 7,995,292 um, setup +0.018 ns and hold +0.053 ns after its repair; trunk pre-route slot_clk 34 nets, reg_clk 2 nets, first attempt; slot_clk skew 1.352 ns and insertion 4.269 ns at ss before the ECO (reg_clk 0.036/1.194); ECO round 1: 3,501 clock pads, clock_net_90 split; runs/route22.rst"
+mutants-d891368,d891368,"signoff run --only lock,design,bench,coverage,mutants (4 jobs) on the tree of 82ffe8a, 13 min",,,,,,,,,,"bench 16/16 with five new cases; coverage 99.8% lines, 98.5% branches; 25 of 30 (survivors 1, 2, 25, 26, 30; 9 proved equivalent) and 18 of 20 (survivors 97, 109); runs/mutants.rst"

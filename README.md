@@ -20,17 +20,40 @@ end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 The block is **not signed off**, and no release has been made.
 
-Commit 697fbdf changes the RTL: a second link timeout while returned
-slots still stand in for framed flush steps set `EVENTS.RESYNC`, which the
-new `flush_twice` case showed (doc/design_review.rst, row 21). The figures
-below are those of the RTL before it (commit 46c8ea4), from runs route20
-and route20b. The first build of the new RTL, run route21
-(runs/route21.rst), routed to 0 router violations, but the router aborted
-in the first ECO round's routing step, so it made no GDS, no sign-off run
-and no views. On the way it stopped at two of the flow's own checks, which
-commits 3579a44 (floorplan guard) and 95b2f63 (trunk pre-route retry)
-fix. Its first ECO round also read a latest clock sink of 3.82 ns at ss,
-over the 3.5 ns insertion limit.
+The RTL of commit d891368 mends three faults that the bench now shows
+(doc/design_review.rst, rows 22 to 24):
+
+* a pending codeword was started in the cycle in which the framer
+  completed the other pair, so a frame that matched no codeword was sent
+  and no drop counted (cases `drop_pending` and `drop_flush`);
+* the tracker stepped on the few photons of a fade (case `fade`). A
+  candidate's squared margin must now reach 9 (T + P);
+* aperture 0's group step moved an aligned aperture two slots off, and a
+  refused winner kept every other candidate from stepping (cases
+  `track_mixed` and `track_refused`). Aperture 0 now moves only the
+  apertures that lean the other way, and a refused candidate is set aside.
+
+Each new case fails on the RTL before the mends and passes after them.
+On commit 82ffe8a the bench passes 16 of 16, coverage reads 99.8% of
+lines and 98.5% of branches, the model tests pass (40), and the mutant
+draw reads 25 of 30 and 18 of 20 (runs/mutants.rst). The bench at W = 1
+and W = 3 (`scripts/bench_windows.sh`) passes with 2,624 and 1,884 cycles
+an iteration, as before. Commit 2ad8560 adds `reg_clk`'s trunk to the
+trunk pre-route and both functional clocks to `scripts/clock_report.py`
+and the routed report.
+
+The current RTL has no finished build yet. Run route22 (runs/route22.rst),
+a clean clone of d891368 brought forward to the front slice of commit
+1c7e470 and the trunk step of 2ad8560, routed to 0 router violations with
+both clock trunks on met3 and met4, and its first ECO round passed the
+router step at which route21 aborted. It had made no GDS and no sign-off
+run when this status was written. On its router database `slot_clk`
+reads an insertion delay of 4.269 ns and a skew of 1.352 ns at ss, over
+the 3.5 ns and 0.6 ns limits, on one branch of the decoder's gated clock;
+`reg_clk` reads 1.194 ns and 0.036 ns. The figures in the
+table below are those of runs route20 and route20b, on the RTL of commit
+46c8ea4, before the mends of 697fbdf and d891368. The views in `views/`
+are route20b's and are delivered as not signed off.
 
 Run route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
 commit 46c8ea4) by `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`,
@@ -71,17 +94,14 @@ clean-checkout `make signoff` runs the step in place.
 `views/`, read SIGNOFF FAIL: 29 passed; failed: mutants (a release allows
 no pending row). No release 1.0 is made.
 
-The hand-off views in `views/` are route20b's, the best routed database,
-and are delivered as not signed off.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.142 ns at ss (estimate, through the SRAMs' typical-only views), +2.568 ns at tt, +3.604 ns at ff; `shift`: +6.121, +9.132 and +10.417 ns; TNS 0 everywhere | route20 |
 | Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.056 ns at ff, the same in both modes; TNS 0 | route20 |
 | Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route20 |
 | Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.249 ns (sign-off's worst); `clocks` passes | route20 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.397 ns and insertion 3.418 ns at ss, 0.232 and 1.329 ns at ff; sign-off's skew 0.382 ns and latency 3.012 ns; `clocks` passes | route20 |
-| Clock trunks | met3 and met4 only | 0.0 um off met3 and met4 (`clock_report` passes; skew 0.403 ns, insertion 3.424 ns at ss) after the trunk step of 29ed3f6; 38.2 um on one net before it | route20b; route20 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | `slot_clk` over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.397 ns and insertion 3.418 ns at ss, 0.232 and 1.329 ns at ff; sign-off's skew 0.382 ns and latency 3.012 ns; `clocks` passes. `reg_clk` was not measured by the own check then | route20 |
+| Clock trunks | met3 and met4 only | `slot_clk`: 0.0 um off met3 and met4 (skew 0.403 ns, insertion 3.424 ns at ss) after the trunk step of 29ed3f6, 38.2 um on one net before it. `reg_clk`: missed, its trunk was neither drawn nor checked then (951.2 um of its 2,205.6 um of clock wire on met1, 539.7 um on met2) | route20b; route20 |
 | Slew, capacitance | the kit's and the SDC's limits | every pin passes at every corner in both modes (`electrical`, 19 of 19 items) | route20 |
 | Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route20 |
 | Static IR drop | 2% per rail | 0.55% (9.90 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route20 |
@@ -90,10 +110,10 @@ and are delivered as not signed off.
 | DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | route20 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 142,513 logic cells at sign-off, 146,094 synthesised, against sign-off's 57,000 at synthesis (pending) | route20 |
+| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 144,790 logic cells synthesised on the current RTL (148,378 in all), against sign-off's 57,000 at synthesis (pending); route20 had 142,513 logic cells at sign-off | route22 synthesis; route20 |
 | Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route20 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending) | route20 (RTL 46c8ea4) |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | route20 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending, `tool:` row) | commit 82ffe8a |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | commit 82ffe8a |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
@@ -113,24 +133,38 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 ### Open
 
 * Mutants: 25 of 30 in the all-modules draw against 26, on the RTL of
-  697fbdf as of 46c8ea4 (the same draw and survivors). The pending row is
-  a `tool:` row: sign-off's own proof script, run without the prover's
+  d891368 as on 697fbdf and 46c8ea4 (the same survivors). The pending row
+  is a `tool:` row: sign-off's own proof script, run without the prover's
   fixed 20 s CPU limit, which patience does not scale, proves survivor 26
   equivalent in 72.0 s, so sign-off would set it aside and draw another
   mutant, whose verdict is unknown (runs/mutants.rst). The own check
   standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
   at which survivors 25 and 26, put into the RTL by hand, fail. No bench
-  run at W = 2 changes a port under the five survivors.
-* Size: 146,094 synthesised cells in route20 (146,118 on the current RTL
-  in route21) against sign-off's bar of 57,000, 1.5 times the 38,000 of
-  the requirements. The cause and the trials are in the specification's
-  size section, and the miss stands in `signoff/pending`.
-* No routed build of the current RTL (commit 697fbdf and later): run
-  route21 stopped when the router aborted in the first ECO round's
+  run at W = 2 changes a port under the five survivors. Control survivor
+  97 (the tracker's busy term inverted) is not yet met by a case.
+* Size: 144,790 logic cells synthesised on the current RTL against
+  sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
+  cause and the trials are in the specification's size section, and the
+  miss stands in `signoff/pending`.
+* No signed-off build of the current RTL. Run route22 (runs/route22.rst)
+  reached the ECO with `slot_clk`'s latest sink at 4.269 ns at ss, over
+  the 3.5 ns insertion limit: the routed wire of `clock_net_90` (behind
+  `clock_branch_89`, above window 0's outer recursion) reads a 1.645 ns
+  slew, and why is not yet known. Run route21, on the
+  RTL of 697fbdf, stopped when the router aborted in the first ECO round's
   routing step (`GuideProcessor::genGuides`, repeatable on the same
   files); the net whose guides it rejects is not found yet. Its first ECO
   round also read the latest clock sink at 3.82 ns at ss, over the 3.5 ns
-  insertion limit (runs/route21.rst).
+  insertion limit (runs/route21.rst). On route22's clock tree, before
+  routing (placement parasitics), `clock_report` reads `slot_clk` at
+  skew 0.365 ns and insertion 3.287 ns at ss, and `reg_clk` at 0.021 and
+  1.196 ns, so `slot_clk`'s insertion is close to the limit.
+* Tracker: with the evidence bound, strong aligned signal at `INTERVAL` 4
+  still makes 0 to 6 steps over two codewords (each away and back), and a
+  dim aperture at a tenth of the others' signal can still step on noise
+  (model tests; one seed of 40 ended one slot off). No bench case has a
+  refused candidate and another one stepping in the same interval; the
+  model tests cover it.
 * No clean-checkout `make signoff` has yet run the trunk redraw after the
   ECO in place (route20b restarts route20 there).
 * The committed views can pass `rebuilt` in a clean build only if detailed
@@ -142,9 +176,10 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity (1.1% on route20); `make report` uses the netlist's own
   workload run (0.9%).
-* CI takes about 25 minutes (1,526 s on the last landing of a8e9e05;
-  1,423 s for `.ci/run` on a clean clone of f4ec499 with an empty HOME on
-  this machine, placed utilisation 45.5%), over the 20-minute aim.
+* CI takes about 25 minutes (1,526 s on the landing of a8e9e05), over
+  the 20-minute aim. `.ci/run` on a clean clone of 2fbd716 with an empty
+  HOME passed in 3,107 s on this machine, beside a layout run at 8
+  threads.
 
 ## Tools
 
