@@ -100,8 +100,16 @@ other stages read 0.12 to 0.55 ns: the routed wire of ``clock_net_90``
 estimate. ECO round 1 found no larger cell for ``clock_branch_89`` and
 split the net (``clock_branch_89_copy1`` drives 2 of the 4 loads), then
 put 3,501 clock pads in front of 827 leaves to bring the early ones
-within 0.4 ns of the latest. Why the router's wire of ``clock_net_90``
-is so slow (its length and layers) is not yet looked at.
+within 0.4 ns of the latest. On the router's database ``clock_net_90``
+runs from ``clock_branch_89`` at (1,473, 993) um to its four loads at
+about (563, 695) um, a span of 1,208 um, with 2,514 um of wire: met1
+788.4, met2 1,265.8, met3 126.9 and met4 333.4 um. Its parent net
+``clock_net_88`` (1,213 um on met2 to met4, 13.4 um of it on met2) and
+the leaf net below it keep to met3 and met4. A long branch of the tree
+laid mostly on met1 and met2 is what makes this branch late. Holding the
+branch nets of the decoder's gated clock to met3 and met4 (as the trunk
+is held), or buffering this 1.2 mm span, is the next step to judge at
+global routing.
 
 ECO round 1, before its repairs, also read 23 slew and capacitance
 misses and 53 antenna nets, and kept all 36 fixed trunk nets. Its routing

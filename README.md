@@ -148,9 +148,10 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   miss stands in `signoff/pending`.
 * No signed-off build of the current RTL. Run route22 (runs/route22.rst)
   reached the ECO with `slot_clk`'s latest sink at 4.269 ns at ss, over
-  the 3.5 ns insertion limit: the routed wire of `clock_net_90` (behind
-  `clock_branch_89`, above window 0's outer recursion) reads a 1.645 ns
-  slew, and why is not yet known. Run route21, on the
+  the 3.5 ns insertion limit: the branch net `clock_net_90`, which spans
+  1.2 mm towards window 0's outer recursion, was routed with 2,054 um of
+  its 2,514 um on met1 and met2 and reads a 1.645 ns slew. Run route21,
+  on the
   RTL of 697fbdf, stopped when the router aborted in the first ECO round's
   routing step (`GuideProcessor::genGuides`, repeatable on the same
   files); the net whose guides it rejects is not found yet. Its first ECO
