@@ -58,9 +58,11 @@ Trunk pre-route          ``slot_clk`` 34 nets (met2 17.2, met3 1,100.6,
 Detailed routing         1 h 42 min, 80,556 violations after pass 0,
                          540 after pass 4, 0 after pass 9;
                          5,748,370 um of wire
-ECO round 1              repairs 10 min; its routing passed pin access
-                         and guide processing, and was under way when
-                         this record was written
+ECO round 1              repairs 10 min; routing to 0 violations in
+                         16 min (past the guide processing where
+                         route21 aborted); antenna pass 1 found 76 nets
+                         and was routing its 129 diodes when this record
+                         was written
 =======================  ============================================
 
 The stages ran beside other jobs on the 15 cores (another build at 6
@@ -127,5 +129,5 @@ What it decided
   branch of the decoder's gated clock) is the open closure item. It
   stands over the 3.5 ns limit before the ECO, and the ECO's clock pads
   can only bring early leaves up to the latest one.
-* The make run was still in ECO round 1's routing when this record was
-  written, so route22 had made no GDS, no sign-off run and no views.
+* The make run was still in ECO round 1's antenna pass when this record
+  was written, so route22 had made no GDS, no sign-off run and no views.
