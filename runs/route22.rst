@@ -58,9 +58,9 @@ Trunk pre-route          ``slot_clk`` 34 nets (met2 17.2, met3 1,100.6,
 Detailed routing         1 h 42 min, 80,556 violations after pass 0,
                          540 after pass 4, 0 after pass 9;
                          5,748,370 um of wire
-ECO round 1              repairs 10 min; routing to 0 violations in
-                         16 min (past the guide processing where
-                         route21 aborted); antenna pass 1 found 76 nets
+ECO round 1              repairs 10 min; routing to 0 violations
+                         (past the guide processing where route21
+                         aborted); antenna pass 1 found 76 nets
                          and was routing its 129 diodes when this record
                          was written
 =======================  ============================================
