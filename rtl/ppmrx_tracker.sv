@@ -22,6 +22,7 @@ module ppmrx_tracker (
     logic                    valid_t0;
     logic                    first_t0;
     logic                    last_t0;
+    logic                    overtaken;
     logic [3:0][3:0]         prompt_t0;
     logic signed [4:0]       late_difference_t0 [4];    // late minus prompt
     logic signed [4:0]       early_difference_t0 [4];   // early minus prompt
@@ -87,6 +88,20 @@ module ppmrx_tracker (
         end
     end
 
+    // A flush or an OFFSETS write (restart) clears the sums and any pending
+    // step, but not the decision of an interval whose last step has been
+    // taken: that decision still sets STEP_REFUSED. overtaken marks a restart
+    // since the last step of the interval in decision, and cancels its step.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overtaken <= 1'b0;
+        end else if (restart) begin
+            overtaken <= 1'b1;
+        end else if (last) begin
+            overtaken <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int n = 0; n < 4; n++) begin
             prompt_t0[n]     <= prompt[n];
@@ -105,7 +120,7 @@ module ppmrx_tracker (
         end else begin
             valid_t1 <= valid_t0;
             first_t1 <= first_t0;
-            last_t1  <= last_t0 & ~restart;
+            last_t1  <= last_t0;
         end
     end
 
@@ -131,7 +146,7 @@ module ppmrx_tracker (
                 early_sum[n]  <= '0;
             end
         end else begin
-            total_ready <= valid_t1 & last_t1 & ~restart;
+            total_ready <= valid_t1 & last_t1;
             if (valid_t1) begin
                 for (int n = 0; n < 4; n++) begin
                     if (first_t1) begin
@@ -164,7 +179,7 @@ module ppmrx_tracker (
             direction_up   <= '0;
             candidate      <= '0;
         end else begin
-            decision_valid <= total_ready & ~restart;
+            decision_valid <= total_ready;
             if (total_ready) begin
                 direction_up <= up;
                 candidate    <= candidate_next;
@@ -219,7 +234,7 @@ module ppmrx_tracker (
             eligible     <= '0;
             refused_any  <= 1'b0;
         end else begin
-            choice_valid <= decision_valid & ~restart;
+            choice_valid <= decision_valid;
             eligible     <= allowed & ~refused;
             refused_any  <= |(allowed & refused);
         end
@@ -247,8 +262,8 @@ module ppmrx_tracker (
             move_apertures <= '0;
             move_up        <= 1'b0;
         end else begin
-            move_valid   <= choice_valid & track_enable & (|wins) & ~restart;
-            move_refused <= choice_valid & track_enable & refused_any & ~restart;
+            move_valid   <= choice_valid & track_enable & (|wins) & ~restart & ~overtaken;
+            move_refused <= choice_valid & track_enable & refused_any;
             if (wins[0]) begin
                 move_apertures <= members;
                 move_up        <= !direction_up[0];
