@@ -1,8 +1,9 @@
 # CLOCK BALANCE AFTER ROUTING
 # The tree is balanced on placement parasitics (flow/post_cts.tcl), and the
 # routed wires move the leaves apart. Each leaf whose earliest sink is more
-# than CLOCK_BAND before the latest sink of slot_clk gets clock buffers in
-# front of its input, placed at it, as many as fit below the latest sink.
+# than the band before the latest sink of slot_clk gets clock buffers at
+# it, in front of its input or, where that net is pre-routed, behind its
+# output, as many as fit below the latest sink.
 # Arrivals are the slow corner's, on the round's extraction.
 proc clock_sinks {} {
   set sinks [get_pins -quiet {*/u_macro/clk0 */u_macro/clk1}]
@@ -30,7 +31,7 @@ proc clock_leaves {} {
   return $leaves
 }
 
-proc balance_clock {band step cell} {
+proc balance_clock {band step cell after_step after_cell} {
   set leaves [clock_leaves]
   set latest 0.0
   set earliest 1e9
@@ -43,6 +44,7 @@ proc balance_clock {band step cell} {
 
   set padded 0
   set pads 0
+  set behind 0
   set short {}
   dict for {name arrivals} $leaves {
     set first [tcl::mathfunc::min {*}$arrivals]
@@ -58,16 +60,43 @@ proc balance_clock {band step cell} {
     }
     set leaf [[ord::get_db_block] findInst $name]
     set location [lmap value [$leaf getLocation] {ord::dbu_to_microns $value}]
-    set next [$leaf findITerm A]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins [list [get_pins [$next getName]]] -buffer_cell $cell \
-        -location $location -buffer_name clock_balance
-      set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+    set input [[$leaf findITerm A] getNet]
+    if {[$input getName] in $::fixed_nets} {
+      # A pad on a pre-routed net would cost it its fixed wire, so the pads
+      # go behind the leaf, as large as the leaf, and drive its loads.
+      set count [expr {min(int(ceil($deficit / $after_step)), int(floor(($latest - $last) / $after_step)))}]
+      if {$count < 1} {
+        lappend short [format "%s (%.3f to %.3f ns)" $name $first $last]
+        continue
+      }
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [$iterm getName]]
+          }
+        }
+        insert_buffer -load_pins $loads -buffer_cell $after_cell -location $location -buffer_name clock_balance
+        set output [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+      }
+      incr behind
+    } else {
+      set next [$leaf findITerm A]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [list [get_pins [$next getName]]] -buffer_cell $cell \
+          -location $location -buffer_name clock_balance
+        set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+      }
     }
     incr padded
     incr pads $count
   }
-  puts "eco round $::round clock: $pads pads in front of $padded leaves; [llength $short] leaves early but without room"
+  puts "eco round $::round clock: $pads pads at $padded leaves, $behind of them behind the leaf; [llength $short] leaves early but without room"
   foreach item [lrange $short 0 9] {
     puts "  no room: $item"
   }

@@ -153,11 +153,14 @@ repair_antennas -ratio_margin 10 -diode_only
 global_route -start_incremental
 
 # CLOCK
-# Pads of clkbuf_2 (about 0.2 ns each at ss) bring every leaf within 0.4 ns
-# of the latest sink, which leaves room under the skew limit of 0.6 ns for
-# the wires that the round's routing gives them.
+# Pads bring every leaf within 0.5 ns of the latest sink, 0.1 ns under the
+# skew limit. A pad goes in front of the leaf (clkbuf_2, about 0.2 ns at ss),
+# or behind it (clkbuf_16, about 0.15 ns) where the leaf's input net is
+# pre-routed, since a new pin on that net costs it its fixed wire. Every pad
+# adds insertion delay to a branch that is not the latest, so the band is no
+# tighter than the limit needs.
 source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clock 0.4 0.2 sky130_fd_sc_hd__clkbuf_2
+balance_clock 0.5 0.2 sky130_fd_sc_hd__clkbuf_2 0.15 sky130_fd_sc_hd__clkbuf_16
 
 # DRIVERS ON EXTRACTED WIRES
 # repair_design times nets on its own estimates, where run11's misses did

@@ -18,6 +18,7 @@ ATTEMPTS = 3  # drawings of the whole set, failed nets first in each new one
 VIA_COST = 4.0  # um of wire that one met3-met4 via is worth
 PORT_KEEP_OUT = 1.5  # um kept clear around another net's port pin
 BRANCH_SPAN = 100.0  # um of pin half-perimeter from which a branch net is drawn
+EXIT_REACH = 5.0  # um of met3 allowed between a load's landing and its via up to met4
 
 
 # GEOMETRY
@@ -441,8 +442,11 @@ class Grid:
         self.cache[key] = result
         return result
 
-    def search(self, sources, targets):
-        """Cheapest path from any source state to any target state."""
+    def search(self, sources, targets, blocked=frozenset(), start_costs=None):
+        """Cheapest path from any source state to any target state.
+
+        No path enters a met3 state in blocked. start_costs gives a source's
+        cost where it is not 0."""
         dbu = self.rules.dbu
         target_set = set(targets)
         tx = [self.columns[t[0]] for t in targets]
@@ -460,8 +464,9 @@ class Grid:
         came = {}
         heap = []
         for state in sources:
-            best[state] = 0
-            heapq.heappush(heap, (estimate(state[0], state[1]), 0, state))
+            start = 0 if start_costs is None else start_costs.get(state, 0)
+            best[state] = start
+            heapq.heappush(heap, (start + estimate(state[0], state[1]), start, state))
         via_cost = int(VIA_COST * dbu)
         while heap:
             _, cost, state = heapq.heappop(heap)
@@ -489,6 +494,8 @@ class Grid:
                 if self.via_free(i, j):
                     moves.append(((i, j, 3), via_cost))
             for next_state, step in moves:
+                if next_state[2] == 3 and next_state in blocked:
+                    continue
                 total = cost + step
                 if total < best.get(next_state, math.inf):
                     best[next_state] = total
@@ -650,22 +657,79 @@ def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, 
             if iterm.getName() == landing.name:
                 return iterm.isOutputSignal()
         return True
+    # ANTENNAS
+    # A long met3 wire that reaches a load's gate through met3 and the layers
+    # below, but not the driver, breaks the met3 side-area ratio of 400, and
+    # a diode there would cost the net its fixed wire in the ECO. So a gate's
+    # landing runs at most EXIT_REACH on met3 to a via up to met4, where the
+    # net joins it, and that run is closed to the rest of the net. Met3 that
+    # reaches the driver's landing carries its diffusion, and a diode's
+    # landing joins at met3 as before.
+    def is_diode(landing):
+        for iterm in net.getITerms():
+            if iterm.getName() == landing.name:
+                return iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL"
+        return False
     landings.sort(key=lambda l: 0 if is_driver(l) else 1)
     tree = {(column_of[landings[0].x], row_of[landings[0].y], 3)}
     tree_wires = []
     tree_vias = []
+    blocked = set()
+    reach = rules.um(EXIT_REACH)
+    via_cost = int(VIA_COST * rules.dbu)
     for landing in landings[1:]:
         target = (column_of[landing.x], row_of[landing.y], 3)
-        if target in tree:
+        if target in tree or target in blocked:
             continue
-        path = grid.search([target], list(tree))
+        joins = [state for state in tree if not (state[2] == 3 and state in blocked)]
+        if is_diode(landing):
+            path = grid.search([target], joins, blocked)
+            if path is None:
+                return None, [f"{landing.name}: no met3/met4 path"]
+            wires, vias = path_geometry(grid, path)
+            tree_wires += wires
+            tree_vias += vias
+            tree.update(path)
+            continue
+        exits = {}
+        prefixes = {}
+        i, j = target[0], target[1]
+        for direction in (1, -1):
+            run = [target]
+            k = i
+            while True:
+                if abs(grid.columns[k] - grid.columns[i]) > reach:
+                    break
+                if (k, j, 3) in tree or ((k, j, 3) in blocked and k != i):
+                    break
+                if grid.via_free(k, j) and (k, j, 4) not in blocked:
+                    cost = abs(grid.columns[k] - grid.columns[i]) + via_cost
+                    if cost < exits.get((k, j, 4), math.inf):
+                        exits[(k, j, 4)] = cost
+                        prefixes[(k, j, 4)] = list(run)
+                step = k + direction
+                if step < 0 or step >= len(grid.columns):
+                    break
+                if not grid.h_free(min(k, step), j):
+                    break
+                k = step
+                run.append((k, j, 3))
+        if not exits:
+            return None, [f"{landing.name}: no via up to met4 within {EXIT_REACH} um of met3"]
+        # the exit run's own met3 is closed to the search
+        own = {state for states in prefixes.values() for state in states}
+        path = grid.search(list(exits), joins, blocked | own, exits)
         if path is None:
             return None, [f"{landing.name}: no met3/met4 path"]
+        run = prefixes[path[0]]
+        path = run + path
+        blocked.update(run)
         wires, vias = path_geometry(grid, path)
         tree_wires += wires
         tree_vias += vias
         tree.update(path)
-        # later pins of this net may join anywhere on the tree
+        # later pins of this net may join the tree anywhere but on a load's
+        # met3 run
     stubs = min_area_patches(rules, obstacles, owner, tree_wires, tree_vias, landings)
     return (landings, tree_wires + stubs, tree_vias), []
 
