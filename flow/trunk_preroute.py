@@ -674,13 +674,27 @@ def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, 
     tree = {(column_of[landings[0].x], row_of[landings[0].y], 3)}
     tree_wires = []
     tree_vias = []
-    blocked = set()
     reach = rules.um(EXIT_REACH)
     via_cost = int(VIA_COST * rules.dbu)
+
+    # every gate's landing, and met3 within half a micron of it on its row,
+    # is closed from the start to the paths of the other pins
+    owner_of = {}
+    near = rules.um(0.5)
+    for landing in landings[1:]:
+        if is_diode(landing):
+            continue
+        j = row_of[landing.y]
+        for k, x in enumerate(columns):
+            if abs(x - landing.x) < near:
+                owner_of.setdefault((k, j, 3), landing.name)
+    blocked = set(owner_of)
     for landing in landings[1:]:
         target = (column_of[landing.x], row_of[landing.y], 3)
-        if target in tree or target in blocked:
-            continue
+        if target in tree:
+            if is_diode(landing):
+                continue
+            return None, [f"{landing.name}: landing already on the net's wire"]
         joins = [state for state in tree if not (state[2] == 3 and state in blocked)]
         if is_diode(landing):
             path = grid.search([target], joins, blocked)
@@ -700,7 +714,7 @@ def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, 
             while True:
                 if abs(grid.columns[k] - grid.columns[i]) > reach:
                     break
-                if (k, j, 3) in tree or ((k, j, 3) in blocked and k != i):
+                if (k, j, 3) in tree or ((k, j, 3) in blocked and owner_of.get((k, j, 3)) != landing.name):
                     break
                 if grid.via_free(k, j) and (k, j, 4) not in blocked:
                     cost = abs(grid.columns[k] - grid.columns[i]) + via_cost
