@@ -142,7 +142,6 @@ module ppmrx_front_end (
     ppmrx_tracker u_tracker (
         .clk            (clk_tracker),
         .rst_n          (rst_n),
-        .restart        (restart),
         .track_enable   (track_enable),
         .accumulate     (accumulate_b),
         .first          (first_b),

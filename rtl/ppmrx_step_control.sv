@@ -47,6 +47,7 @@ module ppmrx_step_control (
     logic        last;
 
     logic        pending_valid;
+    logic        overtaken;      // restart since the last step of an interval
     logic [3:1]  pending_apertures;
     logic        pending_up;
     logic        apply;
@@ -154,7 +155,19 @@ module ppmrx_step_control (
     end
 
     // PENDING MOVE
+    // An interval whose last step has been taken is still decided after a
+    // restart, so that its refusal is reported, but its move is dropped.
     assign apply = slot_taken & pending_valid & (index == 15'd8);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overtaken <= 1'b0;
+        end else if (restart) begin
+            overtaken <= 1'b1;
+        end else if (slot_taken & last) begin
+            overtaken <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -163,7 +176,7 @@ module ppmrx_step_control (
             pending_up        <= 1'b0;
         end else if (restart) begin
             pending_valid <= 1'b0;
-        end else if (move_valid) begin
+        end else if (move_valid & ~overtaken) begin
             pending_valid     <= 1'b1;
             pending_apertures <= move_apertures;
             pending_up        <= move_up;
@@ -240,7 +253,7 @@ module ppmrx_step_control (
             accumulate_b  <= accumulate_a;
             sum_b         <= sum_a;
             first_b       <= first_a;
-            last_b        <= last_a & ~restart;
+            last_b        <= last_a;
             sync_b        <= valid_a & sync_line[17];
             drop_after_b  <= drop_after_a;
         end

@@ -2,7 +2,6 @@
 module ppmrx_tracker (
     input  logic            clk,
     input  logic            rst_n,
-    input  logic            restart,
     input  logic            track_enable,
     input  logic            accumulate,
     input  logic            first,
@@ -22,7 +21,6 @@ module ppmrx_tracker (
     logic                    valid_t0;
     logic                    first_t0;
     logic                    last_t0;
-    logic                    overtaken;
     logic [3:0][3:0]         prompt_t0;
     logic signed [4:0]       late_difference_t0 [4];    // late minus prompt
     logic signed [4:0]       early_difference_t0 [4];   // early minus prompt
@@ -84,21 +82,7 @@ module ppmrx_tracker (
         end else begin
             valid_t0 <= accumulate;
             first_t0 <= first;
-            last_t0  <= last & ~restart;
-        end
-    end
-
-    // A flush or an OFFSETS write (restart) clears the sums and any pending
-    // step, but not the decision of an interval whose last step has been
-    // taken: that decision still sets STEP_REFUSED. overtaken marks a restart
-    // since the last step of the interval in decision, and cancels its step.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            overtaken <= 1'b0;
-        end else if (restart) begin
-            overtaken <= 1'b1;
-        end else if (last) begin
-            overtaken <= 1'b0;
+            last_t0  <= last;
         end
     end
 
@@ -262,7 +246,7 @@ module ppmrx_tracker (
             move_apertures <= '0;
             move_up        <= 1'b0;
         end else begin
-            move_valid   <= choice_valid & track_enable & (|wins) & ~restart & ~overtaken;
+            move_valid   <= choice_valid & track_enable & (|wins);
             move_refused <= choice_valid & track_enable & refused_any;
             if (wins[0]) begin
                 move_apertures <= members;
