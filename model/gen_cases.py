@@ -12,6 +12,7 @@ import ppmrx_model as model
 CASE_DIRECTORY = os.path.join(model.REPO, "tests", "cases")
 SLOTS_PER_CODEWORD = model.SYMBOLS * model.SLOTS_PER_SYMBOL
 UNCHECKED = 0xFFFFFFFF
+CLEAR_SLOTS = 64    # slots that the bench's read and clear of EVENTS may take
 
 # LIGHT LEVELS PER APERTURE
 # At LOW most codewords reach the information bits only in the last
@@ -56,6 +57,9 @@ class Case:
     aperture_signal: tuple = None    # signal of each aperture as a share of the light level's
     decoder_drops: tuple = ()    # framed codewords that the decoder drops
     ready_release: int = 0    # cycle after the first slot at which dec_ready rises, 0 for no hold
+    cut: int = 0    # slot from which no slot is sent, 0 for the whole stream
+    clear_refused: int = 0    # cycle at which the bench clears EVENTS.STEP_REFUSED, 0 for none
+    lower_timeouts: bool = False    # also played at every LINK_TIMEOUT below its own
 
 
 def moderate_scale(light):
@@ -120,6 +124,13 @@ def moderate_scale(light):
 # falls on the last slot before the link goes down and refuses aperture 3,
 # so EVENTS.STEP_REFUSED is set only if that decision is complete before the
 # flush, 20 cycles later, restarts the tracker.
+# The track_short_flush case is three intervals of 128 steps with aperture 3
+# at +16 for a true +17, and each decision refuses it. The bench clears
+# STEP_REFUSED after the second decision, and the slots stop on the last
+# slot of the third, whose refusal must set it again however soon the flush
+# follows. The bench plays the case at every LINK_TIMEOUT from 1 to 6, so
+# that the flush meets each cycle of the decision. The track_short_low case
+# is its mirror, with aperture 3 at -16 for a true -17.
 MIXED = (LOW, FAINT)
 CASES = [
     Case("workload", 101, 4, (-1, 2, -3), MODERATE, scale=moderate_scale(MODERATE),
@@ -167,6 +178,12 @@ CASES = [
          aperture_signal=(1, 1, 1, 0.1), expect_offsets=(0, 0, 16), expect_refused=1),
     Case("track_flush", 149, 1, (0, 0, 17), STRONG, interval=14, link_timeout=20, preset=(0, 0, 16),
          preamble=(1 << 14) - SLOTS_PER_CODEWORD, expect_offsets=(0, 0, 16), expect_refused=1),
+    Case("track_short_flush", 150, 1, (0, 0, 17), STRONG, interval=7, link_timeout=6, preset=(0, 0, 16),
+         cut=3 << 7, clear_refused=(2 << 7) + 24, lower_timeouts=True, expect_offsets=(0, 0, 16),
+         expect_refused=1),
+    Case("track_short_low", 151, 1, (0, 0, -17), STRONG, interval=7, link_timeout=6, preset=(0, 0, -16),
+         cut=3 << 7, clear_refused=(2 << 7) + 24, lower_timeouts=True, expect_offsets=(0, 0, -16),
+         expect_refused=1),
 ]
 
 
@@ -224,7 +241,7 @@ def make_cycles(case, counts, margin):
     lost = {slot - n for slot, _, count in case.link_returns for n in range(1, count + 1)}
     cycles = [0] * case.lead_idle
     since_gap = 0
-    for slot in range(-case.preamble, stream_length(case)):
+    for slot in range(-case.preamble, case.cut or stream_length(case)):
         if slot in lost:
             continue
         if slot in returns:
@@ -260,6 +277,13 @@ def build(case):
     preset = case.preset if case.preset is not None else (0, 0, 0)
     ends = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
                            interval=case.interval, link_timeout=case.link_timeout, log=True)
+    if case.lower_timeouts:
+        for timeout in range(1, case.link_timeout):
+            other = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
+                                    interval=case.interval, link_timeout=timeout)
+            if front_end_outcome(other) != front_end_outcome(ends):
+                raise RuntimeError("%s: LINK_TIMEOUT %d changes the outcome" % (case.name, timeout))
+    refused = refused_after_clear(case, ends) if case.clear_refused else int(ends.step_refused)
 
     frames = []
     table = []
@@ -275,8 +299,8 @@ def build(case):
 
     if case.expect_offsets is not None and ends.offsets != case.expect_offsets:
         raise RuntimeError("%s: end offsets %s, expected %s" % (case.name, ends.offsets, case.expect_offsets))
-    if case.expect_refused is not None and int(ends.step_refused) != case.expect_refused:
-        raise RuntimeError("%s: STEP_REFUSED %d, expected %d" % (case.name, ends.step_refused, case.expect_refused))
+    if case.expect_refused is not None and refused != case.expect_refused:
+        raise RuntimeError("%s: STEP_REFUSED %d, expected %d" % (case.name, refused, case.expect_refused))
     sources = tuple(source for source, _, _ in table)
     if case.expect_sources is not None and sources != case.expect_sources:
         raise RuntimeError("%s: frames from codewords %s, expected %s" % (case.name, sources, case.expect_sources))
@@ -300,13 +324,33 @@ def build(case):
         case.link_timeout,
         model.offsets_word(ends.offsets) if case.check_end else UNCHECKED,
         case.track_enable,
-        int(ends.step_refused) if case.check_end else UNCHECKED,
+        refused if case.check_end else UNCHECKED,
     ] + probe
-    # words 13 and 14 follow an empty probe
+    # words 13 to 15 follow an empty probe
     drop_mask = sum(1 << index for index in case.decoder_drops)
-    if drop_mask or case.ready_release:
+    if drop_mask or case.ready_release or case.clear_refused:
         meta += [0] * (13 - len(meta)) + [drop_mask, case.ready_release]
+    if case.clear_refused:
+        meta.append(case.clear_refused)
     return cycles, frames, meta, ends, table
+
+
+def front_end_outcome(ends):
+    return ends.offsets, ends.step_refused, ends.flushes, ends.resyncs, ends.tracker_steps, ends.codewords
+
+
+# The bench reads STEP_REFUSED set at the clear cycle and clears it. The
+# design sets it about 12 cycles after the slot of a refusal, so a refusal
+# less than 16 cycles before the clear, or during it, could race with it.
+def refused_after_clear(case, ends):
+    clear = case.clear_refused
+    refusals = [ends.step_log[entry[0]][0] for entry in ends.tracker_steps if entry[4]]
+    if not any(cycle <= clear - 16 for cycle in refusals):
+        raise RuntimeError("%s: no refusal before the clear at cycle %d" % (case.name, clear))
+    racing = [cycle for cycle in refusals if clear - 16 < cycle < clear + CLEAR_SLOTS]
+    if racing:
+        raise RuntimeError("%s: refusals at cycles %s meet the clear at %d" % (case.name, racing, clear))
+    return int(any(cycle >= clear + CLEAR_SLOTS for cycle in refusals))
 
 
 def case_files(case):

@@ -18,6 +18,7 @@ module ppmrx_tb;
   localparam int GRANT_EDGES = 3;        // reg_clk edges from slot_rst_n low to the reset grant
   localparam int STALL_CYCLES = 20000;
   localparam int IDLE_CYCLES = 1700;     // 21.8 us at 12.8 ns
+  localparam int CLEAR_SLOTS = 64;       // slots from a case's clear cycle by which EVENTS is cleared
   localparam int ITERATION_GOAL = 1400;
   localparam int ITERATION_FLOOR = 2100 / WINDOWS;   // one trellis step per cycle and window, both passes
 
@@ -68,6 +69,7 @@ module ppmrx_tb;
   localparam int META_PROBE_OFFSETS = 12;
   localparam int META_DROPS = 13;           // one bit for each framed codeword that the decoder drops
   localparam int META_READY_RELEASE = 14;   // cycle after the first slot at which a held dec_ready rises
+  localparam int META_CLEAR_CYCLE = 15;     // cycle at which the bench clears EVENTS.STEP_REFUSED
   localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
 
   // DESIGN PORTS
@@ -159,6 +161,7 @@ module ppmrx_tb;
   int          iteration_limit = 1;
   int          case_drops = 0;
   int          frame_codeword [MAX_FRAMES];   // framed codeword that each expected frame comes from
+  int          case_timeout = 0;              // LINK_TIMEOUT in place of the case's own, 0 for none
 
   // REPORTING
   function automatic void fail(string message);
@@ -651,6 +654,8 @@ module ppmrx_tb;
     for (int k = 0; k < MAX_FRAMES; k++)
       frame_arrived[k] = 1'b0;
     $readmemh({base, ".meta"}, meta);
+    if (case_timeout != 0)
+      meta[META_TIMEOUT] = 32'(case_timeout);
     slot_total = int'(meta[META_CYCLES]);
     frame_total = int'(meta[META_FRAMES]);
     if (slot_total <= 0 || slot_total > MAX_SLOTS || frame_total > MAX_FRAMES) begin
@@ -831,6 +836,16 @@ module ppmrx_tb;
     dec_ready = 1'b1;
   endtask
 
+  // STEP_REFUSED must be set by the decisions before the clear, and the
+  // clear must land before the next one.
+  task automatic clear_refused(input int cycle);
+    wait (play_index >= cycle || traffic_done);
+    csr_expect_mask(ADDR_EVENTS, EVENT_REFUSED, EVENT_REFUSED, $sformatf("EVENTS at slot %0d of the case", cycle));
+    csr_write(ADDR_EVENTS, EVENT_REFUSED);
+    check(!traffic_done && play_index < cycle + CLEAR_SLOTS,
+          $sformatf("STEP_REFUSED cleared at slot %0d of the case, after slot %0d", play_index, cycle + CLEAR_SLOTS));
+  endtask
+
   task automatic run_plain_traffic();
     logic [31:0] iterations;
     load_case();
@@ -846,6 +861,8 @@ module ppmrx_tb;
           csr_expect(ADDR_OFFSETS, meta[META_PROBE_OFFSETS],
                      $sformatf("OFFSETS at slot %0d of the case", meta[META_PROBE_CYCLE]));
         end
+        if (meta[META_CLEAR_CYCLE] != 0)
+          clear_refused(int'(meta[META_CLEAR_CYCLE]));
         wait (play_index >= codeword_end[0] + 500 || traffic_done);
         if (!traffic_done)
           csr_expect_mask(ADDR_STATUS, STATUS_FRAMING | STATUS_DECODING, STATUS_FRAMING | STATUS_DECODING | STATUS_OUTPUT,
@@ -860,7 +877,11 @@ module ppmrx_tb;
     join
     wait_idle();
     end_checks(frames_received, case_drops, 1'b1);
-    check_full_iterations(iterations_end, "at the end");
+    if (codeword_total > 0)
+      check_full_iterations(iterations_end, "at the end");
+    else
+      check(iterations_end === ITERATIONS_RESET,
+            $sformatf("ITERATIONS %h with no codeword framed, expected %h", iterations_end, ITERATIONS_RESET));
     check(next_frame == frame_total, $sformatf("%0d frames received, expected %0d", next_frame, frame_total));
   endtask
 
@@ -1055,16 +1076,35 @@ module ppmrx_tb;
     run_follower("drop_flush");
   endtask
 
+  // A case is played at every LINK_TIMEOUT from 1 to its own, so that a
+  // short flush meets each cycle of the decision before it.
+  task automatic run_short_timeouts(input string name);
+    logic [31:0] words [16];
+    int errors_before;
+    $readmemh({case_folder, "/", name, ".meta"}, words);
+    for (int timeout = 1; timeout <= int'(words[META_TIMEOUT][15:0]); timeout++) begin
+      case_timeout = timeout;
+      start_next_case(name);
+      errors_before = errors;
+      run_plain_traffic();
+      $display("case %s at LINK_TIMEOUT %0d: %0d frames, %0d errors", case_name, timeout, frames_received,
+               errors - errors_before);
+    end
+    case_timeout = 0;
+  endtask
+
   // The dim_track run goes on with a fade of the signal, apertures one slot
   // off in both directions, an aperture at +16 that a step of aperture 0
-  // would move out of range, and a refused step decided on the last slot
-  // before the link goes down.
+  // would move out of range, and refused steps decided on the last slot
+  // before the link goes down, 20 cycles and 1 to 6 cycles before the flush.
   task automatic run_tracking();
     run_plain_traffic();
     run_follower("fade");
     run_follower("track_mixed");
     run_follower("track_refused");
     run_follower("track_flush");
+    run_short_timeouts("track_short_flush");
+    run_short_timeouts("track_short_low");
   endtask
 
   task automatic run_slot_reset();
