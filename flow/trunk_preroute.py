@@ -19,6 +19,7 @@ VIA_COST = 4.0  # um of wire that one met3-met4 via is worth
 PORT_KEEP_OUT = 1.5  # um kept clear around another net's port pin
 BRANCH_SPAN = 100.0  # um of pin half-perimeter from which a branch net is drawn
 EXIT_REACH = 5.0  # um of met3 allowed between a load's landing and its via up to met4
+MACRO_REACH = 8.0  # um beside an SRAM's edge searched for its clock pin's via up to met4
 
 
 # GEOMETRY
@@ -53,7 +54,7 @@ class Shapes:
             for j in range(int(box[1] // step), int(box[3] // step) + 1):
                 self.bins[(layer, i, j)].append(item)
 
-    def clash(self, layer, box, spacing, owner, min_width=0):
+    def clash(self, layer, box, spacing, owner, min_width=0, ignore=None):
         """First shape of another owner closer than spacing to box."""
         area = bloat(box, spacing)
         step = self.step
@@ -61,6 +62,8 @@ class Shapes:
             for j in range(int(area[1] // step), int(area[3] // step) + 1):
                 for other, other_owner in self.bins.get((layer, i, j), ()):
                     if owner is not None and other_owner == owner:
+                        continue
+                    if ignore is not None and other_owner == ignore:
                         continue
                     if min_width and min(other[2] - other[0], other[3] - other[1]) < min_width:
                         continue
@@ -223,10 +226,11 @@ def branch_nets(block, clock):
     """Long nets of one clock between its trunk and its register clock pins.
 
     A branch net is driven by a buffer, inverter or clock gate of the clock
-    network, lies outside the trunk, drives no flip-flop's or SRAM's clock
-    pin and spans at least BRANCH_SPAN of pin half-perimeter. The nets into
-    the SRAMs' clock pins are left to the router, since the pre-route lands
-    only on standard-cell pins. The global router's clock layer range did not
+    network, lies outside the trunk, drives no flip-flop's clock pin and
+    spans at least BRANCH_SPAN of pin half-perimeter. A net into SRAM clock
+    pins alone counts too: the SRAM's leaf stands beside the nearest
+    register leaf, and its wire to the pin was the latest sink of slot_clk
+    when left to the router. The global router's clock layer range did not
     keep such nets on met3 and met4: in run route22 its incremental passes
     after the repairs laid 2,029 um of clock_net_90's guides on met1 and
     met2, which gave that branch a 1.645 ns slew at ss and 652 registers an
@@ -239,7 +243,9 @@ def branch_nets(block, clock):
                      if iterm.getInst().getMaster().getType() != "CORE_ANTENNACELL"}
     found = []
     for name, net in nets.items():
-        if name in trunk or name in register_nets or name not in parent:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        to_macros = bool(loads) and all(iterm.getInst().getMaster().isBlock() for iterm in loads)
+        if name in trunk or (name in register_nets and not to_macros) or name not in parent:
             continue
         boxes = [iterm.getBBox() for iterm in net.getITerms()]
         span = (max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes) +
@@ -279,7 +285,9 @@ def inside_any(box, boxes):
 class Landing:
     """A pin's via stack up to met3: shapes, vias and the met3 point."""
 
-    def __init__(self, name, x, y, vias, wires, shapes, truncate=None):
+    def __init__(self, name, x, y, vias, wires, shapes, truncate=None, layer=3, run=None):
+        self.layer = layer  # 4 where the landing ends on met4 (an SRAM clock pin)
+        self.run = run  # (x0, x1, y) of an SRAM pin's met3 wire
         self.truncate = truncate  # (layer, x, y) of a wire end that must stop in a port pin
         self.name = name
         self.x = x
@@ -299,22 +307,22 @@ def stack_shapes(rules, vias, wires):
     return shapes
 
 
-def clear_box(rules, obstacles, layer, box, owner, spacing=None):
+def clear_box(rules, obstacles, layer, box, owner, spacing=None, ignore=None):
     spacing = rules.spacing[layer] if spacing is None else spacing
-    if obstacles.clash(layer, box, spacing, owner) is not None:
+    if obstacles.clash(layer, box, spacing, owner, ignore=ignore) is not None:
         return False
     wide = {"met1": 0.28, "met2": 0.28, "met3": 0.4, "met4": 0.4}.get(layer)
     if wide is not None and obstacles.clash(layer, box, max(spacing, rules.um(wide)), owner,
-                                            min_width=rules.um(3)) is not None:
+                                            min_width=rules.um(3), ignore=ignore) is not None:
         return False
     return True
 
 
-def clear(rules, obstacles, shapes, owner):
+def clear(rules, obstacles, shapes, owner, ignore=None):
     for layer, box in shapes:
         if layer in ("li1", "mcon"):
             continue
-        if not clear_box(rules, obstacles, layer, box, owner):
+        if not clear_box(rules, obstacles, layer, box, owner, ignore=ignore):
             return False
     return True
 
@@ -350,6 +358,60 @@ def land_iterm(rules, obstacles, rows, iterm, owner):
                     if clear(rules, obstacles, shapes, owner):
                         return Landing(iterm.getName(), x, row, vias, wires, shapes), None
     return None, f"no clear stack at ({x / rules.dbu:.3f} {y / rules.dbu:.3f})"
+
+
+def land_macro_pin(rules, obstacles, rows, tracks4, reserved, iterm, owner):
+    # An SRAM's met3 clock pin on a side edge runs on met3 out of the macro,
+    # at the pin's height and off the tracks, up to met4 on the first free
+    # track beside the edge, and on met4 to a met3 row, where the net joins
+    # it.
+    inst = iterm.getInst()
+    box = inst.getBBox()
+    outline = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    step = max(1, rules.tech.getManufacturingGrid())
+    ignore = "macro " + inst.getName()
+    for pin in pin_shapes(iterm, "met3"):
+        if pin[0] - outline[0] <= rules.um(1.0):
+            side, edge = -1, outline[0]
+        elif outline[2] - pin[2] <= rules.um(1.0):
+            side, edge = 1, outline[2]
+        else:
+            continue
+        y = (pin[1] + pin[3]) // 2 // step * step
+        x_pin = (pin[0] + pin[2]) // 2 // step * step
+        columns = sorted((x for x in tracks4 if x not in reserved and rules.um(1.0) <= side * (x - edge)
+                          <= rules.um(MACRO_REACH)), key=lambda x: abs(x - edge))
+        near_rows = sorted((row for row in rows if abs(row - y) <= rules.um(MACRO_REACH)),
+                           key=lambda row: abs(row - y))
+        for x in columns:
+            for row in near_rows:
+                vias = [("M3M4_PR", x, y)]
+                wires = [("met3", x_pin, y, x, y)]
+                if row != y:
+                    wires.append(("met4", x, y, x, row))
+                shapes = stack_shapes(rules, vias, wires)
+                if clear(rules, obstacles, shapes, owner, ignore=ignore):
+                    return Landing(iterm.getName(), x, row, vias, wires, shapes, layer=4,
+                                   run=(min(x_pin, x), max(x_pin, x), y)), None
+    # a met4 pin near the top or bottom edge runs on met4 out of the macro
+    # and down to the first free met3 row, where it lands as a cell pin does
+    for pin in pin_shapes(iterm, "met4"):
+        if outline[3] - pin[3] <= rules.um(1.0):
+            side, edge = 1, outline[3]
+        elif pin[1] - outline[1] <= rules.um(1.0):
+            side, edge = -1, outline[1]
+        else:
+            continue
+        x = (pin[0] + pin[2]) // 2 // step * step
+        y_pin = (pin[1] + pin[3]) // 2 // step * step
+        for row in sorted((row for row in rows if rules.um(0.5) <= side * (row - edge) <= rules.um(MACRO_REACH)),
+                          key=lambda row: abs(row - edge)):
+            vias = [("M3M4_PR", x, row)]
+            wires = [("met4", x, y_pin, x, row)]
+            shapes = stack_shapes(rules, vias, wires)
+            if clear(rules, obstacles, shapes, owner, ignore=ignore):
+                return Landing(iterm.getName(), x, row, vias, wires, shapes), None
+    return None, "no clear way from the macro pin up to met4"
 
 
 def land_bterm(rules, obstacles, rows, bterm, owner):
@@ -604,12 +666,15 @@ def min_area_patches(rules, obstacles, owner, wires, vias, landings):
     return stubs
 
 
-def land_net(rules, obstacles, net, rows3):
+def land_net(rules, obstacles, net, rows3, tracks4, reserved):
     owner = net.getName()
     landings = []
     problems = []
     for iterm in net.getITerms():
-        landing, problem = land_iterm(rules, obstacles, rows3, iterm, owner)
+        if iterm.getInst().getMaster().isBlock():
+            landing, problem = land_macro_pin(rules, obstacles, rows3, tracks4, reserved, iterm, owner)
+        else:
+            landing, problem = land_iterm(rules, obstacles, rows3, iterm, owner)
         if landing is None:
             problems.append(f"{iterm.getName()}: {problem}")
         else:
@@ -639,6 +704,14 @@ def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, 
     x1 = min(die.xMax(), max(l.x for l in landings) + margin)
     y0 = max(die.yMin(), min(l.y for l in landings) - margin)
     y1 = min(die.yMax(), max(l.y for l in landings) + margin)
+    # a path from an SRAM's pin may have to go round the macro
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock():
+            box = iterm.getInst().getBBox()
+            x0 = max(die.xMin(), min(x0, box.xMin() - margin))
+            x1 = min(die.xMax(), max(x1, box.xMax() + margin))
+            y0 = max(die.yMin(), min(y0, box.yMin() - margin))
+            y1 = min(die.yMax(), max(y1, box.yMax() + margin))
     metal4 = [x for x in tracks4 if x0 <= x <= x1]
     columns = sorted(set(metal4) | {l.x for l in landings})
     usable = {x for x in metal4 if x not in reserved}
@@ -684,18 +757,36 @@ def route_net(rules, obstacles, block, net, landings, tracks4, rows3, reserved, 
     for landing in landings[1:]:
         if is_diode(landing):
             continue
+        if landing.run is not None:
+            # the SRAM pin's met3 wire, and the via down at its met4 end
+            x0, x1, y = landing.run
+            for j, row in enumerate(rows):
+                if abs(row - y) < rules.um(0.7):
+                    for k, x in enumerate(columns):
+                        if x0 - near <= x <= x1 + near:
+                            owner_of.setdefault((k, j, 3), landing.name)
+            continue
         j = row_of[landing.y]
         for k, x in enumerate(columns):
             if abs(x - landing.x) < near:
                 owner_of.setdefault((k, j, 3), landing.name)
     blocked = set(owner_of)
     for landing in landings[1:]:
-        target = (column_of[landing.x], row_of[landing.y], 3)
+        target = (column_of[landing.x], row_of[landing.y], landing.layer)
         if target in tree:
             if is_diode(landing):
                 continue
             return None, [f"{landing.name}: landing already on the net's wire"]
         joins = [state for state in tree if not (state[2] == 3 and state in blocked)]
+        if landing.layer == 4:
+            path = grid.search([target], joins, blocked)
+            if path is None:
+                return None, [f"{landing.name}: no met3/met4 path"]
+            wires, vias = path_geometry(grid, path)
+            tree_wires += wires
+            tree_vias += vias
+            tree.update(path)
+            continue
         if is_diode(landing):
             path = grid.search([target], joins, blocked)
             if path is None:
@@ -844,6 +935,7 @@ def main():
     rules = Rules(db_tech, block)
     if args.pin_access:
         design.evalTclString("pin_access")
+    args.antenna_check = lambda name: design.evalTclString(f"check_antennas -net {{{name}}}")
 
     # Each clock's trunk is drawn as a set of its own, slot_clk's first, so
     # that its drawing does not depend on reg_clk's. A later set sees the
@@ -864,7 +956,12 @@ def main():
             groups.append((clock, nets, gates))
         if not args.trunks_only:
             for clock in clock_report.CLOCKS:
-                branch_groups.append((clock + " branches", branch_nets(block, clock), []))
+                nets = branch_nets(block, clock)
+                if args.routed:
+                    # a failed SRAM net could not get its router wire back
+                    nets = [net for net in nets
+                            if not any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms())]
+                branch_groups.append((clock + " branches", nets, []))
     missing = [clock for clock, nets, _ in groups if not nets]
     if args.unfixed_only:
         # on a routed database: only the trunk nets that lost their fixed
@@ -979,7 +1076,7 @@ def draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved, a
         landed = {}
         shapes = []
         for net in nets:
-            landings, problems = land_net(rules, obstacles, net, rows3)
+            landings, problems = land_net(rules, obstacles, net, rows3, tracks4, reserved)
             landed[net.getName()] = (landings, problems)
         for net in order:
             landings, problems = landed[net.getName()]
@@ -996,7 +1093,22 @@ def draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved, a
                     landing.vias = [v for v in landing.vias if v[0].startswith("M2M3")]
                     landing.wires = []
                     landing.shapes = stack_shapes(rules, landing.vias, [])
+            original = net.getWireType()
             write_wire(rules, net, landings, wires, vias, args.wire_type)
+            if any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms()):
+                # An SRAM clock pin's gate area is 0.06 um2, so a long met4
+                # run to it breaks the met4 ratio even with the driver's
+                # diffusion (13,085 against 3,872 on a 488 um run). Such a
+                # net is left to the router.
+                net.setWireType("ROUTED")
+                violations = int(args.antenna_check(net.getName()))
+                net.setWireType(args.wire_type)
+                if violations:
+                    odb.dbWire.destroy(net.getWire())
+                    net.setWireType(original)
+                    failed.append(net)
+                    lines.append(f"  FAILED {net.getName()}: antenna ratio at the SRAM pin")
+                    continue
             add_shapes(rules, obstacles, net.getName(), wires, vias)
             for landing in landings:
                 shapes += [(net.getName(), layer, box) for layer, box in landing.shapes]
