@@ -13,6 +13,7 @@ CASE_DIRECTORY = os.path.join(model.REPO, "tests", "cases")
 SLOTS_PER_CODEWORD = model.SYMBOLS * model.SLOTS_PER_SYMBOL
 UNCHECKED = 0xFFFFFFFF
 CLEAR_SLOTS = 64    # slots that the bench's read and clear of EVENTS may take
+WRITE_SLOTS = 32    # slots that the bench's OFFSETS write may take to land
 
 # LIGHT LEVELS PER APERTURE
 # At LOW most codewords reach the information bits only in the last
@@ -60,6 +61,9 @@ class Case:
     cut: int = 0    # slot from which no slot is sent, 0 for the whole stream
     clear_refused: int = 0    # cycle at which the bench clears EVENTS.STEP_REFUSED, 0 for none
     lower_timeouts: bool = False    # also played at every LINK_TIMEOUT below its own
+    write_cycle: int = 0    # cycle at which the bench starts writing the preset to OFFSETS again, 0 for none
+    write_plays: int = 1    # plays, each starting the write one cycle later
+    dropped_step: bool = False    # a step decided on the last slot before the link idles is dropped
 
 
 def moderate_scale(light):
@@ -131,6 +135,16 @@ def moderate_scale(light):
 # follows. The bench plays the case at every LINK_TIMEOUT from 1 to 6, so
 # that the flush meets each cycle of the decision. The track_short_low case
 # is its mirror, with aperture 3 at -16 for a true -17.
+# The track_step_flush case is one interval of 128 steps with aperture 3 at
+# +4 for a true +5, and its decision on the last slot before the link goes
+# down steps aperture 3 up. The flush follows 1 to 6 cycles later, before
+# the move reaches the step control, and must drop it, so OFFSETS keeps the
+# preset through the 64 slots that return after it. A move left pending
+# would be applied on the ninth of them. In the track_step_write case the
+# link stays up through the same gap, and the bench writes the preset to
+# OFFSETS again instead. It starts the write on each cycle from 119 to 124,
+# and the write lands about ten cycles later, between the last step and the
+# move.
 MIXED = (LOW, FAINT)
 CASES = [
     Case("workload", 101, 4, (-1, 2, -3), MODERATE, scale=moderate_scale(MODERATE),
@@ -184,6 +198,12 @@ CASES = [
     Case("track_short_low", 151, 1, (0, 0, -17), STRONG, interval=7, link_timeout=6, preset=(0, 0, -16),
          cut=3 << 7, clear_refused=(2 << 7) + 24, lower_timeouts=True, expect_offsets=(0, 0, -16),
          expect_refused=1),
+    Case("track_step_flush", 152, 1, (2, -1, 5), STRONG, interval=7, link_timeout=6, preset=(2, -1, 4),
+         cut=(1 << 7) + 64, link_returns=((1 << 7, 48, 0),), lower_timeouts=True, dropped_step=True,
+         expect_offsets=(2, -1, 4), expect_refused=0),
+    Case("track_step_write", 153, 1, (2, -1, 5), STRONG, interval=7, link_timeout=96, preset=(2, -1, 4),
+         cut=(1 << 7) + 64, link_returns=((1 << 7, 64, 0),), write_cycle=119, write_plays=6,
+         dropped_step=True, expect_offsets=(2, -1, 4), expect_refused=0),
 ]
 
 
@@ -275,8 +295,15 @@ def build(case):
     info, positions, counts, margin = make_stream(case, rng)
     cycles = make_cycles(case, counts, margin)
     preset = case.preset if case.preset is not None else (0, 0, 0)
-    ends = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
-                           interval=case.interval, link_timeout=case.link_timeout, log=True)
+    if case.write_cycle:
+        ends = written_front_end(case, cycles, last_before_idle(cycles) + 1, log=True)
+        for landing in range(case.write_cycle, case.write_cycle + case.write_plays + WRITE_SLOTS):
+            other = written_front_end(case, cycles, landing)
+            if written_outcome(other) != written_outcome(ends):
+                raise RuntimeError("%s: an OFFSETS write at cycle %d changes the outcome" % (case.name, landing))
+    else:
+        ends = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
+                               interval=case.interval, link_timeout=case.link_timeout, log=True)
     if case.lower_timeouts:
         for timeout in range(1, case.link_timeout):
             other = model.front_end(cycles, offsets=preset, track_enable=case.track_enable,
@@ -284,6 +311,11 @@ def build(case):
             if front_end_outcome(other) != front_end_outcome(ends):
                 raise RuntimeError("%s: LINK_TIMEOUT %d changes the outcome" % (case.name, timeout))
     refused = refused_after_clear(case, ends) if case.clear_refused else int(ends.step_refused)
+    if case.dropped_step:
+        chosen = [entry for entry in ends.tracker_steps if not entry[4]]
+        decided = [ends.step_log[entry[0]][0] for entry in chosen]
+        if decided != [last_before_idle(cycles)] or ends.offsets != preset:
+            raise RuntimeError("%s: steps decided at cycles %s, end offsets %s" % (case.name, decided, ends.offsets))
 
     frames = []
     table = []
@@ -326,17 +358,40 @@ def build(case):
         case.track_enable,
         refused if case.check_end else UNCHECKED,
     ] + probe
-    # words 13 to 15 follow an empty probe
+    # words 13 to 17 follow an empty probe
     drop_mask = sum(1 << index for index in case.decoder_drops)
-    if drop_mask or case.ready_release or case.clear_refused:
+    if drop_mask or case.ready_release or case.clear_refused or case.write_cycle:
         meta += [0] * (13 - len(meta)) + [drop_mask, case.ready_release]
-    if case.clear_refused:
+    if case.clear_refused or case.write_cycle:
         meta.append(case.clear_refused)
+    if case.write_cycle:
+        meta += [case.write_cycle, case.write_plays]
     return cycles, frames, meta, ends, table
 
 
 def front_end_outcome(ends):
     return ends.offsets, ends.step_refused, ends.flushes, ends.resyncs, ends.tracker_steps, ends.codewords
+
+
+def written_outcome(ends):
+    return ends.offsets, ends.step_refused, ends.flushes, ends.resyncs, ends.codewords
+
+
+def last_before_idle(cycles):
+    return next(index for index in range(1, len(cycles)) if cycles[index] == 0 and cycles[index - 1] != 0) - 1
+
+
+# The model takes the write before the slot of its landing cycle.
+def written_front_end(case, cycles, landing, log=False):
+    unit = model.FrontEnd(case.preset, case.track_enable, case.interval, case.link_timeout, log)
+    for index, word in enumerate(cycles):
+        if index == landing:
+            unit.write_offsets(case.preset)
+        unit.cycle_in(word)
+    if unit.link_active:
+        unit.cycle += unit.link_timeout - unit.idle - 1
+        unit.flush()
+    return unit.result()
 
 
 # The bench reads STEP_REFUSED set at the clear cycle and clears it. The

@@ -19,6 +19,7 @@ module ppmrx_tb;
   localparam int STALL_CYCLES = 20000;
   localparam int IDLE_CYCLES = 1700;     // 21.8 us at 12.8 ns
   localparam int CLEAR_SLOTS = 64;       // slots from a case's clear cycle by which EVENTS is cleared
+  localparam int WRITE_SLOTS = 32;       // slots from a case's write cycle by which OFFSETS is written
   localparam int ITERATION_GOAL = 1400;
   localparam int ITERATION_FLOOR = 2100 / WINDOWS;   // one trellis step per cycle and window, both passes
 
@@ -70,6 +71,9 @@ module ppmrx_tb;
   localparam int META_DROPS = 13;           // one bit for each framed codeword that the decoder drops
   localparam int META_READY_RELEASE = 14;   // cycle after the first slot at which a held dec_ready rises
   localparam int META_CLEAR_CYCLE = 15;     // cycle at which the bench clears EVENTS.STEP_REFUSED
+  localparam int META_WRITE_CYCLE = 16;     // cycle at which the bench writes the preset to OFFSETS again
+  localparam int META_WRITE_PLAYS = 17;     // plays of the case, each starting the write one cycle later
+  localparam int META_WORDS = 18;
   localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
 
   // DESIGN PORTS
@@ -155,13 +159,14 @@ module ppmrx_tb;
   // CASE DATA
   logic [23:0] slot_words [MAX_SLOTS];
   logic [7:0]  frame_bytes [MAX_FRAMES * FRAME_BYTES];
-  logic [31:0] meta [16];
+  logic [31:0] meta [META_WORDS];
   int          slot_total = 0;
   int          frame_total = 0;
   int          iteration_limit = 1;
   int          case_drops = 0;
   int          frame_codeword [MAX_FRAMES];   // framed codeword that each expected frame comes from
   int          case_timeout = 0;              // LINK_TIMEOUT in place of the case's own, 0 for none
+  int          write_delay = 0;               // cycles added to the case's write cycle
 
   // REPORTING
   function automatic void fail(string message);
@@ -649,7 +654,7 @@ module ppmrx_tb;
   // CASE LOADING AND SET-UP
   task automatic load_case();
     string base = {case_folder, "/", case_name};
-    for (int n = 0; n < 16; n++)
+    for (int n = 0; n < META_WORDS; n++)
       meta[n] = 32'h0;
     for (int k = 0; k < MAX_FRAMES; k++)
       frame_arrived[k] = 1'b0;
@@ -846,6 +851,15 @@ module ppmrx_tb;
           $sformatf("STEP_REFUSED cleared at slot %0d of the case, after slot %0d", play_index, cycle + CLEAR_SLOTS));
   endtask
 
+  // The write restarts the tracker without changing OFFSETS, and must land
+  // before the slots come back.
+  task automatic write_offsets_again(input int cycle);
+    wait (play_index >= cycle || traffic_done);
+    csr_write(ADDR_OFFSETS, meta[META_OFFSETS]);
+    check(!traffic_done && play_index < cycle + WRITE_SLOTS,
+          $sformatf("OFFSETS written at slot %0d of the case, after slot %0d", play_index, cycle + WRITE_SLOTS));
+  endtask
+
   task automatic run_plain_traffic();
     logic [31:0] iterations;
     load_case();
@@ -863,6 +877,8 @@ module ppmrx_tb;
         end
         if (meta[META_CLEAR_CYCLE] != 0)
           clear_refused(int'(meta[META_CLEAR_CYCLE]));
+        if (meta[META_WRITE_CYCLE] != 0)
+          write_offsets_again(int'(meta[META_WRITE_CYCLE]) + write_delay);
         wait (play_index >= codeword_end[0] + 500 || traffic_done);
         if (!traffic_done)
           csr_expect_mask(ADDR_STATUS, STATUS_FRAMING | STATUS_DECODING, STATUS_FRAMING | STATUS_DECODING | STATUS_OUTPUT,
@@ -1079,7 +1095,7 @@ module ppmrx_tb;
   // A case is played at every LINK_TIMEOUT from 1 to its own, so that a
   // short flush meets each cycle of the decision before it.
   task automatic run_short_timeouts(input string name);
-    logic [31:0] words [16];
+    logic [31:0] words [META_WORDS];
     int errors_before;
     $readmemh({case_folder, "/", name, ".meta"}, words);
     for (int timeout = 1; timeout <= int'(words[META_TIMEOUT][15:0]); timeout++) begin
@@ -1093,10 +1109,30 @@ module ppmrx_tb;
     case_timeout = 0;
   endtask
 
+  // A case with an OFFSETS write is played with the write started on each
+  // cycle in turn. The write lands on a reg_clk edge, so a shift in the
+  // register port's timing still leaves some plays landing between the
+  // interval's last step and its move.
+  task automatic run_write_delays(input string name);
+    logic [31:0] words [META_WORDS];
+    int errors_before;
+    $readmemh({case_folder, "/", name, ".meta"}, words);
+    for (int delay = 0; delay < int'(words[META_WRITE_PLAYS]); delay++) begin
+      write_delay = delay;
+      start_next_case(name);
+      errors_before = errors;
+      run_plain_traffic();
+      $display("case %s with the write at slot %0d: %0d frames, %0d errors", case_name,
+               int'(words[META_WRITE_CYCLE]) + delay, frames_received, errors - errors_before);
+    end
+    write_delay = 0;
+  endtask
+
   // The dim_track run goes on with a fade of the signal, apertures one slot
   // off in both directions, an aperture at +16 that a step of aperture 0
-  // would move out of range, and refused steps decided on the last slot
-  // before the link goes down, 20 cycles and 1 to 6 cycles before the flush.
+  // would move out of range, refused steps decided on the last slot before
+  // the link goes down, 20 cycles and 1 to 6 cycles before the flush, and a
+  // step decided there that a flush or an OFFSETS write must drop.
   task automatic run_tracking();
     run_plain_traffic();
     run_follower("fade");
@@ -1105,6 +1141,8 @@ module ppmrx_tb;
     run_follower("track_flush");
     run_short_timeouts("track_short_flush");
     run_short_timeouts("track_short_low");
+    run_short_timeouts("track_step_flush");
+    run_write_delays("track_step_write");
   endtask
 
   task automatic run_slot_reset();
