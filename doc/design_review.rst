@@ -179,5 +179,16 @@ Later bench cases
     met1 and met2, and ``slot_clk``'s               100 um and more as fixed met3    database. Open: the
     insertion delay reached 4.269 ns                and met4 wire, and draws a       ECO's pads and diodes
     at ss against 3.5 ns.                           net again after the ECO where    still cost branch nets
-                                                    it can land on its pins.         their fixed wire.
+                                                    it can land on its pins. Each    their fixed wire.
+                                                    gate joins the drawn wire at
+                                                    met4, so no diode is needed on
+                                                    met3, and the ECO's clock pads
+                                                    go behind a leaf whose input
+                                                    net is drawn.
+27  A refusal decided in the cycles       serious   A restart clears the sums and    ``track_short_flush``,
+    after an interval's last step was               any pending step, but the        ``track_short_low``,
+    lost when a short link-down flush               decision of an ended interval    ``track_step_flush`` and
+    or an OFFSETS write restarted the               still sets                       ``track_step_write``, in
+    tracker.                                        ``EVENTS.STEP_REFUSED``. Its     the ``dim_track`` run
+                                                    move is dropped.
 ==  ====================================  ========  ===============================  =========================
