@@ -439,10 +439,8 @@ foreach driver $domains {
 
   # The SRAM clock pins sit on macro edges, away from the registers, and in
   # the quarters they would widen a branch by a level. Each of their leaves
-  # stays at its pin and joins the input net of the nearest register leaf
-  # once the tree stands. The long wire is then on that branch net, which
-  # the pre-route draws on met3 and met4, and not on the leaf's own net,
-  # which the router laid on met1 and met2 (754 um in run route23).
+  # is put beside the nearest register leaf once the tree stands, on the
+  # same net, and drives the wire to its pin.
   if {[llength $terms] == 0} {
     set terms [lmap leaf $macro_leaves {list [$leaf findITerm A] {*}[pin_point [$leaf findITerm A]]}]
     set macro_leaves {}
@@ -456,6 +454,7 @@ foreach driver $domains {
   grow $first $terms 0
   foreach leaf $macro_leaves {
     set neighbour [nearest $leaf [lmap term $terms {[lindex $term 0] getInst}]]
+    $leaf setLocation {*}[$neighbour getLocation]
     [$leaf findITerm A] connect [[$neighbour findITerm A] getNet]
   }
   dict set ppmrx_branches $driver $::ppmrx_last
