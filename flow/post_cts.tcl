@@ -531,6 +531,27 @@ proc unpad_branch {load} {
   $load connect $upstream
 }
 
+# The pad added last stands farthest up the chain in front of the load.
+proc unpad_top {load} {
+  set pad [load_driver $load]
+  if {![string match "*clock_pad*" [$pad getName]]} {
+    return 0
+  }
+  while {[string match "*clock_pad*" [[load_driver [$pad findITerm A]] getName]]} {
+    set pad [load_driver [$pad findITerm A]]
+  }
+  set upstream [[$pad findITerm A] getNet]
+  set downstream [output_net $pad]
+  set loads [lmap iterm [$downstream getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $downstream
+  return 1
+}
+
 # A branch is measured by the latest mean among the groups of loads under it.
 proc branch_level {groups} {
   tcl::mathfunc::max {*}[lmap group $groups {branch_mean $group}]
@@ -539,11 +560,14 @@ proc branch_level {groups} {
 proc balance {loads measures target} {
   set levels [lmap groups $measures {branch_level $groups}]
   set steps [lrepeat [llength $loads] 0.0]
+  set settled [lrepeat [llength $loads] 0]
   set added 0
   for {set round 0} {$round < 5} {incr round} {
-    set counts [lmap level $levels step $steps {
+    set counts [lmap level $levels step $steps done $settled {
       set short [expr {$target - $level}]
-      if {$round == 0} {
+      if {$done} {
+        expr {0}
+      } elseif {$round == 0} {
         expr {$short > 0.1 ? 1 : 0}
       } elseif {$round == 1} {
         expr {$step > 0.0 && $short > 0.25 ? 1 : 0}
@@ -576,6 +600,29 @@ proc balance {loads measures target} {
       }
       if {$removed > 0} {
         incr added -$removed
+        estimate_parasitics -placement
+        set updated [lmap groups $measures {branch_level $groups}]
+      }
+    }
+    # A later round that overshoots is taken back whole, and that branch
+    # stays short of the target: the step measured in the second round
+    # misjudged one subtree of run route25 by 0.11 ns, which no later pad
+    # could mend.
+    if {$round > 0} {
+      set removed 0
+      set index 0
+      foreach load $loads count $counts new $updated {
+        if {$count > 0 && $new > $target + 0.03} {
+          for {set pad 0} {$pad < $count} {incr pad} {
+            incr removed [unpad_top $load]
+          }
+          lset settled $index 1
+        }
+        incr index
+      }
+      if {$removed > 0} {
+        incr added -$removed
+        detailed_placement
         estimate_parasitics -placement
         set updated [lmap groups $measures {branch_level $groups}]
       }
