@@ -64,6 +64,7 @@ class Case:
     write_cycle: int = 0    # cycle at which the bench starts writing the preset to OFFSETS again, 0 for none
     write_plays: int = 1    # plays, each starting the write one cycle later
     dropped_step: bool = False    # a step decided on the last slot before the link idles is dropped
+    events_cycle: int = 0    # cycle after the slots stop at which the bench reads EVENTS, 0 for none
 
 
 def moderate_scale(light):
@@ -145,6 +146,11 @@ def moderate_scale(light):
 # OFFSETS again instead. It starts the write on each cycle from 119 to 124,
 # and the write lands about ten cycles later, between the last step and the
 # move.
+# The track_late_flush case is one interval of 256 steps with aperture 3 at
+# +16 for a true +17, and its decision on the last slot refuses aperture 3.
+# LINK_TIMEOUT is 400, and the bench reads EVENTS at cycle 288, 32 cycles
+# after the slots stop. STEP_REFUSED must be set there and FLUSHED still
+# clear, so a refusal that only the flush completes is seen as missing.
 MIXED = (LOW, FAINT)
 CASES = [
     Case("workload", 101, 4, (-1, 2, -3), MODERATE, scale=moderate_scale(MODERATE),
@@ -204,6 +210,8 @@ CASES = [
     Case("track_step_write", 153, 1, (2, -1, 5), STRONG, interval=7, link_timeout=96, preset=(2, -1, 4),
          cut=(1 << 7) + 64, link_returns=((1 << 7, 64, 0),), write_cycle=119, write_plays=6,
          dropped_step=True, expect_offsets=(2, -1, 4), expect_refused=0),
+    Case("track_late_flush", 154, 1, (0, 0, 17), STRONG, interval=8, link_timeout=400, preset=(0, 0, 16),
+         cut=1 << 8, events_cycle=(1 << 8) + 32, expect_offsets=(0, 0, 16), expect_refused=1),
 ]
 
 
@@ -311,6 +319,7 @@ def build(case):
             if front_end_outcome(other) != front_end_outcome(ends):
                 raise RuntimeError("%s: LINK_TIMEOUT %d changes the outcome" % (case.name, timeout))
     refused = refused_after_clear(case, ends) if case.clear_refused else int(ends.step_refused)
+    events = events_at_read(case, cycles, ends) if case.events_cycle else 0
     if case.dropped_step:
         chosen = [entry for entry in ends.tracker_steps if not entry[4]]
         decided = [ends.step_log[entry[0]][0] for entry in chosen]
@@ -333,6 +342,9 @@ def build(case):
         raise RuntimeError("%s: end offsets %s, expected %s" % (case.name, ends.offsets, case.expect_offsets))
     if case.expect_refused is not None and refused != case.expect_refused:
         raise RuntimeError("%s: STEP_REFUSED %d, expected %d" % (case.name, refused, case.expect_refused))
+    if case.events_cycle and case.expect_refused is not None and (events & 1) != case.expect_refused:
+        raise RuntimeError("%s: STEP_REFUSED %d at the EVENTS read, expected %d" % (case.name, events & 1,
+                                                                                    case.expect_refused))
     sources = tuple(source for source, _, _ in table)
     if case.expect_sources is not None and sources != case.expect_sources:
         raise RuntimeError("%s: frames from codewords %s, expected %s" % (case.name, sources, case.expect_sources))
@@ -358,7 +370,7 @@ def build(case):
         case.track_enable,
         refused if case.check_end else UNCHECKED,
     ] + probe
-    # words 13 to 17 follow an empty probe
+    # words 13 to 19 follow an empty probe
     drop_mask = sum(1 << index for index in case.decoder_drops)
     if drop_mask or case.ready_release or case.clear_refused or case.write_cycle:
         meta += [0] * (13 - len(meta)) + [drop_mask, case.ready_release]
@@ -366,6 +378,8 @@ def build(case):
         meta.append(case.clear_refused)
     if case.write_cycle:
         meta += [case.write_cycle, case.write_plays]
+    if case.events_cycle:
+        meta += [0] * (18 - len(meta)) + [case.events_cycle, events]
     return cycles, frames, meta, ends, table
 
 
@@ -406,6 +420,23 @@ def refused_after_clear(case, ends):
     if racing:
         raise RuntimeError("%s: refusals at cycles %s meet the clear at %d" % (case.name, racing, clear))
     return int(any(cycle >= clear + CLEAR_SLOTS for cycle in refusals))
+
+
+# The bench reads EVENTS once the slots have stopped and compares
+# STEP_REFUSED and FLUSHED. A refusal or flush less than 16 cycles before the
+# read, or during it, could race with it.
+def events_at_read(case, cycles, ends):
+    read = case.events_cycle
+    if read < len(cycles):
+        raise RuntimeError("%s: EVENTS read at cycle %d, before the last slot" % (case.name, read))
+    refusals = [ends.step_log[entry[0]][0] for entry in ends.tracker_steps if entry[4]]
+    flushes = [entry[0] for entry in ends.step_log if entry[3]]
+    racing = [cycle for cycle in refusals + flushes if read - 16 < cycle < read + CLEAR_SLOTS]
+    if racing:
+        raise RuntimeError("%s: events at cycles %s meet the EVENTS read at %d" % (case.name, racing, read))
+    refused = any(cycle <= read - 16 for cycle in refusals)
+    flushed = any(cycle <= read - 16 for cycle in flushes)
+    return int(refused) | int(flushed) << 3
 
 
 def case_files(case):

@@ -73,7 +73,9 @@ module ppmrx_tb;
   localparam int META_CLEAR_CYCLE = 15;     // cycle at which the bench clears EVENTS.STEP_REFUSED
   localparam int META_WRITE_CYCLE = 16;     // cycle at which the bench writes the preset to OFFSETS again
   localparam int META_WRITE_PLAYS = 17;     // plays of the case, each starting the write one cycle later
-  localparam int META_WORDS = 18;
+  localparam int META_EVENTS_CYCLE = 18;    // cycle after the slots stop at which the bench reads EVENTS
+  localparam int META_EVENTS = 19;          // STEP_REFUSED and FLUSHED expected there
+  localparam int META_WORDS = 20;
   localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
 
   // DESIGN PORTS
@@ -860,6 +862,16 @@ module ppmrx_tb;
           $sformatf("OFFSETS written at slot %0d of the case, after slot %0d", play_index, cycle + WRITE_SLOTS));
   endtask
 
+  // The read must be performed before the flush can set FLUSHED.
+  task automatic read_events_early(input int cycle);
+    wait (traffic_done && slot_cycle >= play_start_cycle + cycle);
+    csr_expect_mask(ADDR_EVENTS, meta[META_EVENTS], EVENT_REFUSED | EVENT_FLUSHED,
+                    $sformatf("EVENTS at cycle %0d of the case, before the flush", cycle));
+    check(slot_cycle < play_start_cycle + cycle + CLEAR_SLOTS,
+          $sformatf("EVENTS read at cycle %0d of the case, after cycle %0d", slot_cycle - play_start_cycle,
+                    cycle + CLEAR_SLOTS));
+  endtask
+
   task automatic run_plain_traffic();
     logic [31:0] iterations;
     load_case();
@@ -879,6 +891,8 @@ module ppmrx_tb;
           clear_refused(int'(meta[META_CLEAR_CYCLE]));
         if (meta[META_WRITE_CYCLE] != 0)
           write_offsets_again(int'(meta[META_WRITE_CYCLE]) + write_delay);
+        if (meta[META_EVENTS_CYCLE] != 0)
+          read_events_early(int'(meta[META_EVENTS_CYCLE]));
         wait (play_index >= codeword_end[0] + 500 || traffic_done);
         if (!traffic_done)
           csr_expect_mask(ADDR_STATUS, STATUS_FRAMING | STATUS_DECODING, STATUS_FRAMING | STATUS_DECODING | STATUS_OUTPUT,
@@ -1131,8 +1145,9 @@ module ppmrx_tb;
   // The dim_track run goes on with a fade of the signal, apertures one slot
   // off in both directions, an aperture at +16 that a step of aperture 0
   // would move out of range, refused steps decided on the last slot before
-  // the link goes down, 20 cycles and 1 to 6 cycles before the flush, and a
-  // step decided there that a flush or an OFFSETS write must drop.
+  // the link goes down, 20 cycles and 1 to 6 cycles before the flush, a step
+  // decided there that a flush or an OFFSETS write must drop, and a refusal
+  // decided there that must show in EVENTS long before the flush.
   task automatic run_tracking();
     run_plain_traffic();
     run_follower("fade");
@@ -1143,6 +1158,7 @@ module ppmrx_tb;
     run_short_timeouts("track_short_low");
     run_short_timeouts("track_step_flush");
     run_write_delays("track_step_write");
+    run_follower("track_late_flush");
   endtask
 
   task automatic run_slot_reset();
