@@ -176,10 +176,10 @@ Later bench cases
                                                     functional clocks.
 26  The global router's repairs laid      serious   The trunk pre-route also draws   ``clock_report`` on the
     long branch nets of the clock on                the clock's branch nets of       router's and the final
-    met1 and met2, and ``slot_clk``'s               100 um and more as fixed met3    database. Open: the
-    insertion delay reached 4.269 ns                and met4 wire, and draws a       ECO's pads and diodes
-    at ss against 3.5 ns.                           net again after the ECO where    still cost branch nets
-                                                    it can land on its pins. Each    their fixed wire.
+    met1 and met2, and ``slot_clk``'s               100 um and more as fixed met3    database, and the ECO's
+    insertion delay reached 4.269 ns                and met4 wire, and draws a       count of fixed nets
+    at ss against 3.5 ns.                           net again after the ECO where    kept
+                                                    it can land on its pins. Each
                                                     gate joins the drawn wire at
                                                     met4, so no diode is needed on
                                                     met3, and the ECO's clock pads

@@ -294,9 +294,62 @@ survivor 97 put into a copy of the RTL by hand, the dim_track run fails::
 19 of 20 in control (97 caught by the dim_track run; 109 survives). The
 ``tool:`` row stands.
 
-The same case shows a gap that stands open: with ``LINK_TIMEOUT`` at 7 or
-less, the RTL loses a refusal decided on the last slot before the flush,
-where the model still sets ``STEP_REFUSED`` (the present RTL's bench
-binary, cases regenerated at 4, 5, 6 and 7 fail; 8, 12 and the case's 20
-pass). The specification says only that the bit is set a few cycles after
-the interval's last step, not what a flush that comes first does to it.
+The same case showed a gap: with ``LINK_TIMEOUT`` at 7 or less, the RTL
+of 00fa2fd lost a refusal decided on the last slot before the flush,
+where the model still sets ``STEP_REFUSED`` (that RTL's bench binary,
+cases regenerated at 4, 5, 6 and 7 fail; 8, 12 and the case's 20 pass).
+
+The refusal kept through a restart
+----------------------------------
+
+That gap is closed by the RTL of commit b4bfb86, and the specification
+does settle it: a flush clears the pending step, not the decision of an
+interval that has ended. The cases ``track_short_flush`` and
+``track_short_low`` (aperture 3 at +16 for a true +17, and the mirror)
+play the refusal before a flush at ``LINK_TIMEOUT`` 1 to 6. All twelve
+plays fail on the RTL before the mend, and the plays at 1 and 2 still
+failed on the partial mend of c34ad37, which left ``last_b`` and
+``last_t0`` cleared by the restart. The cases ``track_step_flush`` and
+``track_step_write`` (commit 537bb26) show that a step decided on the
+last slot before a flush or an OFFSETS write is still dropped. With the
+step control's ``& ~overtaken`` taken out by hand, all twelve of their
+plays fail::
+
+  BENCH FAIL at 2207069.3 ns: OFFSETS at the end: 0x14 read 053f0200, expected 043f0200
+
+``signoff run --only lock,design,bench,coverage,mutants`` (2 jobs, 27 min)
+on the tree of commit 7dfb3e7 read:
+
+=============================  ===========  ===========
+Figure                         All modules  Control
+=============================  ===========  ===========
+Caught                         25 of 30     17 of 20
+Proved equivalent              9            none
+Survivors                      1, 2, 25,    97, 107, 109
+                               26, 30
+=============================  ===========  ===========
+
+The bench passed 16 of 16, and coverage read 99.8% of lines and 98.5% of
+branches. The all-modules survivors are the same five, so the ``tool:``
+row stands. Control mutant 97 survives again: with the decision kept
+through a restart, a decision that stalls behind the closed clock gate is
+completed by the flush that reopens it, and ``track_flush`` no longer
+sees the difference. Control mutant 107, set aside by rule in the draw of
+82ffe8a, survives in this one.
+
+Case ``track_late_flush`` (commit 6a61ac2) is one interval of 256 steps
+whose decision refuses aperture 3 on the last slot, with ``LINK_TIMEOUT``
+at 400. The bench reads EVENTS at cycle 288, before the flush, and
+expects ``STEP_REFUSED`` set and ``FLUSHED`` clear, as the interface
+description promises the refusal a few cycles after the interval's last
+step. With survivor 97 put into a copy of the RTL by hand, the dim_track
+run fails::
+
+  BENCH FAIL at 2378309.3 ns: EVENTS at cycle 288 of the case, before the flush: 0x1c read 00000000, expected 00000001 under mask 00000009
+
+``signoff run --only design,bench,coverage,mutants`` (2 jobs, 29 min) on
+the tree of commit 6a61ac2 then read 25 of 30 with the same five
+all-modules survivors, and 18 of 20 in control (97 caught by the
+dim_track run; 107 and 109 survive). The bench passed 16 of 16, and
+coverage read 99.8% of lines and 98.5% of branches. The ``tool:`` row
+stands.
