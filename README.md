@@ -20,8 +20,8 @@ end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 The block is **not signed off**, and no release has been made.
 
-The RTL of commit d891368 mends three faults that the bench now shows
-(doc/design_review.rst, rows 22 to 24):
+The RTL of commit b4bfb86 mends four faults that the bench shows
+(doc/design_review.rst, rows 22 to 24 and 27):
 
 * a pending codeword was started in the cycle in which the framer
   completed the other pair, so a frame that matched no codeword was sent
@@ -31,37 +31,42 @@ The RTL of commit d891368 mends three faults that the bench now shows
 * aperture 0's group step moved an aligned aperture two slots off, and a
   refused winner kept every other candidate from stepping (cases
   `track_mixed` and `track_refused`). Aperture 0 now moves only the
-  apertures that lean the other way, and a refused candidate is set aside.
+  apertures that lean the other way, and a refused candidate is set aside;
+* a refusal decided in the cycles after an interval's last step was lost
+  when a link-down flush or an OFFSETS write followed within them (cases
+  `track_short_flush` and `track_short_low`). The ended interval is now
+  decided, and its move is dropped (cases `track_step_flush` and
+  `track_step_write`).
 
-Each new case fails on the RTL before the mends and passes after them.
-On commit 82ffe8a the bench passes 16 of 16, coverage reads 99.8% of
-lines and 98.5% of branches, the model tests pass (40), and the mutant
-draw reads 25 of 30 and 18 of 20 (runs/mutants.rst). The bench at W = 1
-and W = 3 (`scripts/bench_windows.sh`) passes with 2,624 and 1,884 cycles
-an iteration, as before. Commit 2ad8560 adds `reg_clk`'s trunk to the
-trunk pre-route and both functional clocks to `scripts/clock_report.py`
-and the routed report.
+Each new case fails on the RTL before its mend and passes after it. On
+commit 6a61ac2 the bench passes 16 of 16, coverage reads 99.8% of lines
+and 98.5% of branches, the model tests pass (41), and the mutant draw
+reads 25 of 30 and 18 of 20 (runs/mutants.rst). Commit 2ad8560 adds
+`reg_clk`'s trunk to the trunk pre-route and both functional clocks to
+`scripts/clock_report.py` and the routed report.
 
-The current RTL has no finished build yet. Run route22 (runs/route22.rst)
-reached the ECO with `slot_clk`'s insertion delay at 4.269 ns and its
-skew at 1.352 ns at ss: the global router's repairs had laid one branch
-net of the decoder's gated clock (`clock_net_90`, 1.2 mm) mostly on met1
-and met2. Commit 106886e draws the clock's 193 branch nets of 100 um and
-more as fixed met3 and met4 wire after global routing, as the trunks are
-drawn. Run route23 (runs/route23.rst) continues route22's build from its
-global-routing database with that step: after detailed routing (0
-violations) `slot_clk` reads a skew of 0.552 ns and an insertion delay of
-3.471 ns at ss (0.213 and 1.294 ns at ff), within the 0.6 and 3.5 ns
-limits, and `reg_clk` 0.037 and 1.194 ns; both trunks have 0.0 um off
-met3 and met4. The ECO's clock pads and diodes then cost 86 branch nets their
-fixed wire in its first round, and its router laid several of them mostly on met1 and met2
-again: on a copy of the second ECO round's database, with the redraw,
-`slot_clk` reads 0.431 ns of skew and 3.517 ns of insertion delay at ss,
-17 ps over the limit. Route23 was in its third ECO round, with no GDS, no
-sign-off run and no views, when this status was written. The figures in the
-table below are those of runs route20 and route20b, on the RTL of commit
-46c8ea4, before the mends of 697fbdf and d891368. The views in `views/`
-are route20b's and are delivered as not signed off.
+The current RTL has no finished build. Run route25 (runs/route25.rst), a
+clean clone of commit f465879 brought forward to 99a2065, had reached
+global routing when this status was written. Its detailed routing, ECO,
+sign-off and the gate-level bench on its netlist are next.
+
+Run route24 (runs/route24.rst) tried the new clock rules on the RTL of
+c34ad37, a partial mend of the refusal, and is not a candidate for
+sign-off. The pre-route now joins each gate of a drawn clock net at met4,
+so that no met3 wire reaches a gate without the driver, and the ECO pads
+a leaf behind it where its input net is drawn. After detailed routing
+`slot_clk` reads a skew of 0.490 ns and an insertion delay of 3.289 ns at
+ss (route23: 0.552 and 3.471 ns), and `reg_clk` 0.030 and 1.171 ns; both
+trunks have 0.0 um off met3 and met4, and none of the 49 antenna nets is a
+clock net (route23: 36 of 88). The first ECO round put in no clock pad,
+since the spread was under its 0.5 ns band, and kept all 228 fixed nets.
+The clock after that round is not measured yet: its routing was in
+its Min Area pass when this status was written.
+
+The figures in the table below are those of runs route20 and route20b, on
+the RTL of commit 46c8ea4, before the mends of 697fbdf, d891368 and
+b4bfb86. The views in `views/` are route20b's and are delivered as not
+signed off.
 
 Run route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
 commit 46c8ea4) by `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`,
@@ -118,10 +123,10 @@ no pending row). No release 1.0 is made.
 | DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | route20 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 144,790 logic cells synthesised on the current RTL (148,378 in all), against sign-off's 57,000 at synthesis (pending); route20 had 142,513 logic cells at sign-off | route22 synthesis; route20 |
+| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 148,204 cells synthesised on the current RTL; 144,790 logic cells on the RTL of d891368 (148,378 in all), against sign-off's 57,000 at synthesis (pending); route20 had 142,513 logic cells at sign-off | route25 and route22 synthesis; route20 |
 | Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route20 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending, `tool:` row) | commit 82ffe8a |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | commit 82ffe8a |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending, `tool:` row) | commit 6a61ac2 |
+| Coverage | 90% lines and branches | 99.8%, 98.5% | commit 6a61ac2 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
@@ -141,7 +146,7 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 ### Open
 
 * Mutants: 25 of 30 in the all-modules draw against 26, on the RTL of
-  d891368 as on 697fbdf and 46c8ea4 (the same survivors). The pending row
+  b4bfb86 as on d891368, 697fbdf and 46c8ea4 (the same survivors). The pending row
   is a `tool:` row: sign-off's own proof script, run without the prover's
   fixed 20 s CPU limit, which patience does not scale, proves survivor 26
   equivalent in 72.0 s, so sign-off would set it aside and draw another
@@ -149,33 +154,35 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
   at which survivors 25 and 26, put into the RTL by hand, fail. No bench
   run at W = 2 changes a port under the five survivors. The control draw
-  reads 19 of 20 on commit 00fa2fd, whose case `track_flush` catches
-  survivor 97 (the tracker's busy term inverted); 109 survives.
-* A tracker refusal decided on the last slot before a link-down flush is
-  lost by the RTL when `LINK_TIMEOUT` is 7 or less, where the model sets
-  `EVENTS.STEP_REFUSED`; the specification does not settle which is
-  right (runs/mutants.rst).
-* Size: 144,790 logic cells synthesised on the current RTL against
-  sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
+  reads 18 of 20 on commit 6a61ac2, whose case `track_late_flush`
+  catches survivor 97 (the tracker's busy term inverted); 107 and 109
+  survive.
+* Size: 148,204 cells synthesised on the current RTL (route25), and
+  144,790 logic cells as sign-off counts them on the RTL of d891368,
+  against sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
   cause and the trials are in the specification's size section, and the
   miss stands in `signoff/pending`.
-* No signed-off build of the current RTL. Route23 (runs/route23.rst) was
-  in its third ECO round when this status was written, with `slot_clk`'s
-  insertion delay 17 ps over the 3.5 ns limit on a copy of its second
-  round's database: the ECO's clock pads and diodes cost branch nets
-  their fixed wire. Keeping that wire through the ECO is the next step.
-  Run route21, on the
-  RTL of 697fbdf, stopped when the router aborted in the first ECO round's
-  routing step (`GuideProcessor::genGuides`, repeatable on the same
-  files); the net whose guides it rejects is not found yet.
-* The clock nets into the SRAMs' clock pins are left to the router, since
-  the pre-route lands only on standard-cell pins; in route23 the latest
-  `slot_clk` sink after detailed routing is an SRAM clock pin
-  (3.471 ns at ss, 29 ps inside the limit).
-* In the ECO a branch net whose pins change (a clock pad or a diode joins
-  it) loses its fixed wire, and the redraw after the ECO cannot land on
-  pins hemmed in by routed wiring: on route22's router database it drew
-  25 of 193 branch nets and left the others their router wire.
+* No signed-off build of the current RTL (runs/route25.rst). Run
+  route21, on the RTL of 697fbdf, stopped when the router aborted in the
+  first ECO round's routing step (`GuideProcessor::genGuides`,
+  repeatable on the same files); the net whose guides it rejects is not
+  found yet.
+* A clock net into SRAM clock pins alone is drawn by the pre-route only
+  where the drawing passes the antenna check at the pin, whose gate area
+  is 0.06 um2. On route22's database the longest of them (754 um from
+  its leaf, the latest sink of route23) failed it and was left to the
+  router, as each SRAM's leaf stands beside the nearest register leaf.
+* A branch net whose pins change in the ECO still loses its fixed wire,
+  and the redraw after the ECO cannot land on pins hemmed in by routed
+  wiring (25 of 193 on route22's router database). In route24's first
+  round no clock pad or diode joined a drawn net.
+* In route24's first ECO round the router stuck at 603 violations
+  between signal nets (shorts on met3, Min Area on met1) from its fifth
+  pass to its twentieth; the antenna pass's routing, after a fresh pin
+  access, ended at 0. The cause is not found yet.
+* In route25's tree step the first balance left one of the six subtrees
+  under the clock gates at 1.824 ns, and its branches were padded one by
+  one; the cause is not found yet.
 * Tracker: with the evidence bound, strong aligned signal at `INTERVAL` 4
   still makes 0 to 6 steps over two codewords (each away and back), and a
   dim aperture at a tenth of the others' signal can still step on noise
@@ -193,10 +200,8 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity (1.1% on route20); `make report` uses the netlist's own
   workload run (0.9%).
-* CI takes about 25 minutes (1,526 s on the landing of a8e9e05), over
-  the 20-minute aim. `.ci/run` on a clean clone of 2fbd716 with an empty
-  HOME passed in 3,107 s on this machine, beside a layout run at 8
-  threads.
+* CI takes 25 to 52 minutes (1,526 s on the landing of a8e9e05, 3,104 s
+  on the landing of 5b68a73), over the 20-minute aim.
 
 ## Tools
 
