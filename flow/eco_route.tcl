@@ -92,6 +92,13 @@ proc route {block report} {
     if {$dropped == 0} {
       error $message
     }
+    # The stopped attempt leaves its half-done work in the router's own
+    # copy of the design, which detailed_route -no_pin_access starts from
+    # again: on run route24's first round the retry began at the stopped
+    # attempt's 603 violations and ended at 603 after 20 passes, while the
+    # antenna pass that followed, after pin_access, routed the database to
+    # 0. pin_access reads the database again.
+    pin_access
   }
   error "eco: the router stopped ten times"
 }
