@@ -29,10 +29,22 @@ d060800, then fd8423d  d060800 left each SRAM's clock leaf at its pin, fed
                        3.228 ns.
 =====================  =========================================================
 
-In the third tree step the first balance left one of the six subtrees at
-1.824 ns, against 3.160 ns at the least in the second, and its branches
-were then padded one by one (469 pads in all, against 430). Why that
-subtree was left so early is not found yet.
+In the third tree step the first balance, over the six subtrees, ended
+with "18 pad buffers, 6 branches from 1.824 to 3.244 ns, target 3.228 ns"
+(4_1_cts.log), and the second balance, over the 158 branches, padded the
+early subtree's branches one by one (469 pads in all). The logs and the
+scripts were read for the cause; no database was opened. The cell counts
+during the first balance show 5 pads in its first round, 5 in its second,
+and 21 in its third, 13 of which were then taken back. The pre-route log's
+list of pad nets puts 7 of those 13 ahead of u_gate_csr and 6 ahead of
+u_gate_output. So the take-back of 99a2065 fired on two subtrees: each
+had overshot the target by more than 0.03 ns, lost every pad of that
+round and was settled, which left it at its second-round level. The log
+gives no level per round, so which of the two stood at 1.824 ns, and by
+how much each overshot, is not known. The tree still ended within 2.995
+to 3.256 ns. A better take-back would remove one pad at a time until the
+subtree is within the band, and leave it open for later rounds. That is
+not in this run's flow.
 
 Flow
 ----
