@@ -6,6 +6,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set round $::env(ECO_ROUND)
+# The platform's barred cells (DONT_USE_CELLS), which every stock step bars
+# itself, are barred here too. Without this the first round of run route25
+# sized the buffer place24290 up to sky130_fd_sc_hd__probec_p_8, whose
+# output pin lies on met4 and met5, above the routing layers; the routing
+# session's guide step then stopped on that net with signal 6 (vector index
+# out of range in GuideProcessor::genGuides). Runs eco19 and route21 ended
+# with the same stop; their nets were not traced.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(PPMRX_SDC)
 set_propagated_clock [all_clocks]
@@ -171,6 +179,15 @@ balance_clock 0.5 0.2 sky130_fd_sc_hd__clkbuf_2 0.15 sky130_fd_sc_hd__clkbuf_16
 # a net driven straight from a port gets a buf_16 beside the port.
 # The smallest size of the same function with at least twice the drive,
 # else the largest there is.
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc larger_master {master} {
   if {![regexp {^(.*)_(\d+)$} [$master getName] match base size]} {
     return ""
@@ -178,6 +195,9 @@ proc larger_master {master} {
   set sizes [dict create]
   foreach library [[ord::get_db] getLibs] {
     foreach candidate [$library getMasters] {
+      if {[barred [$candidate getName]]} {
+        continue
+      }
       if {[regexp "^${base}_(\\d+)\$" [$candidate getName] match other] && $other > $size} {
         dict set sizes $other $candidate
       }
