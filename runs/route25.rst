@@ -58,18 +58,35 @@ Global placement         37 min 59 s at 4 threads, 47.1% utilisation
 Resizing                 18 min 2 s
 Clock tree               third run: 253 tree cells, 469 pads, branches
                          2.995 to 3.256 ns at placement
-Global routing           under way when recorded (begun at
-                         4 threads, in its post-routing antenna
-                         repair after about 65 min)
+Global routing           1 h 11 min at 4 threads with its repairs
+Trunk pre-route          stopped with the session; run again by hand at
+                         13 threads (11 min): 27 trunk nets drawn, 0
+                         failed; 204 branch nets drawn, 2 left to the
+                         router (clock_net_36, antenna ratio at the SRAM
+                         pin; clock_net_324, no clear via stack)
+Detailed routing         1 h 3 min at 13 threads, 82,318 violations after
+                         pass 0, 0 at the end
 =======================  ============================================
 
-State when recorded
--------------------
+After the pre-route the routing stamp's hash was renewed by make (the
+clone's update had changed the tree step's and the pre-route's scripts
+after the make run hashed them), the tree and routing stamps were
+touched, and ``make final NUM_CORES=13`` went on from detailed routing,
+with the clone brought forward to aaa7339 (the ECO routing reads the
+database again after a stopped attempt).
 
-Global routing had not finished when this record was written, so there
-is no pre-route, detailed routing, ECO or sign-off run yet. Once global
-routing and the pre-route step have written their databases, the
-routing stamp's hash is renewed by make (the clone's update changed the
-tree step's and the pre-route's scripts after the make run had hashed
-them), the tree and routing stamps are touched, and ``make final`` goes
-on from detailed routing.
+ECO stop
+--------
+
+The first ECO round's routing session stopped with signal 6 in the
+router's guide step (``GuideProcessor::genGuides``, a vector index out of
+range), as runs eco19 and route21 had. Run under gdb on the same files,
+the stopped thread held net ``u_decoder/u_channel_access/net24289``. The
+net's driver ``place24290``, a ``sky130_fd_sc_hd__buf_6`` in the router's
+database, had been sized up by the round's repair to
+``sky130_fd_sc_hd__probec_p_8``, whose output pin lies on met4 and met5,
+above the routing layers. The platform bars the probe cells
+(DONT_USE_CELLS), and every stock step sets that bar itself, but the ECO
+session did not. Commit e52572f sets it there, and the ECO began again
+from the router's database. The nets of eco19's and route21's stops were
+not traced.
