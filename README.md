@@ -162,11 +162,13 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   against sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
   cause and the trials are in the specification's size section, and the
   miss stands in `signoff/pending`.
-* No signed-off build of the current RTL (runs/route25.rst). Run
-  route21, on the RTL of 697fbdf, stopped when the router aborted in the
-  first ECO round's routing step (`GuideProcessor::genGuides`,
-  repeatable on the same files); the net whose guides it rejects is not
-  found yet.
+* No signed-off build of the current RTL yet (runs/route25.rst). The
+  router's stop in the first ECO round's routing step
+  (`GuideProcessor::genGuides`), which ended runs eco19 and route21,
+  came in route25 from a barred probe cell that the ECO's repair had
+  chosen, since the ECO session did not set the platform's
+  `DONT_USE_CELLS`; commit e52572f sets it. The nets of eco19's and
+  route21's stops were not traced.
 * A clock net into SRAM clock pins alone is drawn by the pre-route only
   where the drawing passes the antenna check at the pin, whose gate area
   is 0.06 um2. On route22's database the longest of them (754 um from
@@ -176,13 +178,16 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   and the redraw after the ECO cannot land on pins hemmed in by routed
   wiring (25 of 193 on route22's router database). In route24's first
   round no clock pad or diode joined a drawn net.
-* In route24's first ECO round the router stuck at 603 violations
-  between signal nets (shorts on met3, Min Area on met1) from its fifth
-  pass to its twentieth; the antenna pass's routing, after a fresh pin
-  access, ended at 0. The cause is not found yet.
-* In route25's tree step the first balance left one of the six subtrees
-  under the clock gates at 1.824 ns, and its branches were padded one by
-  one; the cause is not found yet.
+* In route24's first ECO round the router stuck at 603 violations from
+  its fifth pass to its twentieth. Its log shows why: the retry after a
+  stopped attempt (DRT-1231) began from that attempt's 603 violations,
+  kept in the router's own copy of the design. Since commit aaa7339 the
+  retry reads the database again (`pin_access`) first.
+* In route25's tree step the take-back of an overshooting balance round
+  (99a2065) removed every pad of that round from two of the six subtrees
+  under the clock gates and settled them, so the branch balance padded
+  their branches one by one (469 pads, 2.995 to 3.256 ns at placement).
+  A take-back of one pad at a time is not in the flow.
 * Tracker: with the evidence bound, strong aligned signal at `INTERVAL` 4
   still makes 0 to 6 steps over two codewords (each away and back), and a
   dim aperture at a tenth of the others' signal can still step on noise
