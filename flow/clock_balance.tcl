@@ -135,11 +135,19 @@ proc skew_captures {step margin cell} {
   set padded 0
   set pads 0
   set refused {}
+  # The path ends are read out before any of them is handled: the timing
+  # queries below renew the timer's paths, and a path end kept from before
+  # then is stale (signal 11 in sta::Properties::getProperty at the second
+  # of two misses, run route25's second ECO round).
+  set misses {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 \
                       -endpoint_path_count 1 -sort_by_slack] {
-    set slack [get_property $path_end slack]
-    set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
-    set end [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    lappend misses [list [get_property $path_end slack] \
+      [sta::sta_to_db_pin [get_property $path_end startpoint]] \
+      [sta::sta_to_db_pin [get_property $path_end endpoint]]]
+  }
+  foreach miss $misses {
+    lassign $miss slack start end
     if {$start eq "NULL" || $end eq "NULL" || ![[[$start getInst] getMaster] isBlock]} {
       continue
     }
