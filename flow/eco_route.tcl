@@ -194,9 +194,22 @@ proc min_area_nets {block report category} {
     }
     dict set nets [$net getName] $net
   }
+  # A short that involves a FIXED net is one that the router cannot mend,
+  # since it keeps that wire as drawn: on run route25 the pre-route's met4
+  # landings at two SRAM clock pins crossed the macro's met4 obstruction
+  # between the pin and the macro's edge. Such a net loses its fixed wire
+  # and is routed as any net.
+  foreach {match sources} [regexp -all -inline {violation type: Short\s+srcs: ([^\n]*)} $text] {
+    foreach {token name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[lsearch -exact $::fixed_nets $name] >= 0} {
+        dict set nets $name [$block findNet $name]
+        puts "eco round $::env(ECO_ROUND) check: fixed net $name in a short loses its wire"
+      }
+    }
+  }
   set markers [regexp -all {violation type:} $text]
   set min_area [regexp -all {violation type: Min Area} $text]
-  puts "eco round $::env(ECO_ROUND) check: $markers markers, $min_area of them Min Area on [dict size $nets] nets"
+  puts "eco round $::env(ECO_ROUND) check: $markers markers, $min_area of them Min Area; [dict size $nets] nets to route again"
   return $nets
 }
 
