@@ -414,7 +414,17 @@ drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
 
 # TIMING AND ELECTRICAL REPAIR
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.1 -verbose
+# The resizer's rebuffering builds its trees from the incremental global
+# routes, and stops when a net's routes miss some of its pins (RSZ-0074 on
+# u_decoder/decode_pair in run route25's third round). The repair then runs
+# again without rebuffering; rounds 1 and 2 of route25 inserted no buffer.
+if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} message]} {
+  if {![string match "*RSZ-0074*" $message]} {
+    error $message
+  }
+  puts "eco round $round: setup repair stopped ($message); again without rebuffering"
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
+}
 skew_captures 0.2 0.1 sky130_fd_sc_hd__clkbuf_2
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
