@@ -90,3 +90,66 @@ above the routing layers. The platform bars the probe cells
 session did not. Commit e52572f sets it there, and the ECO began again
 from the router's database. The nets of eco19's and route21's stops were
 not traced.
+
+ECO rounds
+----------
+
+Each round's figures are from its own extraction at ss (``eco.tcl``), on
+the database that the round before wrote.
+
+=====  ===========================  =========================================
+Round  Before the repair            Result
+=====  ===========================  =========================================
+1      31 slew and capacitance       156 new or resized cells, 119 nets routed
+       misses; setup -0.553 ns      again, no clock pad (spread 0.494 ns under
+       (TNS -0.780), hold +0.035    the 0.5 ns band); the repair's own
+       ns; 46 antenna nets          estimate ended at -0.076 ns. Routing: 0
+                                    violations, 35 then 0 antenna nets, 38
+                                    Min Area nets routed again; 24 markers
+                                    left (22 li1 NS Metal, 2 met4 shorts)
+2      7 slew and capacitance       16 new or resized cells, 26 nets routed
+       misses; setup -0.854 ns      again; estimate -0.079 ns. The round
+       (TNS -0.934), hold +0.051    first stopped (signal 11) in the
+       ns                           useful-skew step, mended by 8b2ac9f, and
+                                    was run again from round 1's database.
+                                    Routing: 0 violations, the same 24
+                                    markers left
+3      0 slew and capacitance       stopped in the setup repair (RSZ-0074,
+       misses; setup -0.961 ns      rebuffering from the global routes of
+       (TNS -85.7 ns with the       u_decoder/decode_pair); a9d90aa runs the
+       asynchronous group), hold    repair again without rebuffering, and
+       +0.051 ns                    f0819a6 routes again any fixed net in a
+                                    short. Round 3 was run again with both
+=====  ===========================  =========================================
+
+Rounds 2 and 3 were run by hand from the database of the round before
+(``5_2_eco_1.odb``, then ``5_2_eco_2.odb``) with the same commands as the
+Makefile's loop, since the mends above do not change what the rounds
+before them did: round 1 had one useful-skew miss, so 8b2ac9f leaves it as
+it was, and neither earlier round stopped in the setup repair. Round 1's
+routing ran without f0819a6, so its two shorts stood through round 2. A
+clean build runs every round with all three mends, so its result can
+differ from this run's.
+
+The setup miss grows from round to round: each round's repair meets its
+own estimate, and the routing of the nets it changes takes the miss back
+further. The path, read at ss on round 2's database with round 3's
+extraction, runs from ``u_decoder/u_control/decode_pair`` (clock
+3.168 ns) through eleven buffers and wire buffers across the channel
+access logic to ``u_clock_control``'s decoder enable and the clock-gating
+check at ``u_gate_decoder/u_cell/GATE``, whose clock arrives at 0.295 ns
+at the root: 13.128 ns of arrival against 12.167 ns required, -0.961 ns.
+The enable is ``buffer_request``, the decoder's SRAM read enables ORed
+into ``enable_decoder`` in the same cycle. In run route24 the worst path
+before the ECO was -0.103 ns elsewhere, so the placement decides it. The
+ECO cannot close it, since each repair is undone by the routing; a
+placement with that logic near the gate, or a change to the enable's
+timing, is needed, and neither is in this run.
+
+The two met4 shorts are between the pre-routed SRAM clock nets
+``clock_net_40`` and ``clock_net_42`` and their macros' met4 obstruction:
+the drawn landing runs from the pin (top at 1,414.33 um for clk1 of
+``u_channel_buffer/u_bank3``) to the macro's edge (1,414.78 um). The main
+router counted no violation there, since both shapes are fixed; the
+router's check after each ECO round finds them. The pre-route's macro-pin
+landings (d060800) need the same fix at the source.
