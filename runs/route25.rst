@@ -115,10 +115,10 @@ Round  Before the repair            Result
                                     Routing: 0 violations, the same 24
                                     markers left
 3      0 slew and capacitance       stopped in the setup repair (RSZ-0074,
-       misses; setup -0.961 ns      rebuffering from the global routes of
-       (TNS -85.7 ns with the       u_decoder/decode_pair); a9d90aa runs the
-       asynchronous group), hold    repair again without rebuffering, and
-       +0.051 ns                    f0819a6 routes again any fixed net in a
+       misses; setup -0.961 ns,     rebuffering from the global routes of
+       hold +0.051 ns               u_decoder/decode_pair); a9d90aa runs the
+                                    repair again without rebuffering, and
+                                    f0819a6 routes again any fixed net in a
                                     short. Round 3 was run again with both
 =====  ===========================  =========================================
 
