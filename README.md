@@ -45,10 +45,22 @@ reads 25 of 30 and 18 of 20 (runs/mutants.rst). Commit 2ad8560 adds
 `reg_clk`'s trunk to the trunk pre-route and both functional clocks to
 `scripts/clock_report.py` and the routed report.
 
-The current RTL has no finished build. Run route25 (runs/route25.rst), a
-clean clone of commit f465879 brought forward to 99a2065, had reached
-global routing when this status was written. Its detailed routing, ECO,
-sign-off and the gate-level bench on its netlist are next.
+The current RTL has no signed-off build. Run route25 (runs/route25.rst),
+the build of its RTL, reached 0 violations in detailed routing (1 h 3 min
+at 13 threads). On the router's database `scripts/clock_report.py` reads
+`slot_clk` skew 0.494 ns and insertion 3.358 ns at ss (0.206 and 1.261 ns
+at ff), `reg_clk` 0.032 and 1.190 ns, and 0.0 um off met3 and met4 on
+both trunks. Its ECO did not close setup. The clock-gating check of the
+decoder's gate (`u_gate_decoder/u_cell/GATE`) read -0.553 ns before the
+first round and -0.961 ns before the third: its enable carries the
+decoder's SRAM read enables from `u_decoder/u_control/decode_pair` across
+the channel access logic in the same cycle, and each round's repair is
+undone by the routing of the nets it changes. The rounds also stopped on
+three faults of the flow, now mended (e52572f, 8b2ac9f, a9d90aa), and
+two pre-routed SRAM clock landings short to their macro's met4
+obstruction, which f0819a6 routes again. The third round was running
+when this status was written. Route25 has no sign-off run, views or
+gate-level bench yet.
 
 Run route24 (runs/route24.rst) tried the new clock rules on the RTL of
 c34ad37, a partial mend of the refusal, and is not a candidate for
@@ -60,8 +72,8 @@ ss (route23: 0.552 and 3.471 ns), and `reg_clk` 0.030 and 1.171 ns; both
 trunks have 0.0 um off met3 and met4, and none of the 49 antenna nets is a
 clock net (route23: 36 of 88). The first ECO round put in no clock pad,
 since the spread was under its 0.5 ns band, and kept all 228 fixed nets.
-The clock after that round is not measured yet: its routing was in
-its Min Area pass when this status was written.
+Route24's ECO ended with a session's stop, so the clock after that round
+was not measured.
 
 The figures in the table below are those of runs route20 and route20b, on
 the RTL of commit 46c8ea4, before the mends of 697fbdf, d891368 and
@@ -169,6 +181,17 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   chosen, since the ECO session did not set the platform's
   `DONT_USE_CELLS`; commit e52572f sets it. The nets of eco19's and
   route21's stops were not traced.
+* Setup at the decoder's clock-gating check (route25: -0.961 ns at ss
+  before the third ECO round). The enable path from
+  `u_decoder/u_control/decode_pair` to `u_gate_decoder/u_cell/GATE` has
+  about 9 ns between the register's clock (3.17 ns) and the gate's (0.30
+  ns at the root), and crosses the die. The ECO cannot hold a repair of
+  it; the placement of that logic, or the enable's timing, has to change.
+* The pre-route's met4 landings at SRAM clock pins on the macro's top or
+  bottom edge cross the macro's met4 obstruction between pin and edge
+  (route25: `clock_net_40` and `clock_net_42`, 2 shorts in the router's
+  check). The ECO now routes such nets again; the pre-route still draws
+  them.
 * A clock net into SRAM clock pins alone is drawn by the pre-route only
   where the drawing passes the antenna check at the pin, whose gate area
   is 0.06 um2. On route22's database the longest of them (754 um from
