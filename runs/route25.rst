@@ -142,9 +142,20 @@ at the root: 13.128 ns of arrival against 12.167 ns required, -0.961 ns.
 The enable is ``buffer_request``, the decoder's SRAM read enables ORed
 into ``enable_decoder`` in the same cycle. In run route24 the worst path
 before the ECO was -0.103 ns elsewhere, so the placement decides it. The
-ECO cannot close it, since each repair is undone by the routing; a
-placement with that logic near the gate, or a change to the enable's
-timing, is needed, and neither is in this run.
+ECO cannot close it, since each repair is undone by the routing.
+
+Where the cells stand (round 2's database, um): ``decode_pair`` at
+(1,978, 1,493); the channel access cells of the enable, which also drive
+the channel buffer's SRAM pins, at x 131 to 162 beside those SRAMs on the
+west side; ``u_clock_control``'s last gate at (2,012, 1,485); the clock
+gate at (2,322, 1,942). The path crosses the die twice, about 3.7 mm of
+wire. Before the tree is built the clocks are ideal, so the placer and the
+resizer time this check with the whole 12.8 ns period; once built, the
+launch comes 3.17 ns late and the gate's clock 0.30 ns late, and about
+2.9 ns are gone. Placement timed with that loss (for example a
+clock-gating setup of about 3 ns at the root gates until the tree is
+built), a copy of the enable logic near the gate, or a change to the
+enable's timing is needed; none is in this run.
 
 The two met4 shorts are between the pre-routed SRAM clock nets
 ``clock_net_40`` and ``clock_net_42`` and their macros' met4 obstruction:

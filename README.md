@@ -185,8 +185,11 @@ eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
   before the third ECO round). The enable path from
   `u_decoder/u_control/decode_pair` to `u_gate_decoder/u_cell/GATE` has
   about 9 ns between the register's clock (3.17 ns) and the gate's (0.30
-  ns at the root), and crosses the die. The ECO cannot hold a repair of
-  it; the placement of that logic, or the enable's timing, has to change.
+  ns at the root), and crosses the die twice (about 3.7 mm, by way of
+  the channel access logic beside the west SRAMs). Before the tree is
+  built the placer times it with the whole period. The ECO cannot hold a
+  repair of it; the placement has to see the clock's loss, or the
+  enable's timing has to change.
 * The pre-route's met4 landings at SRAM clock pins on the macro's top or
   bottom edge cross the macro's met4 obstruction between pin and edge
   (route25: `clock_net_40` and `clock_net_42`, 2 shorts in the router's
