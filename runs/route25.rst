@@ -164,3 +164,28 @@ the drawn landing runs from the pin (top at 1,414.33 um for clk1 of
 router counted no violation there, since both shapes are fixed; the
 router's check after each ECO round finds them. The pre-route's macro-pin
 landings (d060800) need the same fix at the source.
+
+Final database and sign-off
+---------------------------
+
+Round 3 ran again with a9d90aa and f0819a6: the setup repair stopped on
+RSZ-0074 and ran again without rebuffering (6 cells resized, its estimate
++0.096 ns), and the routing check's two shorts went with
+``clock_net_40`` and ``clock_net_42`` routed again (22 markers left, all
+li1 NS Metal). ``make final NUM_CORES=13`` then wrote the GDS: the redraw
+after the ECO found every trunk net still fixed and left
+``clock_net_324`` to the router, as the pre-route had.
+
+``scripts/clock_report.py`` on ``6_final.odb``: ``slot_clk`` skew
+0.495 ns and insertion 3.358 ns at ss, 0.206 and 1.261 ns at ff;
+``reg_clk`` 0.032 and 1.190 ns at ss, 0.015 and 0.457 ns at ff; both
+trunks 0.0 um off met3 and met4 (PASS).
+
+A whole ``signoff run signoff/ppmrx.toml -j 14`` began on the final
+database at 19:35 and had not ended when this record was written. Its
+lines by then: PASS design, structure, bench (16 of 16), equiv, coverage,
+crossings, gatesim (24 of 24: the bench on route25's final netlist),
+antenna, placement and grid; OPEN size and mutants (pending rows);
+ERROR rebuilt, since the hand-off views had not been built for this
+database. Slack, DRC, LVS and the rest had not reported. The setup miss
+at the decoder gate is expected to fail slack.
