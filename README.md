@@ -58,9 +58,15 @@ the channel access logic in the same cycle, and each round's repair is
 undone by the routing of the nets it changes. The rounds also stopped on
 three faults of the flow, now mended (e52572f, 8b2ac9f, a9d90aa), and
 two pre-routed SRAM clock landings short to their macro's met4
-obstruction, which f0819a6 routes again. The third round was running
-when this status was written. Route25 has no sign-off run, views or
-gate-level bench yet.
+obstruction, which f0819a6 routes again. Route25 reached GDS after the
+third round. On its final database `scripts/clock_report.py` passes
+(`slot_clk` 0.495 ns and 3.358 ns at ss, `reg_clk` 0.032 and 1.190 ns,
+both trunks 0.0 um off met3 and met4). A whole sign-off run on it had
+not ended when this status was written; by then it read PASS for
+design, structure, bench, equiv, coverage, crossings, `gatesim` (the
+bench on route25's final netlist, 24 of 24), antenna, placement and
+grid, OPEN for size and mutants, and ERROR for rebuilt, as route25's
+views were not built. The views in `views/` are still route20b's.
 
 Run route24 (runs/route24.rst) tried the new clock rules on the RTL of
 c34ad37, a partial mend of the refusal, and is not a candidate for
