@@ -85,6 +85,7 @@ module ppmrx #(
   logic [3:0][31:0] decoder_p0_data;
   logic [3:0]       decoder_p1_enable;
   logic [3:0][8:0]  decoder_p1_address;
+  logic             decoder_request;
   logic [3:0][31:0] p0_rdata;
   logic [3:0][31:0] p1_rdata;
   logic             output_start;
@@ -150,8 +151,7 @@ module ppmrx #(
     .event_flushed      (event_flushed),
     .decoder_busy       (decoder_busy),
     .codeword_pending   (codeword_pending),
-    .decoder_p0_enable  (decoder_p0_enable),
-    .decoder_p1_enable  (decoder_p1_enable),
+    .decoder_request    (decoder_request),
     .output_start       (output_start),
     .event_dropped      (event_dropped),
     .output_busy        (output_busy),
@@ -291,6 +291,7 @@ module ppmrx #(
     .decoder_p0_data    (decoder_p0_data),
     .decoder_p1_enable  (decoder_p1_enable),
     .decoder_p1_address (decoder_p1_address),
+    .decoder_request    (decoder_request),
     .output_start       (output_start),
     .output_start_pair  (output_start_pair),
     .output_start_area  (output_start_area),

@@ -17,8 +17,7 @@ module ppmrx_clock_control (
   // DECODER AND CHANNEL BUFFER
   input  logic       decoder_busy,
   input  logic       codeword_pending,
-  input  logic [3:0] decoder_p0_enable,
-  input  logic [3:0] decoder_p1_enable,
+  input  logic       decoder_request,
   input  logic       output_start,
   input  logic       event_dropped,
 
@@ -47,7 +46,11 @@ module ppmrx_clock_control (
   // registers on three successive edges. The gate stays open for three
   // cycles after the request, one more than those edges need, so that a
   // decoder read still reaches the decoder when it goes idle.
-  assign buffer_request = frame_write || output_read || (|decoder_p0_enable) || (|decoder_p1_enable);
+  // decoder_request is the OR of the decoder's granted channel-buffer
+  // requests, taken before the crossbar: every granted request enables
+  // exactly one macro port, so it equals the OR of the macros' decoder
+  // enables, without the crossbar's logic beside the macros in its path.
+  assign buffer_request = frame_write || output_read || decoder_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -29,6 +29,7 @@ module ppmrx_decoder #(
   output logic [3:0][31:0] decoder_p0_data,
   output logic [3:0]       decoder_p1_enable,
   output logic [3:0][8:0]  decoder_p1_address,
+  output logic             decoder_request,
 
   // STATUS
   output logic             event_dropped,
@@ -390,6 +391,10 @@ module ppmrx_decoder #(
   );
 
   // CHANNEL BUFFER ACCESS
+  // Any granted request enables one channel-buffer macro port. The clock
+  // control takes its OR here, before the crossbar (ppmrx_clock_control).
+  assign decoder_request = (|symbol_grant) || (|port0_grant);
+
   ppmrx_channel_access #(
     .WINDOWS (WINDOWS)
   ) u_channel_access (
