@@ -41,7 +41,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@mkdir -p $(STAMPS)
 	@echo "PLACE_TIMING_DRIVEN = $(PLACE_TIMING_DRIVEN)" > $(STAMPS)/place.mode.new
 	@if cmp -s $(STAMPS)/place.mode.new $(STAMPS)/place.mode; then rm $(STAMPS)/place.mode.new; else mv $(STAMPS)/place.mode.new $(STAMPS)/place.mode; fi
-	$(call content_hash,$@,$(STAMPS)/floorplan.hash $(STAMPS)/place.mode flow/place.mk flow/padding.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
+	$(call content_hash,$@,$(STAMPS)/floorplan.hash $(STAMPS)/place.mode flow/place.mk flow/padding.tcl flow/pre_global_place.tcl flow/root_gates.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)

@@ -1,6 +1,6 @@
 # PLACEMENT
 export PADDING_TCL = $(PROJECT_ROOT)/flow/padding.tcl
-export PRE_GLOBAL_PLACE_TCL = $(PADDING_TCL)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pre_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PLACE_DENSITY = 0.60
