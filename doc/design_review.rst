@@ -191,4 +191,15 @@ Later bench cases
     or an OFFSETS write restarted the               still sets                       ``track_step_write``, in
     tracker.                                        ``EVENTS.STEP_REFUSED``. Its     the ``dim_track`` run
                                                     move is dropped.
+28  The decoder gate's enable took the    serious   The decoder sends the OR of      Sign-off's ``slack`` on
+    crossbar's macro enables, whose                 its granted channel-buffer       the layout (run route26)
+    logic sits beside the west                      requests, taken before the
+    channel-buffer macros with                      crossbar; the function is the
+    ``decode_pair`` in its path, so                 same. Global placement holds
+    the enable crossed the die twice                the root gates at the clock
+    and missed setup at the gate's                  pin and times their enables
+    check after the tree was built                  with a 3.1 ns budget for the
+    (-0.961 ns at ss, run route25).                 tree's loss.
+    Placement timed the check with
+    ideal clocks.
 ==  ====================================  ========  ===============================  =========================

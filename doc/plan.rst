@@ -490,6 +490,18 @@ typical-only model and is an estimate.
 Ports are registered at the pins except ``dec_ready``, which drives the
 output registers' load enable and keeps 6.6 ns of its budget.
 
+The enable of a root-level clock gate is launched by registers under the
+gates, whose clock arrives after the tree's insertion delay (about 3.2 ns
+at ss), and is captured at the gate near the clock pin (about 0.3 ns). It
+therefore has about 2.9 ns less than a register-to-register path, and its
+logic is kept near the gates: the decoder's enable takes the OR of the
+decoder's granted channel-buffer requests, before the crossbar beside the
+macros. Global placement holds the root gates at the clock pin and times
+their enables with a setup uncertainty of 3.5 ns at the gates' clock pins
+(the SDC's 0.4 ns and 3.1 ns for the tree), in that session only
+(``flow/pre_global_place.tcl``); from the tree step on, the built tree is
+timed.
+
 Floorplan
 ---------
 
