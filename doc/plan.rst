@@ -499,8 +499,10 @@ decoder's granted channel-buffer requests, before the crossbar beside the
 macros. Global placement holds the root gates at the clock pin and times
 their enables with a setup uncertainty of 3.5 ns at the gates' clock pins
 (the SDC's 0.4 ns and 3.1 ns for the tree), in that session only
-(``flow/pre_global_place.tcl``); from the tree step on, the built tree is
-timed.
+(``flow/pre_global_place.tcl``). The timer applies that uncertainty to every
+check clocked through a gate, so the paths into the registers under the
+gates are timed 3.1 ns tighter there too. From the tree step on, the built
+tree is timed.
 
 Floorplan
 ---------

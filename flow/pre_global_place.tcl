@@ -12,9 +12,12 @@ source [file join [file dirname [info script]] padding.tcl]
 # worst path (its slowest sinks 3.358 ns). For this placement session only,
 # the setup uncertainty at each root gate's clock pin is the SDC's 0.4 ns
 # plus a budget of 3.1 ns for that loss, so that an enable placed for less
-# than the period less the loss is seen as failing. A pin's uncertainty
-# replaces the clock's there, and nothing else changes. No later session
-# sets it: the tree step and every step after it time the built tree.
+# than the period less the loss is seen as failing. The timer applies a
+# pin's uncertainty to every check clocked through that pin, so in this
+# session the paths into the registers under the gates are timed 3.1 ns
+# tighter as well; the registers on the free clock keep 0.4 ns. No later
+# session sets it: the tree step and every step after it time the built
+# tree.
 source [file join [file dirname [info script]] root_gates.tcl]
 set root_gates [place_root_gates]
 foreach gate $root_gates {
