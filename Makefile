@@ -44,7 +44,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/floorplan.hash $(STAMPS)/place.mode flow/place.mk flow/padding.tcl flow/pre_global_place.tcl flow/root_gates.tcl flow/post_global_place.tcl flow/scan_stitch.tcl)
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
+	$(call content_hash,$@,$(STAMPS)/place.hash flow/cts.mk flow/pre_detail_place.tcl flow/pre_cts.tcl flow/post_cts.tcl)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(STAMPS)/cts.hash flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/trunk_preroute.py scripts/clock_report.py)

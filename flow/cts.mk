@@ -1,3 +1,9 @@
+# DETAILED PLACEMENT
+# Resizing and detailed placement run in the tree stage (Makefile), so the
+# detailed placement hook is set here and replaces place.mk's: it sources
+# the padding and releases the root gates that global placement held.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/pre_detail_place.tcl
+
 # CLOCK TREE
 # The five root gates are placed under the slot_clk pin before the tree is
 # built, and held there (flow/pre_cts.tcl).
