@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import heapq
 import math
 import os
@@ -14,7 +15,7 @@ CLOCK_REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "s
 TRUNK_LAYERS = ("met3", "met4")
 JOG_REACH = 1.1  # um of met2 allowed from the access point to the met3 track
 WINDOW_MARGIN = 20.0  # um around a net's pins searched by the router
-ATTEMPTS = 3  # drawings of the whole set, failed nets first in each new one
+ATTEMPTS = 8  # drawings of the whole set, the failed nets of every attempt so far first
 VIA_COST = 4.0  # um of wire that one met3-met4 via is worth
 PORT_KEEP_OUT = 1.5  # um kept clear around another net's port pin
 BRANCH_SPAN = 100.0  # um of pin half-perimeter from which a branch net is drawn
@@ -327,37 +328,63 @@ def clear(rules, obstacles, shapes, owner, ignore=None):
     return True
 
 
+def pin_points(rules, iterm, x, y, layer):
+    """The access point first, then the points of the pin's shapes on the
+    met2 columns and met1 rows, nearest first. The router's access point may
+    be the one spot that an obstacle above covers (run route26:
+    u_gate_tracker/clock_pad32784/X)."""
+    points = [(x, y)]
+    columns = getattr(rules, "columns2", None)
+    rows1 = getattr(rules, "rows1", None)
+    if not columns or not rows1:
+        return points
+    extra = set()
+    for box in pin_shapes(iterm, layer):
+        for i in range(bisect.bisect_left(columns, box[0]), bisect.bisect_right(columns, box[2])):
+            for j in range(bisect.bisect_left(rows1, box[1]), bisect.bisect_right(rows1, box[3])):
+                extra.add((columns[i], rows1[j]))
+    extra.discard((x, y))
+    return points + sorted(extra, key=lambda p: (abs(p[0] - x) + abs(p[1] - y), p))
+
+
 def land_iterm(rules, obstacles, rows, iterm, owner):
     found = access_point(iterm)
     if found is None:
         return None, "no access point"
-    x, y, layer = found
-    lower = []
-    if layer == "li1":
-        li1 = pin_shapes(iterm, "li1")
-        for name in ("L1M1_PR_MR", "L1M1_PR", "L1M1_PR_R", "L1M1_PR_M", "L1M1_PR_C"):
-            pad = [box for lname, box in rules.via_boxes(name, x, y) if lname == "li1"][0]
-            if inside_any(pad, li1):
-                lower.append(name)
-        if not lower:
-            lower = ["L1M1_PR_MR"]
-        first = [[(name, x, y)] for name in lower]
-    elif layer == "met1":
-        first = [[]]
-    else:
+    x0, y0, layer = found
+    if layer not in ("li1", "met1"):
         return None, f"access point on {layer}"
     reach = rules.um(JOG_REACH)
-    tracks = sorted((row for row in rows if abs(row - y) <= reach), key=lambda row: abs(row - y))
-    for row in tracks:
-        for bottom in first:
-            for via1 in ("M1M2_PR", "M1M2_PR_R", "M1M2_PR_M", "M1M2_PR_MR"):
-                for via2 in ("M2M3_PR", "M2M3_PR_R"):
-                    vias = bottom + [(via1, x, y), (via2, x, row)]
-                    wires = [("met2", x, y, x, row)] if row != y else []
-                    shapes = stack_shapes(rules, vias, wires)
-                    if clear(rules, obstacles, shapes, owner):
-                        return Landing(iterm.getName(), x, row, vias, wires, shapes), None
-    return None, f"no clear stack at ({x / rules.dbu:.3f} {y / rules.dbu:.3f})"
+    li1 = pin_shapes(iterm, "li1") if layer == "li1" else []
+    for x, y in pin_points(rules, iterm, x0, y0, layer):
+        if layer == "li1":
+            lower = []
+            for name in ("L1M1_PR_MR", "L1M1_PR", "L1M1_PR_R", "L1M1_PR_M", "L1M1_PR_C"):
+                pad = [box for lname, box in rules.via_boxes(name, x, y) if lname == "li1"][0]
+                if inside_any(pad, li1):
+                    lower.append(name)
+            if not lower:
+                if (x, y) != (x0, y0):
+                    continue
+                lower = ["L1M1_PR_MR"]
+            first = [[(name, x, y)] for name in lower]
+        else:
+            if (x, y) != (x0, y0) and not inside_any(
+                    [box for lname, box in rules.via_boxes("M1M2_PR", x, y) if lname == "met1"][0],
+                    pin_shapes(iterm, "met1")):
+                continue
+            first = [[]]
+        tracks = sorted((row for row in rows if abs(row - y) <= reach), key=lambda row: abs(row - y))
+        for row in tracks:
+            for bottom in first:
+                for via1 in ("M1M2_PR", "M1M2_PR_R", "M1M2_PR_M", "M1M2_PR_MR"):
+                    for via2 in ("M2M3_PR", "M2M3_PR_R"):
+                        vias = bottom + [(via1, x, y), (via2, x, row)]
+                        wires = [("met2", x, y, x, row)] if row != y else []
+                        shapes = stack_shapes(rules, vias, wires)
+                        if clear(rules, obstacles, shapes, owner):
+                            return Landing(iterm.getName(), x, row, vias, wires, shapes), None
+    return None, f"no clear stack at ({x0 / rules.dbu:.3f} {y0 / rules.dbu:.3f}) or on the pin's other points"
 
 
 def land_macro_pin(rules, obstacles, rows, tracks4, reserved, iterm, owner):
@@ -981,6 +1008,8 @@ def main():
 
     tracks4 = block.findTrackGrid(rules.layers["met4"]).getGridX()
     rows3 = block.findTrackGrid(rules.layers["met3"]).getGridY()
+    rules.columns2 = sorted(block.findTrackGrid(rules.layers["met2"]).getGridX())
+    rules.rows1 = sorted(block.findTrackGrid(rules.layers["met1"]).getGridY())
     reserved = set()
     if args.reserved_offset is not None:
         die = block.getDieArea()
@@ -1130,6 +1159,9 @@ def draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved, a
     # (run route21: two 2-pin nets between clock pads packed at the core's
     # north edge, each drawn alone without trouble) is drawn first in the
     # next attempt, ahead of the others, all drawn again from the start.
+    # The nets that failed in earlier attempts stay ahead of the rest. In
+    # run route26 each of three attempts failed a different short net among
+    # the pads beside the root gates.
     order = sorted(nets, key=span, reverse=True)
     for round_number in range(1, attempts + 1):
         failed, totals, lines, shapes = attempt(order)
