@@ -8,8 +8,7 @@ source [file join [file dirname [info script]] padding.tcl]
 # With ideal clocks the placer times a gate's enable with the whole period.
 # On the built tree an enable is launched by registers under the gates, whose
 # clock arrives late, and captured at the gate, whose clock arrives early:
-# in run route25, 3.168 ns against 0.295 ns at ss for the decoder gate's
-# worst path (its slowest sinks 3.358 ns). For this placement session only,
+# about 3.2 ns against 0.3 ns at ss. For this placement session only,
 # the setup uncertainty at each root gate's clock pin is the SDC's 0.4 ns
 # plus a budget of 3.1 ns for that loss, so that an enable placed for less
 # than the period less the loss is seen as failing. The timer applies a

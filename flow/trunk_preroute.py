@@ -330,9 +330,8 @@ def clear(rules, obstacles, shapes, owner, ignore=None):
 
 def pin_points(rules, iterm, x, y, layer):
     """The access point first, then the points of the pin's shapes on the
-    met2 columns and met1 rows, nearest first. The router's access point may
-    be the one spot that an obstacle above covers (run route26:
-    u_gate_tracker/clock_pad32784/X)."""
+    met2 columns and met1 rows, nearest first, since an obstacle above may
+    cover the router's access point alone."""
     points = [(x, y)]
     columns = getattr(rules, "columns2", None)
     rows1 = getattr(rules, "rows1", None)
@@ -1159,9 +1158,7 @@ def draw_set(args, block, rules, clock, nets, drawn, tracks4, rows3, reserved, a
     # (run route21: two 2-pin nets between clock pads packed at the core's
     # north edge, each drawn alone without trouble) is drawn first in the
     # next attempt, ahead of the others, all drawn again from the start.
-    # The nets that failed in earlier attempts stay ahead of the rest. In
-    # run route26 each of three attempts failed a different short net among
-    # the pads beside the root gates.
+    # The nets that failed in earlier attempts stay ahead of the rest.
     order = sorted(nets, key=span, reverse=True)
     for round_number in range(1, attempts + 1):
         failed, totals, lines, shapes = attempt(order)
