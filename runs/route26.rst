@@ -143,3 +143,51 @@ register (``u_channel_buffer/u_bank1/p1_rdata[30]``, ``[29]``, then
 ``u_bank0/p1_rdata[14]``). The redraw after the ECO found no trunk or
 branch net without its fixed wire and drew none. ``make final`` wrote the
 GDS at 04:23, 2 h 38 min after detailed routing began.
+
+Final database and sign-off
+---------------------------
+
+``scripts/clock_report.py`` on ``6_final.odb``: ``slot_clk`` skew
+0.484 ns and insertion 3.241 ns at ss, 0.216 and 1.225 ns at ff;
+``reg_clk`` 0.072 and 1.229 ns at ss, 0.030 and 0.471 ns at ff; both
+trunks 0.0 um off met3 and met4 (PASS).
+
+A whole ``signoff run signoff/ppmrx.toml -j 10 --record`` began on the
+final database at 04:23. The hand-off views were built by ``make handoff``
+from that run's extraction once its three SPEF files and its layout copy
+were complete (04:51 to 04:54), copied into ``views/`` by ``make
+handoff-views``, and ``signoff run --only rebuilt`` in its own folder
+then passed 4 of 4; ``make handoff-check`` passed. The whole run's own
+``rebuilt`` line is ERROR, since it ran before the views existed.
+
+Lines of the whole run, as read:
+
+{{LINES}}
+
+Sign-off's timing reports, worst slack by mode and corner:
+
+=====  ============  ==========  ==========
+Mode   Corner        Setup (ns)  Hold (ns)
+=====  ============  ==========  ==========
+func   ss_100C_1v60  +0.036      +0.314
+func   tt_025C_1v80  +2.459      +0.122
+func   ff_n40C_1v95  +3.493      +0.052
+shift  ss_100C_1v60  +6.632      +0.314
+shift  tt_025C_1v80  +9.329      +0.122
+shift  ff_n40C_1v95  +10.533     +0.052
+=====  ============  ==========  ==========
+
+Paths through the SRAMs rest on their typical-only views, so the setup
+figure at ss is an estimate. The electrical miss is one net: ``net712``,
+from the buffer ``wire4`` at (1,488, 835) um to the D input of
+``u_decoder/g_window[0].u_window/u_outer/backward_alpha[0]`` at (757,
+824) um, with 39 antenna diodes on it; 41 pins read 0.793 ns against
+0.75 ns at ss in both modes. The ECO's third round read 1.03 ns there
+and sized the driver up, and no fourth round ran. The miss stands in
+``signoff/pending``.
+
+Own checks (``scripts/own_checks.sh``, run beside sign-off): ``fourstate``
+fails to build, since Icarus does not take line 181 of
+``rtl/ppmrx_tracker.sv`` (an array index by a loop variable in a constant
+expression); that file is as commit b4bfb86 left it.
+{{OWN}}

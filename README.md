@@ -9,19 +9,25 @@ parallel windows). Decoded bytes leave on a valid/ready port at up to
 11.70 Mb/s. The block is one flat sky130hd design at 78.125 MHz with eight
 SRAM macros.
 
-![Run route20, routed](doc/images/ppmrx_routed.png)
+![Run route26, routed](doc/images/ppmrx_routed.png)
 
-Run route20, routed (`make layout-image`, signal wiring on met2 to met4):
+Run route26, routed (`make layout-image`, signal wiring on met2 to met4):
 channel buffer (four 2 kB SRAMs at R0 with 81.6 um channels) in the
 north-west, extrinsic banks (four 1 kB SRAMs) along the south edge, front
 end in the west slice, decoder in the rest. Die 2,929.28 by 1,961.12 um.
 
 ## Status
 
-The block is **not signed off**, and no release has been made.
+The block is **not signed off**, and no release has been made. The
+layout of the current RTL (run route26) meets setup and hold at every
+corner in both modes, the clock-gating checks of the five root gates
+among them, but sign-off's `electrical` check fails on one net (41 pins
+over the slew limit at ss, below), and that miss, size and mutants stand
+open in `signoff/pending`.
 
-The RTL of commit b4bfb86 mends four faults that the bench shows
-(doc/design_review.rst, rows 22 to 24 and 27):
+The RTL of commit b5daaee carries the mends of four faults that the bench
+shows (doc/design_review.rst, rows 22 to 24 and 27), and takes the decoder
+gate's enable before the channel-buffer crossbar (row 28):
 
 * a pending codeword was started in the cycle in which the framer
   completed the other pair, so a frame that matched no codeword was sent
@@ -34,211 +40,125 @@ The RTL of commit b4bfb86 mends four faults that the bench shows
   apertures that lean the other way, and a refused candidate is set aside;
 * a refusal decided in the cycles after an interval's last step was lost
   when a link-down flush or an OFFSETS write followed within them (cases
-  `track_short_flush` and `track_short_low`). The ended interval is now
-  decided, and its move is dropped (cases `track_step_flush` and
-  `track_step_write`).
+  `track_short_flush`, `track_short_low`, `track_step_flush` and
+  `track_step_write`);
+* the decoder gate's enable took the crossbar's macro enables, whose logic
+  sits beside the west channel-buffer macros, and missed setup at the
+  gate's check once the tree was built (run route25: -0.961 ns at ss). It
+  now takes the OR of the decoder's granted requests, the same function.
+  Global placement also holds the five root gates at the clock pin and
+  times their enables with a 3.1 ns budget for the tree
+  (`flow/pre_global_place.tcl`).
 
-Each new case fails on the RTL before its mend and passes after it. On
-commit 6a61ac2 the bench passes 16 of 16, coverage reads 99.8% of lines
-and 98.5% of branches, the model tests pass (41), and the mutant draw
-reads 25 of 30 and 18 of 20 (runs/mutants.rst). Commit 2ad8560 adds
-`reg_clk`'s trunk to the trunk pre-route and both functional clocks to
-`scripts/clock_report.py` and the routed report.
+Run route26 (runs/route26.rst) is the layout of that RTL, built from an
+empty build folder by `make final` on commit 7d97ccf's flow; two stages
+that stopped were mended and run again in the same folder, as the record
+says. Its ECO closed setup in three rounds (before them -0.126 ns at ss,
+at a channel-buffer read-data register), and `make final` wrote the GDS.
+Its whole sign-off run ({{RUNLINE}}) passes `slack` (45 of 45), `lvs`,
+`antenna`, `bench`, `gatesim` (24 of 24, the bench on route26's final
+netlist), `equiv` and the rest listed below, and fails `electrical`: 41
+pins over the 0.75 ns slew limit at ss in both modes, worst 0.793 ns, on
+one net (`net712`: the buffer `wire4` drives one register's D input,
+`u_decoder/g_window[0].u_window/u_outer/backward_alpha[0]`, 731 um away,
+through 39 antenna diodes). The ECO's third round saw this net at 1.03 ns
+and sized its driver up; no round followed. That miss is open and stands in
+`signoff/pending` with its figure and cause.
 
-The current RTL has no signed-off build. Run route25 (runs/route25.rst),
-the build of its RTL, reached 0 violations in detailed routing (1 h 3 min
-at 13 threads). On the router's database `scripts/clock_report.py` reads
-`slot_clk` skew 0.494 ns and insertion 3.358 ns at ss (0.206 and 1.261 ns
-at ff), `reg_clk` 0.032 and 1.190 ns, and 0.0 um off met3 and met4 on
-both trunks. Its ECO did not close setup. The clock-gating check of the
-decoder's gate (`u_gate_decoder/u_cell/GATE`) read -0.553 ns before the
-first round and -0.961 ns before the third: its enable carries the
-decoder's SRAM read enables from `u_decoder/u_control/decode_pair` across
-the channel access logic in the same cycle, and each round's repair is
-undone by the routing of the nets it changes. The rounds also stopped on
-three faults of the flow, now mended (e52572f, 8b2ac9f, a9d90aa), and
-two pre-routed SRAM clock landings short to their macro's met4
-obstruction, which f0819a6 routes again. Route25 reached GDS after the
-third round. On its final database `scripts/clock_report.py` passes
-(`slot_clk` 0.495 ns and 3.358 ns at ss, `reg_clk` 0.032 and 1.190 ns,
-both trunks 0.0 um off met3 and met4). A whole sign-off run on it had
-not ended when this status was written; by then it read PASS for
-design, structure, bench, equiv, coverage, crossings, `gatesim` (the
-bench on route25's final netlist, 24 of 24), antenna, placement and
-grid, OPEN for size and mutants, and ERROR for rebuilt, as route25's
-views were not built. The views in `views/` are still route20b's.
-
-Run route24 (runs/route24.rst) tried the new clock rules on the RTL of
-c34ad37, a partial mend of the refusal, and is not a candidate for
-sign-off. The pre-route now joins each gate of a drawn clock net at met4,
-so that no met3 wire reaches a gate without the driver, and the ECO pads
-a leaf behind it where its input net is drawn. After detailed routing
-`slot_clk` reads a skew of 0.490 ns and an insertion delay of 3.289 ns at
-ss (route23: 0.552 and 3.471 ns), and `reg_clk` 0.030 and 1.171 ns; both
-trunks have 0.0 um off met3 and met4, and none of the 49 antenna nets is a
-clock net (route23: 36 of 88). The first ECO round put in no clock pad,
-since the spread was under its 0.5 ns band, and kept all 228 fixed nets.
-Route24's ECO ended with a session's stop, so the clock after that round
-was not measured.
-
-The figures in the table below are those of runs route20 and route20b, on
-the RTL of commit 46c8ea4, before the mends of 697fbdf, d891368 and
-b4bfb86. The views in `views/` are route20b's and are delivered as not
-signed off.
-
-Run route20 (runs/route20.rst) is a clean build of commit a2a8d78 (RTL of
-commit 46c8ea4) by `make signoff SIGNOFF_FLAGS=--record NUM_CORES=12`,
-from an empty build folder to GDS in 3 h 55 min. Its sign-off steps then
-ran side by side. Its whole `signoff run` read:
-
-    SIGNOFF FAIL ppmrx (not signed off): 27 passed; failed: rebuilt;
-    open: mutants; not applicable: lock, frozen, levels, faults, record
-
-* `rebuilt` ran before `make handoff` had written the views, beside it.
-  With route20's views copied into `views/`, `signoff run --only rebuilt`
-  passed all four (`views/` now holds route20b's, below). The views of an earlier build do not pass: detailed
-  routing differs from run to run, and eco19's models differ from
-  route20's in 157 to 248 entries by more than 1%.
-* `mutants`: 25 of 30 in the all-modules draw against 26 (pending). None of
-  the five survivors changes a port at W = 2; two of them, put into the RTL
-  by hand, are caught at W = 3 by `scripts/bench_windows.sh`, and the
-  sign-off bench may not set a parameter (runs/mutants.rst).
-* Every other check passes, `electrical`, `drc`, `routing`, `antenna`,
-  `lvs`, `slack` and `clocks` among them.
-
-On route20 the own check `clock_report` read 38.2 um of trunk wire on
-met1 and met2, all on one net, `clock_net_92` (eco19: 294.2 um). The
-other 35 pre-routed trunk nets kept their met3 and met4 wire through the
-ECO; `clock_net_92` lost its wire when the ECO's copy of a clock driver
-joined it. Commit 29ed3f6 adds a step after the ECO that draws such a net
-again as fixed met3 and met4 wire. Run route20b (runs/route20b.rst)
-restarts route20 from that step: `clock_report` passes with 0.0 um off
-met3 and met4, skew 0.403 ns and insertion 3.424 ns at ss, and every own
-check passes. Its whole sign-off run read SIGNOFF FAIL with 28 passed
-(failed: rebuilt, for the same race as route20's; open: mutants), and
-`--only rebuilt` passes on its views, which are the ones in `views/`. No
-sign-off figure moved by more than 7 ps from route20's. Route20b is not a
-clean build; the next
-clean-checkout `make signoff` runs the step in place.
-
-`signoff run --release` on the same build, with route20's views in
-`views/`, read SIGNOFF FAIL: 29 passed; failed: mutants (a release allows
-no pending row). No release 1.0 is made.
+The views in `views/` are route26's, built by `make handoff` from
+sign-off's extraction of its final database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.142 ns at ss (estimate, through the SRAMs' typical-only views), +2.568 ns at tt, +3.604 ns at ff; `shift`: +6.121, +9.132 and +10.417 ns; TNS 0 everywhere | route20 |
-| Hold | ss and ff | +0.321 ns at ss, +0.127 ns at tt, +0.056 ns at ff, the same in both modes; TNS 0 | route20 |
-| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes | route20 |
-| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; port skew 0.249 ns (sign-off's worst); `clocks` passes | route20 |
-| Skew, insertion delay | 0.6 ns, 3.5 ns | `slot_clk` over every register and SRAM clock pin (`scripts/clock_report.py`): skew 0.397 ns and insertion 3.418 ns at ss, 0.232 and 1.329 ns at ff; sign-off's skew 0.382 ns and latency 3.012 ns; `clocks` passes. `reg_clk` was not measured by the own check then | route20 |
-| Clock trunks | met3 and met4 only | `slot_clk`: 0.0 um off met3 and met4 (skew 0.403 ns, insertion 3.424 ns at ss) after the trunk step of 29ed3f6, 38.2 um on one net before it. `reg_clk`: missed, its trunk was neither drawn nor checked then (951.2 um of its 2,205.6 um of clock wire on met1, 539.7 um on met2) | route20b; route20 |
-| Slew, capacitance | the kit's and the SDC's limits | every pin passes at every corner in both modes (`electrical`, 19 of 19 items) | route20 |
-| Utilisation | 45% at the start | 46.7% at first placement (placer), 49.4% at the end | route20 |
-| Static IR drop | 2% per rail | 0.55% (9.90 mV), fed at the 72 strap ends per rail, SRAMs at 5 mW each (estimate) | route20 |
-| Idle power | at most 15% of full load | 0.9% of the standard cells' 162.55 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 202.6 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` reads 197.0 mW | route20 |
-| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 355 access shapes inside them | route20 |
-| DRC, LVS, antenna | clean | DRC clean (0), LVS clean, antenna clean, routing 0 markers | route20 |
+| Slot clock, setup | 12.8 ns at ss_100C_1v60 with OCV | `func`: +0.036 ns at ss (estimate, through the SRAMs' typical-only views), +2.459 ns at tt, +3.493 ns at ff; `shift`: +6.632, +9.329 and +10.533 ns; every root gate's clock-gating check met (`slack` 45 of 45) | route26 |
+| Hold | ss and ff | +0.314 ns at ss, +0.122 ns at tt, +0.052 ns at ff, the same in both modes | route26 |
+| Clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `sdc` passes (23 of 23) | route26 |
+| Port budgets | 5.1 ns in, 5.8 ns out, 18 ns register port | in the SDC; `clocks` passes (16 of 16) | route26 |
+| Skew, insertion delay | 0.6 ns, 3.5 ns | `slot_clk` over every register and SRAM clock pin (`scripts/clock_report.py` on the final database): skew 0.484 ns and insertion 3.241 ns at ss, 0.216 and 1.225 ns at ff; `reg_clk` 0.072 and 1.229 ns at ss | route26 |
+| Clock trunks | met3 and met4 only | 0.0 um off met3 and met4 on both clocks (29 and 2 trunk nets) | route26 |
+| Slew, capacitance | the kit's and the SDC's limits | **missed**: 41 pins over 0.75 ns at ss in both modes, worst 0.793 ns, all on `net712` (pending); the other 17 of 19 `electrical` items pass | route26 |
+| Utilisation | 45% at the start | 46.2% at first placement (`scripts/check_floorplan.py`, 45 +- 2%) | route26 |
+| Static IR drop | 2% per rail | {{IR}} | route26 |
+| Idle power | at most 15% of full load | {{POWER}} | route26 |
+| Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 363 access shapes inside them | route26 |
+| DRC, LVS, antenna | clean | {{DRC}}, LVS clean (11 of 11), antenna clean | route26 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
-| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 148,204 cells synthesised on the current RTL; 144,790 logic cells on the RTL of d891368 (148,378 in all), against sign-off's 57,000 at synthesis (pending); route20 had 142,513 logic cells at sign-off | route25 and route22 synthesis; route20 |
-| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route20 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending, `tool:` row) | commit 6a61ac2 |
-| Coverage | 90% lines and branches | 99.8%, 98.5% | commit 6a61ac2 |
+| Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 147,858 cells synthesised, 144,260 logic cells as sign-off counts them, against its 57,000 (pending) | route26 |
+| Outline | die area at most 5,750,000 um2 | 2,929.28 x 1,961.12 um, 5,744,670 um2 | route26 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (pending, `tool:` row) | route26 |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | route26 |
 
 Figures on paths through the SRAMs rest on their typical-only timing
 views and are estimates, as are power and IR drop. Figures at W = 1 and
 W = 3, from `scripts/bench_windows.sh`, are 2,624 cycles for 3 iterations
-and 1,884 cycles for 4 iterations per codeword. The bench passes on
-route20's final netlist from three random starts and from all ones
-(signoff `gatesim`, 24 items), and all eight scan chains of its final
-netlist shift (`scripts/scan_shift.sh`).
+and 1,884 cycles for 4 iterations per codeword.
 
-Synthesis repeats exactly, and global routing too: route20 at 12 threads
-gives the same global routing as route17 and route18 at 8, to the micron
-(7,778,025 um), and its global placement converges at the same iteration
-(842). Detailed routing is the first stage whose result differs from run
-to run (runs/route13.rst); route20's sign-off slacks lie within 0.07 ns of
-eco19's (setup in mode `shift` moved most, 0.065 ns at ss).
+Synthesis and global routing repeated exactly in runs route17, route18
+and route20; detailed routing is the first stage whose result differs
+from run to run (runs/route13.rst); route20's sign-off slacks lay within
+0.07 ns of eco19's.
 
 ### Open
 
-* Mutants: 25 of 30 in the all-modules draw against 26, on the RTL of
-  b4bfb86 as on d891368, 697fbdf and 46c8ea4 (the same survivors). The pending row
-  is a `tool:` row: sign-off's own proof script, run without the prover's
-  fixed 20 s CPU limit, which patience does not scale, proves survivor 26
-  equivalent in 72.0 s, so sign-off would set it aside and draw another
-  mutant, whose verdict is unknown (runs/mutants.rst). The own check
-  standing in is the bench at W = 1 and 3 (`scripts/bench_windows.sh`),
-  at which survivors 25 and 26, put into the RTL by hand, fail. No bench
-  run at W = 2 changes a port under the five survivors. The control draw
-  reads 18 of 20 on commit 6a61ac2, whose case `track_late_flush`
-  catches survivor 97 (the tracker's busy term inverted); 107 and 109
-  survive.
-* Size: 148,204 cells synthesised on the current RTL (route25), and
-  144,790 logic cells as sign-off counts them on the RTL of d891368,
-  against sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
+* Slew at ss on one net (`net712`, 41 pins, worst 0.793 ns against
+  0.75 ns), which the ECO's last round did not split (pending row).
+* The own check `fourstate` fails: Icarus does not build line 181 of
+  `rtl/ppmrx_tracker.sv`, unchanged since commit b4bfb86.
+* Mutants: 25 of 30 in the all-modules draw against 26 on the RTL of b5daaee
+  (survivors 1, 2, 25, 30 and 31; 9 and 26 proved equivalent by
+  sign-off's prover), and 18 of 20 in control (survivors 107 and 109). The pending row is a `tool:` row: sign-off's
+  prover stops each proof at a fixed 20 s of CPU, which patience does not
+  scale, and its own proof script, run without that limit, proved an
+  earlier survivor (26) equivalent in 72.0 s (runs/mutants.rst); 2 and
+  25 stayed undecided there. The own check standing in is the bench at
+  W = 1 and 3 (`scripts/bench_windows.sh`).
+* Size: 147,858 cells synthesised on the current RTL (route26), against
+  sign-off's bar of 57,000, 1.5 times the 38,000 of the requirements. The
   cause and the trials are in the specification's size section, and the
   miss stands in `signoff/pending`.
-* No signed-off build of the current RTL yet (runs/route25.rst). The
-  router's stop in the first ECO round's routing step
-  (`GuideProcessor::genGuides`), which ended runs eco19 and route21,
-  came in route25 from a barred probe cell that the ECO's repair had
-  chosen, since the ECO session did not set the platform's
-  `DONT_USE_CELLS`; commit e52572f sets it. The nets of eco19's and
-  route21's stops were not traced.
-* Setup at the decoder's clock-gating check (route25: -0.961 ns at ss
-  before the third ECO round). The enable path from
-  `u_decoder/u_control/decode_pair` to `u_gate_decoder/u_cell/GATE` has
-  about 9 ns between the register's clock (3.17 ns) and the gate's (0.30
-  ns at the root), and crosses the die twice (about 3.7 mm, by way of
-  the channel access logic beside the west SRAMs). Before the tree is
-  built the placer times it with the whole period. The ECO cannot hold a
-  repair of it; the placement has to see the clock's loss, or the
-  enable's timing has to change.
+* The bench's cases hold the model's frames for six iterations, the
+  W = 2 figure. At W = 1 and W = 3 (three and four iterations) only
+  `workload`, `csr`, `ack_reset` and `limit` pass; the other eight runs,
+  which hold the cases of the four RTL mends, stop at an earlier frame,
+  with the same result on the RTL of b4bfb86 (runs/route26.rst). Cases
+  for W = 1 and W = 3 are not in the project.
+* The placement budget for the root gates' enables is a setup
+  uncertainty at the gates' clock pins, which the timer also applies to
+  every register under the gates, so global placement times those paths
+  3.1 ns tighter as well. A budget on the enables alone is not in the
+  flow.
 * The pre-route's met4 landings at SRAM clock pins on the macro's top or
-  bottom edge cross the macro's met4 obstruction between pin and edge
-  (route25: `clock_net_40` and `clock_net_42`, 2 shorts in the router's
-  check). The ECO now routes such nets again; the pre-route still draws
-  them.
+  bottom edge can cross the macro's met4 obstruction between pin and edge
+  (route25: 2 shorts in the router's check). The ECO routes such a net
+  again; the pre-route still draws them.
 * A clock net into SRAM clock pins alone is drawn by the pre-route only
   where the drawing passes the antenna check at the pin, whose gate area
-  is 0.06 um2. On route22's database the longest of them (754 um from
-  its leaf, the latest sink of route23) failed it and was left to the
-  router, as each SRAM's leaf stands beside the nearest register leaf.
-* A branch net whose pins change in the ECO still loses its fixed wire,
-  and the redraw after the ECO cannot land on pins hemmed in by routed
-  wiring (25 of 193 on route22's router database). In route24's first
-  round no clock pad or diode joined a drawn net.
-* In route24's first ECO round the router stuck at 603 violations from
-  its fifth pass to its twentieth. Its log shows why: the retry after a
-  stopped attempt (DRT-1231) began from that attempt's 603 violations,
-  kept in the router's own copy of the design. Since commit aaa7339 the
-  retry reads the database again (`pin_access`) first.
-* In route25's tree step the take-back of an overshooting balance round
-  (99a2065) removed every pad of that round from two of the six subtrees
-  under the clock gates and settled them, so the branch balance padded
-  their branches one by one (469 pads, 2.995 to 3.256 ns at placement).
-  A take-back of one pad at a time is not in the flow.
+  is 0.06 um2 (route26: `clock_net_50` and `clock_net_58` left to the
+  router).
+* A branch net whose pins change in the ECO, or that the ECO's router
+  check finds in a short, loses its fixed wire, and the redraw after the
+  ECO cannot land on pins hemmed in by routed wiring.
+* The tree step's take-back of an overshooting balance round removes
+  every pad of that round from the subtree and settles it. A take-back of
+  one pad at a time is not in the flow.
 * Tracker: with the evidence bound, strong aligned signal at `INTERVAL` 4
   still makes 0 to 6 steps over two codewords (each away and back), and a
   dim aperture at a tenth of the others' signal can still step on noise
   (model tests; one seed of 40 ended one slot off). No bench case has a
-  refused candidate and another one stepping in the same interval; the
-  model tests cover it.
-* No clean-checkout `make signoff` has yet run the trunk redraw after the
-  ECO in place (route20b restarts route20 there).
+  refused candidate and another one stepping in the same interval.
 * The committed views can pass `rebuilt` in a clean build only if detailed
   routing repeats; it does not, so the views follow the build that made
   them.
-* The read-data registers of the channel buffer are placed up to 1.7 mm
-  from their SRAM (20 wire buffers on the worst path of route12). Setup
-  passes at ss, but the placement is not fixed.
+* The read-data registers of the channel buffer are placed far from their
+  SRAM: every ECO round of route26 began with its worst setup endpoint at
+  one of them, and sign-off's worst setup at ss (+0.036 ns, an
+  estimate) runs from `u_channel_buffer/u_bank0/u_macro` to
+  `p1_rdata[14]`. The placement is not fixed.
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
-  activity (1.1% on route20); `make report` uses the netlist's own
-  workload run (0.9%).
-* CI takes 25 to 52 minutes (1,526 s on the landing of a8e9e05, 3,104 s
-  on the landing of 5b68a73), over the 20-minute aim.
+  activity; `make report` uses the netlist's own workload run.
+* CI takes 25 to 55 minutes (2,635 s on the last landing), over the
+  20-minute aim; global placement takes most of it.
 
 ## Tools
 
