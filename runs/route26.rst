@@ -162,7 +162,22 @@ then passed 4 of 4; ``make handoff-check`` passed. The whole run's own
 
 Lines of the whole run, as read:
 
-{{LINES}}
+::
+
+    PASS lock, design, structure, bench (16 of 16), equiv, coverage,
+         antenna, grid, gatesim (24 of 24), placement, rtl, macros, lvs
+         (11 of 11), parasitics, slack (45 of 45), corners, crossings,
+         exceptions, sdc, constrained, clocks (16 of 16), power, drc,
+         routing, ir, goals
+    OPEN size (144,260 cells against 57,000), mutants (25 of 30)
+    FAIL electrical (17 of 19: slew at ss in func and shift)
+    ERROR rebuilt (ran before the views were built)
+    SIGNOFF FAIL ppmrx (not signed off): 26 passed; failed: electrical,
+         rebuilt; open: mutants, size; not applicable: frozen, levels,
+         faults, record
+
+The run took 56 minutes. The electrical pending row was written after
+the run had read ``signoff/pending``.
 
 Sign-off's timing reports, worst slack by mode and corner:
 
@@ -190,4 +205,9 @@ Own checks (``scripts/own_checks.sh``, run beside sign-off): ``fourstate``
 fails to build, since Icarus does not take line 181 of
 ``rtl/ppmrx_tracker.sv`` (an array index by a loop variable in a constant
 expression); that file is as commit b4bfb86 left it.
-{{OWN}}
+``bank_proof`` passed; the rest of the own checks had not ended when this
+record was written. ``make report`` (routed report and power) passed:
+idle 0.9% of the standard cells' 161.673 mW at tt, 201.7 mW in all with
+the SRAMs at 5 mW each (an estimate); 0 block shapes on reserved met4
+tracks outside the SRAM outlines; 0 of 21,042 padded instances with a
+neighbour inside their padding.

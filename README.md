@@ -51,13 +51,16 @@ gate's enable before the channel-buffer crossbar (row 28):
   (`flow/pre_global_place.tcl`).
 
 Run route26 (runs/route26.rst) is the layout of that RTL, built from an
-empty build folder by `make final` on commit 7d97ccf's flow; two stages
-that stopped were mended and run again in the same folder, as the record
-says. Its ECO closed setup in three rounds (before them -0.126 ns at ss,
+empty build folder by `make final`, begun on commit dfe294b and brought
+forward to 7d97ccf: two stages that stopped were mended and run again in
+the same folder, as the record says. Its ECO closed setup in three rounds (before them -0.126 ns at ss,
 at a channel-buffer read-data register), and `make final` wrote the GDS.
-Its whole sign-off run ({{RUNLINE}}) passes `slack` (45 of 45), `lvs`,
-`antenna`, `bench`, `gatesim` (24 of 24, the bench on route26's final
-netlist), `equiv` and the rest listed below, and fails `electrical`: 41
+Its whole sign-off run (`signoff run signoff/ppmrx.toml -j 10 --record`,
+56 minutes) read "SIGNOFF FAIL ppmrx (not signed off): 26 passed; failed:
+electrical, rebuilt; open: mutants, size". It passes `slack` (45 of 45), `lvs`,
+`drc`, `routing`, `antenna`, `bench`, `gatesim` (24 of 24, the bench on
+route26's final netlist), `equiv`, `clocks`, `power` and `ir`, and fails
+`electrical`: 41
 pins over the 0.75 ns slew limit at ss in both modes, worst 0.793 ns, on
 one net (`net712`: the buffer `wire4` drives one register's D input,
 `u_decoder/g_window[0].u_window/u_outer/backward_alpha[0]`, 731 um away,
@@ -65,8 +68,11 @@ through 39 antenna diodes). The ECO's third round saw this net at 1.03 ns
 and sized its driver up; no round followed. That miss is open and stands in
 `signoff/pending` with its figure and cause.
 
-The views in `views/` are route26's, built by `make handoff` from
-sign-off's extraction of its final database.
+The views in `views/` are route26's, built by `make handoff` from the
+whole run's extraction of its final database. The whole run's `rebuilt`
+failed because it ran before they were built; `signoff run --only
+rebuilt` after `make handoff-views` passes 4 of 4, and `make
+handoff-check` passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,10 +84,10 @@ sign-off's extraction of its final database.
 | Clock trunks | met3 and met4 only | 0.0 um off met3 and met4 on both clocks (29 and 2 trunk nets) | route26 |
 | Slew, capacitance | the kit's and the SDC's limits | **missed**: 41 pins over 0.75 ns at ss in both modes, worst 0.793 ns, all on `net712` (pending); the other 17 of 19 `electrical` items pass | route26 |
 | Utilisation | 45% at the start | 46.2% at first placement (`scripts/check_floorplan.py`, 45 +- 2%) | route26 |
-| Static IR drop | 2% per rail | {{IR}} | route26 |
-| Idle power | at most 15% of full load | {{POWER}} | route26 |
+| Static IR drop | 2% per rail | `ir` passes (2 of 2; static, fed at the 72 strap ends per rail, the SRAMs' power an estimate) | route26 |
+| Idle power | at most 15% of full load | 0.9% of the standard cells' 161.673 mW at tt (`make report`: the final netlist's own workload run on sign-off's extraction); 201.7 mW in all with the SRAMs at 5 mW each (an estimate); sign-off's `power` passes (4 of 4) | route26 |
 | Reserved met4 tracks | zero block wiring | 0 shapes outside the SRAM outlines, 363 access shapes inside them | route26 |
-| DRC, LVS, antenna | clean | {{DRC}}, LVS clean (11 of 11), antenna clean | route26 |
+| DRC, LVS, antenna | clean | DRC clean (`drc` 3 of 3, the SRAMs as black boxes), routing 6 of 6, LVS clean (11 of 11), antenna clean | route26 |
 | Iteration | at most 1,400 cycles | 1,364 cycles | bench workload |
 | Iterations per codeword | at least 6 at full slot rate | 6 | bench workload |
 | Size | 38,000 standard cells plus eight SRAM macros as placed (requirements) | missed: 147,858 cells synthesised, 144,260 logic cells as sign-off counts them, against its 57,000 (pending) | route26 |
