@@ -355,6 +355,85 @@ proc clone_clock_driver {net driver loads} {
   puts "eco round $::round: $name drives [llength $far] of the [llength $loads] loads of [$net getName]"
 }
 
+# LONG SIGNAL NETS
+# A larger driver does not mend the delay of a long wire itself. Run
+# route26's third round sized up the buffer wire3, which drove one decoder
+# register 731 um away over a wire with 39 antenna diodes, from 1.03 ns of
+# slew at ss to 0.793 ns, still over the 0.75 ns limit, and sign-off failed
+# its electrical check on that net. A signal net that misses slew or
+# capacitance, with at most four loads that lie on average 400 um or more
+# from its driver, therefore gets a repeater halfway between the two (outside the
+# SRAMs' margin) that takes all of its loads, and is not sized. The diodes
+# on the net are removed with the long wire that they served; the routing
+# session's antenna passes see the new wires. The repeater is kept from
+# the setup repair's buffer removal while this round's repairs run.
+set ::repeat_distance [ord::microns_to_dbu 400]
+set ::repeat_loads 4
+set ::repeat_master sky130_fd_sc_hd__buf_8
+set ::repeaters {}
+
+proc repeat_signal_net {net} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set box [[$net getFirstOutput] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || [llength $loads] > $::repeat_loads || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance < $::repeat_distance} {
+    return 0
+  }
+  lassign [clock_free_point [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]] x y
+  set suffix 1
+  while {[$block findInst eco_repeater_${::round}_$suffix] ne "NULL"
+         || [$block findNet eco_repeater_net_${::round}_$suffix] ne "NULL"} {
+    incr suffix
+  }
+  set master [[ord::get_db] findMaster $::repeat_master]
+  if {$master eq "NULL"} {
+    error "eco: no master $::repeat_master"
+  }
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  set repeater [odb::dbInst_create $block $master eco_repeater_${::round}_$suffix]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set repeated [odb::dbNet_create $block eco_repeater_net_${::round}_$suffix]
+  foreach load $loads {
+    $load disconnect
+    $load connect $repeated
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeated
+  lappend ::repeaters [$repeater getName]
+  puts "eco round $::round: [$repeater getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) repeats [$net getName] from [$driver getName] to [llength $loads] loads [ord::dbu_to_microns $distance] um away, [llength $diodes] diodes removed"
+  return 1
+}
+
 proc drive_up {report} {
   set stream [open $report]
   set pins [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} [read $stream]]
@@ -378,6 +457,7 @@ proc drive_up {report} {
   set sized 0
   set buffered 0
   set split 0
+  set repeated 0
   dict for {name net} $drivers {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -389,6 +469,10 @@ proc drive_up {report} {
       insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name port_buffer \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr buffered
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" && [repeat_signal_net $net]} {
+      incr repeated
       continue
     }
     set inst [$driver getInst]
@@ -403,7 +487,7 @@ proc drive_up {report} {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
     incr sized
   }
-  puts "eco round $::round: [dict size $drivers] nets with slew or capacitance misses, $sized drivers sized up, $buffered port buffers, $split clock nets split"
+  puts "eco round $::round: [dict size $drivers] nets with slew or capacitance misses, $sized drivers sized up, $buffered port buffers, $split clock nets split, $repeated signal nets repeated"
   if {[llength $unfound] > 0} {
     puts "eco round $::round: [llength $unfound] violating pins not found by name: [lrange $unfound 0 4]"
   }
@@ -411,6 +495,9 @@ proc drive_up {report} {
 
 set ::eco_moved {}
 drive_up $::env(REPORTS_DIR)/eco_electrical_before_$round.rpt
+if {[llength $::repeaters] > 0} {
+  set_dont_touch [get_cells $::repeaters]
+}
 
 # TIMING AND ELECTRICAL REPAIR
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -427,6 +514,9 @@ if {[catch {repair_timing -setup -setup_margin 0.1 -verbose} message]} {
 }
 skew_captures 0.2 0.1 sky130_fd_sc_hd__clkbuf_2
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[llength $::repeaters] > 0} {
+  unset_dont_touch [get_cells $::repeaters]
+}
 
 set changed {}
 set locked {}
