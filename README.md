@@ -109,8 +109,10 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
 
 * Slew at ss on one net (`net712`, 41 pins, worst 0.793 ns against
   0.75 ns), which the ECO's last round did not split (pending row).
-* The own check `fourstate` fails: Icarus does not build line 181 of
-  `rtl/ppmrx_tracker.sv`, unchanged since commit b4bfb86.
+* The own check `fourstate` simulates the tracker from a copy in which
+  one part select (line 181 of `rtl/ppmrx_tracker.sv`, which Icarus 13
+  does not build) is left to the assignment's truncation, the same bits;
+  the RTL itself is not what Icarus runs there.
 * Mutants: 25 of 30 in the all-modules draw against 26 on the RTL of b5daaee
   (survivors 1, 2, 25, 30 and 31; 9 and 26 proved equivalent by
   sign-off's prover), and 18 of 20 in control (survivors 107 and 109). The pending row is a `tool:` row: sign-off's
