@@ -62,41 +62,114 @@ EOF
   fi
 
   # EXPECTED FRAMES
-  # The limit case decodes near the noise floor, where the frames depend on the width, so they come from the model.
+  # At W = 2 the cases' own frames apply. At other widths the bench reads
+  # every case from a folder whose frames the model decodes at that width.
+  cases=tests/cases
   if [ "$windows" != 2 ]; then
-    if ! python3 - "$windows" "$folder/limit.frames" <<'EOF'
+    cases=$folder/cases
+    mkdir -p "$cases"
+    if ! python3 - "$windows" "$cases" "$folder/fewer_iterations" > "$folder/model.log" 2>&1 <<'EOF'
+import bisect
+import glob
+import os
 import sys
+
 sys.path.insert(0, "model")
 import ppmrx_model as model
 
 windows = int(sys.argv[1])
-cycles, meta, frames = model.read_case("limit")
-codewords = model.run_case_meta(cycles, meta).codewords
-with open(sys.argv[2], "w") as handle:
-    handle.write("// limit frames at WINDOWS=%d\n" % windows)
-    for words in codewords:
-        for byte in model.decode(words, meta[2], max(1, meta[3]), windows=windows).frame:
-            handle.write("%02x\n" % byte)
+folder = sys.argv[2]
+budget = {1: 2650, 2: 1400, 3: 1900}[windows]
+codeword_slots = model.SYMBOLS * model.SLOTS_PER_SYMBOL
+
+
+# DEADLINE
+def deadline_met(log, times, cycle):
+    index = bisect.bisect_right(times, cycle) - 1
+    if index < 0:
+        return True
+    framing, symbol, slot = log[index][4:7]
+    return not framing or codeword_slots - symbol * model.SLOTS_PER_SYMBOL - slot >= budget
+
+
+# An iteration is taken to last its whole budget. The design's iterations
+# are a little shorter, so it can fit one more where the framer runs out of
+# slots within a few cycles of a further iteration. The bench's holds of
+# dec_ready are not followed, so a codeword that a hold makes start late is
+# counted as if on time. The cases make every such codeword bright, so its
+# frame is the same after any count.
+def iteration_counts(name, ends, limit, drops):
+    times = [entry[0] for entry in ends.step_log]
+    done = ends.codeword_cycles
+    counts = []
+    free = 0
+    for index in range(len(done)):
+        if drops >> index & 1:
+            counts.append(0)
+            continue
+        start = max(done[index], free)
+        while not deadline_met(ends.step_log, times, start):
+            later = bisect.bisect_right(times, start)
+            if later == len(times) or (index + 1 < len(done) and times[later] >= done[index + 1]):
+                sys.exit("%s: the model drops codeword %d, which the case delivers" % (name, index))
+            start = times[later]
+        count = 1
+        end = start + budget
+        while count < limit and deadline_met(ends.step_log, times, end):
+            count += 1
+            end += budget
+        counts.append(count)
+        free = end
+    return counts
+
+
+# CASES
+fewer = []
+for path in sorted(glob.glob("tests/cases/*.meta")):
+    name = os.path.basename(path)[:-len(".meta")]
+    cycles, meta, _ = model.read_case(name)
+    ends = model.run_case_meta(cycles, meta, log=True)
+    limit = max(1, meta[3] & 15)
+    drops = meta[13] if len(meta) > 13 else 0
+    counts = iteration_counts(name, ends, limit, drops)
+    frames = [model.decode(words, meta[2], count, windows=windows).frame
+              for words, count in zip(ends.codewords, counts) if count]
+    if len(frames) != meta[1]:
+        sys.exit("%s: the model gives %d frames, the case %d" % (name, len(frames), meta[1]))
+
+    with open(os.path.join(folder, name + ".frames"), "w") as handle:
+        handle.write("// %s frames at WINDOWS=%d\n" % (name, windows))
+        for frame in frames:
+            handle.write("".join("%02x\n" % byte for byte in frame))
+    for suffix in (".slots", ".meta"):
+        os.symlink(os.path.abspath(os.path.join("tests", "cases", name + suffix)),
+                   os.path.join(folder, name + suffix))
+    if any(0 < count < limit for count in counts):
+        fewer.append(name)
+    print("%s: iterations %s of %d" % (name, " ".join(str(count) for count in counts) or "none", limit))
+
+with open(sys.argv[3], "w") as handle:
+    handle.write("".join(name + "\n" for name in fewer))
 EOF
     then
-      echo "bench_windows: the model did not give the limit frames for WINDOWS=$windows"
+      tail -n 5 "$folder/model.log"
+      echo "bench_windows: the model did not give the frames for WINDOWS=$windows, see $folder/model.log"
       exit 1
     fi
   fi
 
   # RUNS
   for test in $tests; do
-    # Fewer iterations fit at other widths, so the workload only reports them there.
+    # Where the model gives a codeword of the run's case fewer iterations
+    # than ITER_LIMIT, the bench only reports the counts, and the frames at
+    # those counts check them.
     options=""
-    if [ "$windows" != 2 ] && [ "$test" = workload ]; then
+    if [ "$windows" != 2 ] && grep -qx "$test" "$folder/fewer_iterations"; then
       options="+report_iterations"
-    fi
-    if [ "$windows" != 2 ] && [ "$test" = limit ]; then
-      options="+frames=$folder/limit.frames"
     fi
     log=$folder/run.$test.log
     start=$(date +%s.%N)
-    "$folder/obj/bench" +verilator+seed+1 +test="$test" $options +period_ns=$period_ns > "$log" 2>&1
+    "$folder/obj/bench" +verilator+seed+1 +test="$test" +cases="$cases" $options +period_ns=$period_ns > "$log" 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
