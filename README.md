@@ -126,11 +126,16 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
   cause and the trials are in the specification's size section, and the
   miss stands in `signoff/pending`.
 * The bench's cases hold the model's frames for six iterations, the
-  W = 2 figure. At W = 1 and W = 3 (three and four iterations) only
-  `workload`, `csr`, `ack_reset` and `limit` pass; the other eight runs,
-  which hold the cases of the four RTL mends, stop at an earlier frame,
-  with the same result on the RTL of b4bfb86 (runs/route26.rst). Cases
-  for W = 1 and W = 3 are not in the project.
+  W = 2 figure. At W = 1 and 3, `scripts/bench_windows.sh` has the model
+  decode every case at that width, each codeword for the iterations that
+  the deadline leaves it with every iteration taking its whole budget, and
+  the bench reports rather than checks the iteration count where the
+  model gives fewer than ITER_LIMIT. With all twelve runs, 12 pass at
+  W = 1 and 11 at W = 3. `dim_track` fails at W = 3: the design makes a
+  fifth iteration on codeword 1 of the `fade` case, since its iterations
+  run 1,884 cycles and not the whole 1,900, and the model's frame after
+  five iterations is the one the bench sees. The script's default keeps
+  three runs (`workload`, `limit` and `csr`).
 * The placement budget for the root gates' enables is a setup
   uncertainty at the gates' clock pins, which the timer also applies to
   every register under the gates, so global placement times those paths
