@@ -77,9 +77,8 @@ The net of round 2 is route26's ``net712``: the ECO's DEF sessions
 renamed it, and its register is the same. Route26 first saw it in its
 third round, at 1.03 ns.
 
-The third round was stopped as it began (05:28), since the three rounds
-would have ended too late for a whole sign-off run in this session, and
-make went on with ``ECO_ROUNDS=2``: the stage's mode and hash were
+The third round was stopped as it began (05:28), so that a whole
+sign-off run could follow at once, and make went on with ``ECO_ROUNDS=2``: the stage's mode and hash were
 renewed for two rounds, the second round's database was taken as the
 ECO's result, and the stage's stamp was touched. The two rounds that ran
 are those that ``ECO_ROUNDS=2`` runs. The redraw after the ECO found no

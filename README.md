@@ -23,8 +23,8 @@ layout of the current RTL is run route27 (runs/route27.rst). It passes
 sign-off's `electrical` check, which route26 failed on one long net, and
 meets hold at every corner and setup everywhere but at one channel-buffer
 read-data register at ss (-0.044 ns, an estimate through the SRAM's
-typical-only view). That setup miss, size and mutants stand open in
-`signoff/pending`.
+typical-only view). That setup miss, one antenna net, size and mutants
+stand open in `signoff/pending`.
 
 The RTL of commit b5daaee carries the mends of four faults that the bench
 shows (doc/design_review.rst, rows 22 to 24 and 27), and takes the decoder
@@ -56,11 +56,11 @@ by `make final`, with one change to the ECO since route26: a signal net
 that misses slew with at most four loads 400 um or more from its driver
 gets a repeater halfway, where the ECO used to size the driver up. Its
 second round repeated route26's failing net (958 um, 0.82 ns before). The
-ECO's third round was stopped as it began, to leave time for a whole
-sign-off run in the same session, and make went on with `ECO_ROUNDS=2`
-(the run record says how). The second round's own extraction had read
--0.070 ns before its repair, and the third round is the one that would
-have repaired the miss that sign-off now reads.
+ECO's third round was stopped as it began, so that the whole sign-off
+run could follow at once, and make went on with `ECO_ROUNDS=2` (the run
+record says how). The second round's own extraction had read -0.070 ns
+before its repair. In route26 the third round began at -0.011 ns and
+ended at +0.036 ns; whether it would close this miss was not tried.
 
 Its whole sign-off run (`signoff run signoff/ppmrx.toml -j 14 --record`,
 53 minutes, after sign-off's extraction alone, `make handoff` and
