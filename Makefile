@@ -145,19 +145,31 @@ route: $(STAMPS)/route.done
 # database, with its supply pins tied again, goes to the stock fill step as
 # 5_2_route.odb. With ECO = 0 the
 # router's database goes to fill as it is.
+# A round's database is kept with a key: the ECO stage's hash and the
+# checksum of the round's input database. A later make with the same key
+# takes the round's database and starts at the next round, so a stopped
+# run loses at most the round it was in; any change to the ECO's files, its
+# mode or the router's result runs every round again.
 $(STAMPS)/eco_rounds.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_eco*.odb $(RESULTS)/5_2_eco*.def $(RESULTS)/5_2_eco_dropped.txt $(RESULTS)/5_2_eco_clean
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_eco_clean
 	set -e; input=5_2_route_drt.odb; \
 	if [ "$(ECO)" = 1 ]; then \
 		for round in $$(seq 1 $(ECO_ROUNDS)); do \
-			rm -f $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt; \
-			ECO_INPUT=$$input ECO_ROUND=$$round \
-				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$round; \
-			if [ -e $(RESULTS)/5_2_eco_clean ]; then break; fi; \
-			$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def; \
-			ECO_OUTPUT=5_2_eco_$$round.odb ECO_ROUND=$$round ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round; \
-			test -s $(RESULTS)/5_2_eco_$$round.odb; \
+			key="$$(cat $(STAMPS)/eco.hash) $$(md5sum < $(RESULTS)/$$input)"; \
+			if [ -s $(RESULTS)/5_2_eco_$$round.odb ] && [ "$$key" = "$$(cat $(RESULTS)/5_2_eco_$$round.key 2>/dev/null)" ]; then \
+				echo "eco round $$round: database kept, same key"; \
+			else \
+				rm -f $(RESULTS)/5_2_eco_$$round.odb $(RESULTS)/5_2_eco_$$round.key \
+					$(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt; \
+				ECO_INPUT=$$input ECO_ROUND=$$round \
+					$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$round; \
+				if [ -e $(RESULTS)/5_2_eco_clean ]; then break; fi; \
+				$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def; \
+				ECO_OUTPUT=5_2_eco_$$round.odb ECO_ROUND=$$round ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+					$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$round; \
+				test -s $(RESULTS)/5_2_eco_$$round.odb; \
+				echo "$$key" > $(RESULTS)/5_2_eco_$$round.key; \
+			fi; \
 			input=5_2_eco_$$round.odb; \
 		done; \
 	fi; \
