@@ -183,7 +183,7 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
   `p1_rdata[29]`. The placement is not fixed.
 * The own idle-power check (`scripts/own_checks.sh`) still uses RTL
   activity; `make report` uses the netlist's own workload run.
-* CI takes 25 to 55 minutes (2,275 s on the last landing), over the
+* CI takes 25 to 55 minutes (2,576 s on the last landing), over the
   20-minute aim; global placement takes most of it.
 
 ## Tools
