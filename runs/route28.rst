@@ -58,21 +58,17 @@ Trunk pre-route          27 trunk nets drawn; 204 of 205 branch nets
                          drawn (``clock_net_26`` left to the router)
 =======================  ============================================
 
-Detailed routing ran at 12 threads beside the bench at W = 1 and 3, a
-mutant run and sign-off's early run. It read 77,836 violations in its
-second iteration (route27: 82,389 after the first), 2,117 after its
-sixth, 443 after its seventh and 117 after its tenth, 1 h 55 min after it
-began. It was in its eleventh iteration when this record was written.
+Detailed routing first ran at 12 threads beside the bench at W = 1 and
+3, a mutant run and sign-off's early run, and was stopped in its eleventh
+iteration with 117 violations, 1 h 55 min after it began. It ran again
+from the global-routing database, alone, at 12 threads: 1 h 41 min, 16
+iterations, with the same counts iteration by iteration as far as the
+first start went (88,217 after the first, 2,117 after the fifth, 117
+after the tenth), then 57, 38, 37, 37, 1 and 0. Wire length 5,848,265 um
+(met1 1,942,768, met2 1,864,829, met3 1,705,643, met4 335,024).
 
-Not reached
------------
-
-The session ended before detailed routing finished, so route28 has no
-ECO round, no GDS, no sign-off run and no views; ``views/`` keeps
-route27's. The ECO change of commit 9756794 has not run in a full round.
-The next step is to continue the same build: detailed routing, the ECO's
-three rounds, GDS, sign-off's extraction alone, ``make handoff``, the
-whole sign-off run and the own checks.
+The ECO then began at 14 threads (``make final NUM_CORES=14``; the
+stage's hash does not hold the thread count).
 
 Checks on this RTL
 ------------------
