@@ -177,11 +177,35 @@ $(STAMPS)/eco_rounds.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	test -s $(RESULTS)/5_2_route_eco.odb
 	touch $@
 
+# ANTENNA REPAIR AFTER THE ROUNDS
+# flow/eco_antenna.tcl gives a net that the rounds leave on the antenna
+# rule a repeater beside its loads, and flow/eco_route.tcl routes the
+# result as in a round. With no such net the rounds' database passes on.
+$(STAMPS)/eco_antenna.hash: $(STAMPS)/eco.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/eco.hash flow/eco_antenna.tcl)
+
+$(STAMPS)/eco_antenna.done: $(STAMPS)/eco_antenna.hash $(STAMPS)/eco_rounds.done
+	rm -f $(RESULTS)/5_2_route_antenna.odb $(RESULTS)/5_2_eco_antenna.odb $(RESULTS)/5_2_eco_antenna_clean
+	set -e; input=5_2_route_eco.odb; \
+	if [ "$(ECO)" = 1 ]; then \
+		rm -f $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def $(RESULTS)/5_2_eco_dropped.txt; \
+		ECO_INPUT=$$input $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_2_eco_antenna; \
+		if [ ! -e $(RESULTS)/5_2_eco_antenna_clean ]; then \
+			$(PYTHON_EXE) flow/def_segments.py $(RESULTS)/5_2_eco.def $(RESULTS)/5_2_eco_segments.def; \
+			ECO_OUTPUT=5_2_eco_antenna.odb ECO_ROUND=antenna ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+				$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_antenna; \
+			test -s $(RESULTS)/5_2_eco_antenna.odb; \
+			input=5_2_eco_antenna.odb; \
+		fi; \
+	fi; \
+	cp $(RESULTS)/$$input $(RESULTS)/5_2_route_antenna.odb
+	touch $@
+
 # SUPPLY PINS
 # flow/supply.tcl ties every cell's supply pins again after the ECO's DEF
 # sessions, and fails on any left open.
-$(STAMPS)/supply.hash: $(STAMPS)/eco.hash FORCE
-	$(call content_hash,$@,$(STAMPS)/eco.hash flow/supply.tcl flow/trunk_preroute.py scripts/clock_report.py)
+$(STAMPS)/supply.hash: $(STAMPS)/eco_antenna.hash FORCE
+	$(call content_hash,$@,$(STAMPS)/eco_antenna.hash flow/supply.tcl flow/trunk_preroute.py scripts/clock_report.py)
 
 # TRUNK AFTER THE ECO
 # A trunk or branch net whose pins the ECO changed (a copy of a clock
@@ -190,8 +214,8 @@ $(STAMPS)/supply.hash: $(STAMPS)/eco.hash FORCE
 # Each such net is drawn again as fixed met3 and met4 wire on the routed
 # database, with the other nets' wiring as obstacles; a net that cannot be
 # drawn fails the step.
-$(STAMPS)/eco.done: $(STAMPS)/supply.hash $(STAMPS)/eco_rounds.done
-	SUPPLY_INPUT=5_2_route_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply.tcl RUN_LOG_NAME_STEM=5_2_supply
+$(STAMPS)/eco.done: $(STAMPS)/supply.hash $(STAMPS)/eco_antenna.done
+	SUPPLY_INPUT=5_2_route_antenna.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/supply.tcl RUN_LOG_NAME_STEM=5_2_supply
 	test -s $(RESULTS)/5_2_route.odb
 	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_supply.odb
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit -python flow/trunk_preroute.py \
