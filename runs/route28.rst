@@ -67,8 +67,62 @@ first start went (88,217 after the first, 2,117 after the fifth, 117
 after the tenth), then 57, 38, 37, 37, 1 and 0. Wire length 5,848,265 um
 (met1 1,942,768, met2 1,864,829, met3 1,705,643, met4 335,024).
 
-The ECO then began at 14 threads (``make final NUM_CORES=14``; the
-stage's hash does not hold the thread count).
+ECO
+---
+
+The ECO began at 14 threads (``make final NUM_CORES=14``; the stage's
+hash does not hold the thread count), with commit 49f792b's key for each
+round's database, so that a stopped build goes on from the round it
+stopped in. Each round's figures are from its own extraction at ss
+(``flow/eco.tcl``), on the database that the round before wrote.
+
+=====  ===============================  ===================================
+Round  Before the repair                Result
+=====  ===============================  ===================================
+1      setup -0.037 ns at the scan      5 repeaters on long nets, 2 drivers
+       enable of ``u_channel_buffer/    sized up, 1 port buffer; setup
+       u_bank0/p1_rdata[1]``, hold      repair 3 resized and 1 cloned
+       -0.029 ns; 167 slew and          (+0.103 ns, its estimate), 3 hold
+       capacitance violations; 60       buffers; 230 diodes. Routing: a
+       antenna nets                     first attempt stopped and one net
+                                        lost its wires; 41, 4 and 2
+                                        antenna nets after the passes, the
+                                        last two moved off met1; 32 Min
+                                        Area nets routed again, 3, 1 and 1
+                                        antenna nets after the passes that
+                                        follow; 12 markers left, none Min
+                                        Area. Routing 2 h 2 min
+2      setup +0.061 ns, hold +0.055     see below
+       ns; 4 slew and capacitance
+       violations; 1 antenna net
+=====  ===============================  ===================================
+
+Each call of the detailed router in a round took 10 to 14 minutes, about
+half of it in pin access. Round 1 called it nine times (the first
+stopped), against four in each of route27's rounds (44 and 42 minutes).
+
+Round 1 left one net on the antenna rule:
+``u_decoder/u_extrinsic/u_bank3/net34590``, from the buffer ``wire34591``
+(buf_16) 810 um to the ``csb1`` pin of ``u_decoder/u_extrinsic/u_bank3``'s
+SRAM, with 55 diodes. With its met1 moved to met3 by the pass after the
+diode passes, ``check_antennas`` on the round's database read:
+
+.. code-block:: text
+
+   Pin:   u_decoder/u_extrinsic/u_bank3/u_macro/csb1 (sky130_sram_1kbyte_1rw1r_8x1024_8)
+     Layer: met3
+       Partial area ratio: 19585.33
+       Required ratio: 12163.40 (Side area) (VIOLATED)
+
+More diodes and a move to another layer do not shorten the wire into the
+SRAM's small gate. Commit 08ab782 adds a stage after the rounds
+(``flow/eco_antenna.tcl``): a signal net with one to four loads that is
+still on the antenna rule gets a buf_8 repeater 30 um from its loads
+towards its driver, outside the macros' 8 um margin, its diodes go, and
+the result is routed by ``flow/eco_route.tcl`` as in a round. Run by hand
+on round 1's database, it placed ``eco_antenna_repeater_1`` at
+(2899.38, 451.52), by the SRAM pin, and wrote the DEF and guides; its
+routing is below.
 
 Checks on this RTL
 ------------------

@@ -33,11 +33,14 @@ each after a single product of several photons, where the rule before
 moved 59. The lean logic took the front slice to 166.06 um within the
 same die.
 
-The layout of that RTL is run route28 (runs/route28.rst). It was started
-from an empty build folder by `make final` and was in detailed routing
-when this commit was made, with no overflow after global routing and
-setup met there by the router's own estimate, so it has no ECO round,
-GDS, sign-off run or views yet.
+The layout of that RTL is run route28 (runs/route28.rst), started from
+an empty build folder by `make final`. Detailed routing ended at 0
+violations, and the ECO ran its first rounds: setup at ss by the ECO's
+own extraction went from -0.037 ns before the first round to +0.061 ns
+before the second. The ECO was still running when this commit was made,
+so route28 has no GDS, sign-off run or views yet. The ECO keeps each
+finished round's database, so the same build goes on from the round it
+stopped in.
 
 The views in `views/`, the picture above and the figures in the table
 below are those of run route27, the layout of the RTL of commit b5daaee,
@@ -108,6 +111,13 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
 * The layout of the current RTL (run route28) has no GDS, sign-off run
   or views yet; those in the tree are route27's and carry the tracker
   fault of row 29.
+* Route28's first ECO round left one net on the antenna rule,
+  `u_decoder/u_extrinsic/u_bank3/net34590`, 810 um from a buf_16 to one
+  SRAM pin (`csb1`) with 55 diodes: once its met1 was moved to met3, its
+  met3 side-area ratio read 19,585 against 12,163. A stage after the
+  rounds (`flow/eco_antenna.tcl`) gives such a net a repeater beside its
+  loads and routes it as in a round. On the first round's database it
+  placed the repeater by the SRAM pin; it has not yet run in a build.
 * Setup at ss in `func` on route27: -0.044 ns at one endpoint, the
   channel-buffer read-data register `u_bank1/p1_rdata[29]` (an estimate,
   pending row). Route27's ECO ran two of its three rounds, and the second
@@ -219,8 +229,10 @@ first placement (41.3% against 45 +- 2%), so CI keeps the mode.
 repair after detailed routing, which `ECO=0` leaves out: per round,
 extraction, antenna diodes, clock pads, driver sizing, timing repair with
 clock pads before late SRAM read-data registers, rerouting, and a check
-of the router's Min Area shapes, then a fresh fixed met3 and met4 drawing
-of any clock trunk or branch net that lost its fixed wire in the ECO), runs sign-off's
+of the router's Min Area shapes; after the rounds, a repeater beside the
+loads of any net still on the antenna rule; then a fresh fixed met3 and
+met4 drawing of any clock trunk or branch net that lost its fixed wire in
+the ECO), runs sign-off's
 extraction alone (`--only parasitics`, in `build/signoff/extract`), builds
 the hand-off views from it, runs `signoff run signoff/ppmrx.toml` in full
 (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), which holds the
