@@ -92,9 +92,20 @@ Round  Before the repair                Result
                                         antenna nets after the passes that
                                         follow; 12 markers left, none Min
                                         Area. Routing 2 h 2 min
-2      setup +0.061 ns, hold +0.055     see below
-       ns; 4 slew and capacitance
-       violations; 1 antenna net
+2      setup +0.061 ns, hold +0.055     1 repeater (895 um), 2 drivers
+       ns; 4 slew and capacitance       sized and 2 buffers by the
+       violations; 1 antenna net        resizer; setup repair 1 resized
+                                        (+0.083 ns, its estimate). Routing:
+                                        2, 1 and 1 antenna nets after the
+                                        passes, ``net34590`` moved off met1
+                                        again; 26 Min Area nets routed
+                                        again, then 1 and 0 antenna nets;
+                                        12 markers left, none Min Area, no
+                                        antenna net left. Routing 1 h 3 min
+3      setup +0.080 ns, hold +0.055     2 repeaters (834 and 844 um); 6
+       ns; 59 slew and capacitance      nets routed again. Routing was
+       violations on 3 nets; 0          running when this record was
+       antenna nets                     written
 =====  ===============================  ===================================
 
 Each call of the detailed router in a round took 10 to 14 minutes, about
@@ -121,8 +132,21 @@ still on the antenna rule gets a buf_8 repeater 30 um from its loads
 towards its driver, outside the macros' 8 um margin, its diodes go, and
 the result is routed by ``flow/eco_route.tcl`` as in a round. Run by hand
 on round 1's database, it placed ``eco_antenna_repeater_1`` at
-(2899.38, 451.52), by the SRAM pin, and wrote the DEF and guides; its
-routing is below.
+(2899.38, 451.52), by the SRAM pin, and wrote the DEF and guides. Its
+routing was started at 2 threads beside round 2 and stopped unfinished.
+Round 2's diode passes after its Min Area re-route then cleared
+``net34590`` (10 more diodes), and round 3's check found no antenna net,
+so the stage will find nothing to do unless round 3's routing leaves a
+net; it has not yet run in a build.
+
+Not reached
+-----------
+
+The session ended in round 3's routing. Rounds 1 and 2 are kept with
+their keys, so the next ``make final`` in the same build folder starts at
+round 3, then the antenna stage, GDS, sign-off's extraction alone,
+``make handoff``, the whole sign-off run and the own checks. route28 has
+no GDS, sign-off run or views, and ``views/`` keeps route27's.
 
 Checks on this RTL
 ------------------

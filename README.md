@@ -35,12 +35,13 @@ same die.
 
 The layout of that RTL is run route28 (runs/route28.rst), started from
 an empty build folder by `make final`. Detailed routing ended at 0
-violations, and the ECO ran its first rounds: setup at ss by the ECO's
-own extraction went from -0.037 ns before the first round to +0.061 ns
-before the second. The ECO was still running when this commit was made,
-so route28 has no GDS, sign-off run or views yet. The ECO keeps each
-finished round's database, so the same build goes on from the round it
-stopped in.
+violations, and the ECO ran two of its three rounds: setup at ss by the
+ECO's own extraction went from -0.037 ns before the first round to
++0.061 ns before the second and +0.080 ns before the third, with no
+antenna net left after the second. The third round was routing when
+this commit was made, so route28 has no GDS, sign-off run or views yet.
+The ECO keeps each finished round's database, so the same build goes on
+from the round it stopped in.
 
 The views in `views/`, the picture above and the figures in the table
 below are those of run route27, the layout of the RTL of commit b5daaee,
@@ -114,10 +115,12 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
 * Route28's first ECO round left one net on the antenna rule,
   `u_decoder/u_extrinsic/u_bank3/net34590`, 810 um from a buf_16 to one
   SRAM pin (`csb1`) with 55 diodes: once its met1 was moved to met3, its
-  met3 side-area ratio read 19,585 against 12,163. A stage after the
-  rounds (`flow/eco_antenna.tcl`) gives such a net a repeater beside its
-  loads and routes it as in a round. On the first round's database it
-  placed the repeater by the SRAM pin; it has not yet run in a build.
+  met3 side-area ratio read 19,585 against 12,163. The second round's
+  diode passes after its Min Area re-route cleared it. A stage after the
+  rounds (`flow/eco_antenna.tcl`) gives a net still on the rule a
+  repeater beside its loads and routes it as in a round. On the first
+  round's database it placed the repeater by the SRAM pin; it has not yet
+  run in a build, and its routing has not run.
 * Setup at ss in `func` on route27: -0.044 ns at one endpoint, the
   channel-buffer read-data register `u_bank1/p1_rdata[29]` (an estimate,
   pending row). Route27's ECO ran two of its three rounds, and the second
