@@ -103,9 +103,12 @@ Round  Before the repair                Result
                                         12 markers left, none Min Area, no
                                         antenna net left. Routing 1 h 3 min
 3      setup +0.080 ns, hold +0.055     2 repeaters (834 and 844 um); 6
-       ns; 59 slew and capacitance      nets routed again. Routing was
-       violations on 3 nets; 0          running when this record was
-       antenna nets                     written
+       ns; 59 slew and capacitance      nets routed again. Routing: 1 and
+       violations on 3 nets; 0          0 antenna nets after the passes;
+       antenna nets                     26 Min Area nets routed again, 0
+                                        antenna nets after them; 12
+                                        markers left, none Min Area, no
+                                        antenna net left. Routing 30 min
 =====  ===============================  ===================================
 
 Each call of the detailed router in a round took 10 to 14 minutes, about
@@ -136,17 +139,20 @@ on round 1's database, it placed ``eco_antenna_repeater_1`` at
 routing was started at 2 threads beside round 2 and stopped unfinished.
 Round 2's diode passes after its Min Area re-route then cleared
 ``net34590`` (10 more diodes), and round 3's check found no antenna net,
-so the stage will find nothing to do unless round 3's routing leaves a
-net; it has not yet run in a build.
+and round 3 ended with none left, so the stage should find nothing to do;
+it has not yet run in a build.
 
 Not reached
 -----------
 
-The session ended in round 3's routing. Rounds 1 and 2 are kept with
-their keys, so the next ``make final`` in the same build folder starts at
-round 3, then the antenna stage, GDS, sign-off's extraction alone,
-``make handoff``, the whole sign-off run and the own checks. route28 has
-no GDS, sign-off run or views, and ``views/`` keeps route27's.
+The three rounds ended at 19:42, 3 h 55 min after the ECO began. The
+make that ran them had read the Makefile before commit 08ab782, so it
+went on to the supply pins, fill and GDS without the antenna stage. The
+next ``make final`` in the same build folder keeps the three rounds
+(``eco_rounds.done``) and runs the antenna stage, then the supply pins,
+fill and GDS again; then sign-off's extraction alone, ``make handoff``,
+the whole sign-off run and the own checks. route28 has no sign-off run
+or views yet, and ``views/`` keeps route27's.
 
 Checks on this RTL
 ------------------

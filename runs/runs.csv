@@ -56,4 +56,4 @@ route24,c34ad37,"clean clone of f0edb1d brought forward to 3be0655 before the pr
 route25,b4bfb86,"clean clone of f465879 brought forward to d060800, fd8423d and 99a2065 before the tree step (run three times), then to aaa7339, e52572f, 8b2ac9f, f0819a6 and a9d90aa for the ECO: detailed routing 0 violations; ECO round 3 running when recorded (no GDS)","func ss_100C_1v60 (ECO extraction, before round 3)",-0.961,,0.051,,"0 (router, after detailed routing); 2 met4 shorts of fixed SRAM clock landings in the router check after rounds 1 and 2",,"148204 (synthesis, all cells)",47.1 (placer),"router database: slot_clk skew 0.494 ns and insertion 3.358 ns at ss, reg_clk 0.032/1.190, trunks 0.0 um off met3/met4; setup miss at u_gate_decoder/u_cell/GATE grows over the rounds (-0.553, -0.854, -0.961 ns before rounds 1 to 3); ECO stops mended: barred probe cell (e52572f), stale path ends (8b2ac9f), RSZ-0074 (a9d90aa); runs/route25.rst"
 route26,b5daaee,"clean build from an empty folder of b5daaee's RTL by make final NUM_CORES=12, brought forward to d867956 (detailed placement released the held root gates) and 7d97ccf (pre-route landings and attempts, run by hand on the global-routing database): detailed routing 0 violations; three ECO rounds; GDS; whole sign-off run",func ss_100C_1v60 (sign-off),0.036,0,0.052 (ff),0,"0 (router, after detailed routing)",,"147858 (synthesis, all cells); 144260 (sign-off size)",46.2 (check_floorplan),"sign-off slack 45 of 45 (every root gate's clock-gating check met; route25 -0.961 ns at u_gate_decoder); electrical fails 41 pins on net712 (0.793 ns against 0.75 ns at ss, pending); slot_clk skew 0.484 ns and insertion 3.241 ns at ss on the final database, trunks 0.0 um off met3/met4; ECO rounds before repair -0.126, -0.111, -0.011 ns; runs/route26.rst"
 route27,b5daaee,"clean build from an empty folder on a new machine of b5daaee's RTL by make final NUM_CORES=12 on 2f56da8 (ECO repeater for long signal nets, 198fd0c); ECO stopped after round 2 and continued with ECO_ROUNDS=2 to leave time for sign-off; GDS; whole sign-off run",func ss_100C_1v60 (sign-off),-0.044,-0.044,0.051 (ff),0,"0 (router, after detailed routing)",,"147858 (synthesis, all cells); 144260 (sign-off size)","46.2 (route26's check; the same global-routing wire length to the micron)","SIGNOFF FAIL: antenna 1 net (413.55 against 400, pending after the run); open slack (-0.044 ns at u_bank1/p1_rdata[29], estimate), mutants, size; electrical 19 of 19 (route26 failed on net712, repeated in ECO round 2); rebuilt 4 of 4; slot_clk skew 0.492 ns, insertion 3.249 ns at ss; runs/route27.rst"
-route28,f03f4e1,"clean build from an empty folder of f03f4e1 by make final NUM_CORES=12 (front slice 166.06 um), detailed routing run again alone after the session stop, ECO at NUM_CORES=14 with per-round keys (49f792b): detailed routing 0 violations after 16 iterations; ECO rounds 1 and 2 done, round 3 routing when recorded (no GDS)",func ss_100C_1v60 (ECO's own extraction before round 3),0.080,0.000,0.055 (ss),0,"0 (router, after detailed routing)",,"150354 (synthesis, all cells)",46.8 (check_floorplan),"global placement diverged at iteration 800 and went back to 744; before the ECO rounds setup -0.037, +0.061, +0.080 ns; round 1 left antenna net u_decoder/u_extrinsic/u_bank3/net34590 (met3 side-area 19,585 against 12,163), round 2 cleared it; runs/route28.rst"
+route28,f03f4e1,"clean build from an empty folder of f03f4e1 by make final NUM_CORES=12 (front slice 166.06 um), detailed routing run again alone after the session stop, ECO at NUM_CORES=14 with per-round keys (49f792b): detailed routing 0 violations after 16 iterations; ECO rounds 1 to 3 done (no antenna net left), antenna stage, GDS and sign-off not yet run",func ss_100C_1v60 (ECO's own extraction before round 3),0.080,0.000,0.055 (ss),0,"0 (router, after detailed routing)",,"150354 (synthesis, all cells)",46.8 (check_floorplan),"global placement diverged at iteration 800 and went back to 744; before the ECO rounds setup -0.037, +0.061, +0.080 ns; round 1 left antenna net u_decoder/u_extrinsic/u_bank3/net34590 (met3 side-area 19,585 against 12,163), round 2 cleared it; runs/route28.rst"

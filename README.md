@@ -35,13 +35,12 @@ same die.
 
 The layout of that RTL is run route28 (runs/route28.rst), started from
 an empty build folder by `make final`. Detailed routing ended at 0
-violations, and the ECO ran two of its three rounds: setup at ss by the
-ECO's own extraction went from -0.037 ns before the first round to
-+0.061 ns before the second and +0.080 ns before the third, with no
-antenna net left after the second. The third round was routing when
-this commit was made, so route28 has no GDS, sign-off run or views yet.
-The ECO keeps each finished round's database, so the same build goes on
-from the round it stopped in.
+violations, and the ECO ran its three rounds: setup at ss by the ECO's
+own extraction went from -0.037 ns before the first round to +0.061 ns
+before the second and +0.080 ns before the third, and the rounds ended
+with no antenna net left. Route28 has no sign-off run or views yet: the
+antenna stage after the rounds, GDS, sign-off's extraction, the hand-off
+views and the whole sign-off run come next, in the same build.
 
 The views in `views/`, the picture above and the figures in the table
 below are those of run route27, the layout of the RTL of commit b5daaee,
@@ -109,8 +108,8 @@ from run to run (runs/route13.rst); route20's sign-off slacks lay within
 
 ### Open
 
-* The layout of the current RTL (run route28) has no GDS, sign-off run
-  or views yet; those in the tree are route27's and carry the tracker
+* The layout of the current RTL (run route28) has no sign-off run or
+  views yet; those in the tree are route27's and carry the tracker
   fault of row 29.
 * Route28's first ECO round left one net on the antenna rule,
   `u_decoder/u_extrinsic/u_bank3/net34590`, 810 um from a buf_16 to one
