@@ -147,7 +147,9 @@ Not reached
 
 The three rounds ended at 19:42, 3 h 55 min after the ECO began. The
 make that ran them had read the Makefile before commit 08ab782, so it
-went on to the supply pins, fill and GDS without the antenna stage. The
+went on to the supply pins, fill and GDS without the antenna stage, and
+wrote that GDS at 19:49 (the redraw after the ECO found only
+``clock_net_26``, left to the router since the pre-route). The
 next ``make final`` in the same build folder keeps the three rounds
 (``eco_rounds.done``) and runs the antenna stage, then the supply pins,
 fill and GDS again; then sign-off's extraction alone, ``make handoff``,
